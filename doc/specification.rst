@@ -1,0 +1,760 @@
+========================
+Ararat-WM specification
+========================
+
+Ararat-WM is the wave manager that sits beside the traversal unit in every
+compute unit of the shader core. Ray-query results come back one lane at a time,
+and in every cycle the block picks one partly returned wave and decides whether
+it stalls, proceeds with the lanes it has, or first swaps lanes with another wave
+at the same program counter so that it proceeds fuller. A swap never moves a
+thread to another lane position, so the register file needs no crossbar. It only
+has to know which wave's registers a lane position now uses, and the block keeps
+that in the lane-to-home-wave map and sends it with every write-back.
+
+The block is one flat level, top module ``ararat_wm``, in the ASAP7 PDK. It is
+signed off at 1.15 GHz. The same routed database is then taken to 1.2 GHz by
+timing ECO rounds, with the RTL, the macros, the pins and the clock tree frozen.
+What is seen at the ports and registers, and every outcome that verification
+checks there, is given in *Ararat-WM interface*. This document covers how the
+block works inside and how it is laid out.
+
+Sizes
+=====
+
+================================  ==========================================
+Item                              Value
+================================  ==========================================
+Wave slots (``WAVE_SLOTS``)       48, accepted range 24 to 64
+Lanes per wave                    32
+Reconvergence entries per slot    16
+Program counter                   32 bits
+Wave ID on every port             6 bits, equal to the slot index
+Lane result                       76 bits, of which 64 are the hit record
+Hit-record banks                  16 ``fakeram7_128x64``
+Reconvergence macros              ceil(``WAVE_SLOTS`` / 16) ``fakeram_256x128``, 3 at 48 slots
+Lane-map macros                   2 ``fakeram7_128x64``
+================================  ==========================================
+
+``WAVE_SLOTS`` is the only sizing parameter. It stays at 48 until the first
+synthesis and is then set within its range to come nearest 80,000 cells. Every
+unit is present at every size, so the block is never built in a reduced form.
+
+Units
+=====
+
+===================  ===========================================================
+Module               Job
+===================  ===========================================================
+``wm_ingest``        traversal handshake, input and skid registers, parity and tag checks, steering into the bank write queues
+``wm_hit_store``     16 hit-record banks with one write queue each, write-back reads, one commit port per bank
+``wm_scoreboard``    per-slot state (PC, masks, links, stack depth, age, timers), clock gated per slot
+``wm_select``        eligibility and the oldest-first pick by age matrix
+``wm_matcher``       broadcast of the picked slot, PC compare and gain popcount per slot, argmax
+``wm_decide``        stall, proceed or swap, partner revalidation, decision updates, issue register
+``wm_arrival``       sequencer arrivals, legality and hold checks, parking register, ``seq_applied``
+``wm_reconv``        reconvergence table, push and pop
+``wm_lane_map``      lane-to-home-wave map, swap updates, reads for write-back, valid flops
+``wm_writeback``     write-back job queue, the four-beat burst, release of links, tag hold
+``wm_status``        core-domain counters and sticky status bits
+``wm_axi_regs``      AXI4-Lite slave and configuration registers on ``axi_clk``
+``wm_sram_128x64``   wrapper of ``fakeram7_128x64``
+``wm_sram_256x128``  wrapper of ``fakeram_256x128``
+``wm_clock_gate``    wrapper of ``ICGx1_ASAP7_75t_L``
+``wm_sync``          two-flop synchronizer, used for the two resets only
+===================  ===========================================================
+
+Every macro output is registered before any further logic, and every macro
+input is driven straight from a flop. The macros are single-port with a
+registered read, so read data is valid in the cycle after the access.
+
+Slot state
+==========
+
+A slot holds one wave from its first query until every lane of the wave has
+proceeded. The scoreboard keeps the following for each slot.
+
+====================  ======  =========================================================
+Field                 Bits    Meaning
+====================  ======  =========================================================
+pc                    32      program counter of the current group
+group                 32      lanes of the current group, the lanes that are decided together
+ready                 32      lanes whose hit record is in a bank and not yet sent
+traversing            32      lanes whose ray is still out
+displaced             32      outgoing link, lanes whose thread now runs in the partner
+partner               6       slot that received the displaced threads
+incoming              1       incoming link, some lanes hold threads of the source
+source                6       slot that those threads came from
+depth                 5       reconvergence stack depth, 0 to 16
+waiting               1       the current group has not yet proceeded
+popping               1       a return's stack read is in progress
+wait start            32      time stamp (free-running cycle count) at which the group started waiting
+age                   47      row of the age matrix, older than every later first query
+in flight             1       picked and not yet decided
+reserved              1       chosen as partner, cycles 7 and 8
+back-off              7       flag and the low 6 bits of the stall's time stamp
+====================  ======  =========================================================
+
+A slot is *waiting* while its current group has not yet proceeded or a
+return's stack read is in progress. It is *split* while its stack is not empty,
+and it then waits for a return unless a further query has given it a new group.
+A slot that is neither is *idle*.
+
+Pipeline
+========
+
+Cycle 0 is the cycle in which ``trv_valid`` and ``trv_ready`` are both high.
+The counts below hold without contention, that is with the bank free of
+write-back reads, no older eligible slot, and an empty issue register and room
+in the write-back job queue.
+
+=====  ========================================================================
+Cycle  Stage
+=====  ========================================================================
+0      handshake, the beat is registered at the west edge
+1      parity and tag checks, steering into the bank write queues
+2      bank write, the commit port sets the lane's ready bit (visible in cycle 3)
+3      eligibility and oldest-first pick, the picked slot is marked in flight
+4      picked slot's state copied into the picture register that every slot reads
+5      PC compare and gain count in every slot
+6      largest gain (oldest partner on ties), partner reserved
+7      partner's current ready lanes and flags re-read, swap mask, its popcount, timeout
+8      decision and all its updates, issue register loaded
+9      ``iss_valid`` high at the port
+=====  ========================================================================
+
+The decision takes two cycles, because the gain popcount, the sum of gain and
+ready count against the threshold and the update fan-out to 48 slots do not fit
+one cycle at 1.2 GHz. A slot is in flight from its pick to the end of cycle 8,
+and its partner is reserved in cycles 7 and 8.
+
+Latency
+-------
+
+A result that leaves its group with no traversing lane reaches its decision in
+cycle 8, and the specification's limit is 10. The two spare cycles cover the
+common kinds of contention. A bank write can wait one cycle behind a write-back
+read, because a bank is never read in two consecutive beats, and a pick can go
+to one older slot first. The limit applies to a slot that can be decided. For a
+lane left behind by a partial proceed it counts from the later of the lane's
+commit and the slot's return, since a slot runs one group at a time. A return
+starts its stack read in the cycle after its handshake, and the popped group can
+be picked in the fifth cycle after the handshake. Its decision then falls in
+cycle 10 after the return's handshake, exactly at the limit, so this path has no
+margin left.
+
+Select loop
+-----------
+
+The eligibility update, the 48-way oldest-first pick and the in-flight
+write-back close in one cycle, so a slot picked in cycle *n* is not eligible in
+cycle *n* + 1. A slot is eligible when it is waiting, its stack pop (if any) has
+completed, and it is not in flight, not reserved as a partner and not in
+back-off. The pick takes the oldest eligible slot by the age matrix. Age
+changes only at a first query, which makes the slot the youngest. Further
+queries and returns keep it, and after a reset a lower slot index is older.
+
+The picture is copied in cycle 4 and takes in the picked slot's commits of
+cycles 4 to 6. Every flag that the pick reads is a flop, so no combinational
+path runs from the decision to the pick.
+
+Decisions and swaps
+===================
+
+For a picked slot A, let R be its ready lanes and T its traversing lanes, both
+taken within its current group. The decision goes as follows.
+
+1. Partner. The matcher chooses the slot B with the largest gain among the
+   slots at the same PC that are waiting, not in flight, not popping, not
+   split, have no live incoming link and were not picked. The gain mask is
+   X = T(A) & R(B), less any lane that holds a foreign thread in A or in B or
+   a displaced one in B, with each mask taken within its slot's current group.
+   The oldest partner wins ties. The matcher's count only chooses B.
+2. Revalidation (cycle 7). B's ready lanes and flags are read again, and X and
+   its gain are formed anew from them. Lanes of A that commit in cycle 7 are
+   left out of X, and a commit in cycle 8 on a lane of X drops the swap. The
+   swap is also dropped if B no longer qualifies, if A has a live outgoing link
+   (displaced lanes), if the gain is below max(1, ``MIN_GAIN``), if
+   ``SWAP_ENABLE`` is clear, or if the map update queue has no room.
+3. Proceed or stall (cycle 8). A proceeds with R if T is empty, if R is not
+   empty and popcount(R) is at least ``PROCEED_THRESHOLD``, or if R is not
+   empty and the group has waited at least ``TIMEOUT`` cycles. Otherwise A
+   stalls. A slot whose foreign lanes are still traversing never proceeds
+   partly, and its timeout does not apply. A partial proceed with a full stack
+   (depth 16) is not allowed either, so A stalls instead. The wait counts from
+   the group's start (its arrival, or the popped entry's counter) to cycle 7.
+4. Swap. A swap is made only together with a proceed of A, and the same rules
+   are applied with X counted in (R | X ready, T without X). For the lanes in
+   X, B's ready threads move to A and proceed with it, and A's traversing
+   threads move to B (B.traversing gains X, B gets an incoming link from A, and
+   A.displaced gains X). The map words of A and B exchange the home waves of
+   the lanes in X. The swap is used whenever it is valid and A proceeds with it.
+5. Deferral. A proceed needs an empty issue register at the start of cycle 8
+   and room in the write-back job queue. Otherwise it is deferred, which counts
+   as a stall but changes no state and starts no back-off. Decisions are made
+   every cycle regardless.
+
+A swap never comes with a stall, because B's former threads in A hold their
+records at B's tag, and B's next query could overwrite them while A kept
+waiting. Since A proceeds at once, its write-back job reads exactly the lanes
+of X at B's tag.
+
+A proceed clears the ready bits of the proceeding lanes, loads the issue
+register and pushes one write-back job. A full proceed leaves the slot idle with
+its stack as it is, or split if entries remain. A partial proceed pushes a
+reconvergence entry and leaves the slot split. The issue register has one entry
+and ``iss_ready`` is not part of the decision, so proceeds come at most every
+other cycle. Write-back limits them to one per four cycles over time anyway.
+
+A stall starts the back-off, unless the slot had a commit in cycle 7 or 8. The
+slot is not eligible again until it gets an accepted commit, an arrival or a
+pop, or until 64 cycles have passed since the stall. The count is derived below.
+
+The decision counts decisions, proceeds, swaps, stalls and splits (partial
+proceeds), and every decision is a proceed or a stall.
+
+Links and tag translation
+-------------------------
+
+A result carries the tag of the slot that launched its ray, and its record is
+stored at that tag's address. After a swap, the thread that launched the ray
+runs in the partner, so the commit translates the tag. A result for tag *t* and
+lane *p* goes to *t*'s partner when *p* is in *t*'s displaced mask.
+
+Write-back reads each lane's record at its thread's tag. That is the partner for
+the lanes of X, the source for the foreign lanes, and the slot itself for the
+rest. The foreign lanes of a slot are exactly its source's displaced lanes, so
+the scoreboard keeps only an incoming flag and the source. All foreign lanes of
+a slot proceed in one job, because the slot never proceeds partly while one of
+them is traversing. When that job has read their records, a single release
+clears the slot's incoming link and the source's displaced bits. Every displaced
+mask therefore clears without help from the sequencer.
+
+Back-off
+--------
+
+A slot picked in cycle *n* is decided in cycle *n* + 5. If it stalls, the
+back-off keeps it out of the pick until cycle *n* + 70, unless it gets a commit,
+an arrival or a pop first. In any 70 consecutive picks a stalling slot
+therefore takes at most one. With 48 slots, at most 47 other slots can take
+picks in that window, so a younger slot that is fully ready is picked within 48
+cycles, and at least 22 picks in every window stay free. The bound holds up to
+64 slots, the top of the accepted range. A 16-cycle back-off would let a slot
+come back at *n* + 22, so 22 slots that kept stalling could take every pick. A
+commit ends the back-off early, but every commit is progress, and after at most
+32 commits the group has no traversing lane left and proceeds.
+
+Arrivals from the sequencer
+===========================
+
+An arrival is the first query of a new wave, a further query of some lanes of a
+wave, or a return at a reconvergence point. Its exact rules, including which
+arrivals are protocol errors, are given in *Ararat-WM interface*. An arrival is
+registered at the port, checked against the slot's state in the next cycle and
+applied from a command register in the cycle after that. At most one arrival
+takes effect per cycle, and each produces one ``seq_applied`` pulse in the next
+cycle. The sequencer launches the rays of a query only after that pulse.
+
+A first query (NEW) sets pc, makes the group and the traversing lanes equal
+to the query's mask, clears ready, makes the slot the youngest and starts its
+wait. It leaves the lane map alone. A further query (FURTHER) makes its lanes
+traversing and the current group, clears their ready bits, sets pc and starts
+the wait, and it may arrive while the slot is split. A return (RETURN) starts
+the read of the top stack entry when it is checked, and the slot is marked
+popping until the entry is loaded.
+
+A first or further query is held while the slot's displaced mask is not empty,
+while the slot has a live incoming link, or while a write-back job still has to
+read a record at the slot's tag. Otherwise its results would be steered to the
+old partner, its new lanes would be taken for foreign lanes at the next
+proceed, or its results would overwrite records that have not been sent. The
+held arrival waits in a one-entry parking register, so that arrivals for other
+slots still go on. This is what keeps a swap from deadlocking the sequencer
+port, because the partner's return that clears the hold is never stuck behind
+the held query. Since a wave's next query follows its
+own last write-back beat, a hold normally comes from a partner's or a source's
+job.
+
+Reconvergence
+=============
+
+Each slot has a stack of 16 entries in the reconvergence table. An entry is
+128 bits.
+
+==========  ======  ==============================================================
+Field       Bits    Content
+==========  ======  ==============================================================
+resume PC   31:0    pc at the split, where the lanes left behind resume
+counter     63:32   the group's wait start, restored at the pop
+active      95:64   the group at the split
+pending     127:96  the lanes left behind
+==========  ======  ==============================================================
+
+A partial proceed pushes an entry at the current depth and increments the depth.
+The proceeding lanes become the running group, the left-behind lanes stay
+traversing and keep collecting results, and the slot is split. A return pops
+the top entry. The current group becomes the entry's pending lanes, pc becomes
+the resume PC, the wait start is restored from the counter, and the slot is
+waiting again. Because the wait start is restored, a popped group whose lanes
+have been out for long can time out at its first decision.
+
+A further query on a split slot is taken as well. Its lanes become the current
+group and the slot is eligible again. Only those lanes are decided, while the
+left-behind lanes keep collecting results for their entry. This is how a group
+traces a secondary ray before it reaches its reconvergence point.
+
+Nested splits are strictly last in, first out. The following example uses one
+slot with all 32 lanes.
+
+1. The first query's group proceeds with lanes 0 to 15. Entry 0 is pushed with
+   pending lanes 16 to 31, and the depth is 1.
+2. Lanes 0 to 15 take a further query. The group proceeds with lanes 0 to 7.
+   Entry 1 is pushed with pending lanes 8 to 15, and the depth is 2.
+3. Lanes 0 to 7 reach their reconvergence point, and the return pops entry 1.
+   Lanes 8 to 15 are decided next.
+4. Lanes 8 to 15 proceed fully. The slot is split again (depth 1).
+5. The next return pops entry 0, and lanes 16 to 31 are decided.
+
+A slot can nest 16 deep. A 17th partial proceed is refused, and the slot stalls
+until its traversing lanes are ready or the group can proceed fully. A return
+for a slot whose stack is empty is a protocol error.
+
+Entries of slot ``s`` live in macro ``s / 16`` at address
+``(s mod 16) x 16 + depth``. A push is written in the cycle after the
+decision and always gets its macro. A return whose handshake is in cycle *a*
+starts its read in cycle *a* + 1, unless a push takes the same macro, in which
+case the return waits in the parking register. The popped group is loaded at
+the end of cycle *a* + 4 and can be picked in cycle *a* + 5. The active mask at
+the split is kept with the entry but is not needed by the pop.
+
+Lane-to-home map
+================
+
+The map holds, for every slot and lane position, the home wave whose registers
+the thread in that position uses. Macro ``lane / 16`` holds lane positions 0 to 15
+or 16 to 31. Address ``slot x 2 + (lane / 8) mod 2`` holds a word of
+eight 6-bit homes, with lane ``8g+k`` at bits ``[6k+5:6k]``.
+
+A swap exchanges the homes of the lanes in X between the words of A and B. This
+is a read-modify-write of both slots' words for each group that X touches. The
+updates wait in a queue of four, and a full queue drops the swap at the
+decision. One engine per macro applies them in order, in the cycles that
+write-back reads leave free. A write-back job reads its map words only after
+every update queued up to its own proceed has been written, so ``wb_home``
+always shows the swaps that came before the proceed.
+
+At every lane position the map is a permutation of the slots, because a swap
+only exchanges two entries of one position. The first query of a new wave
+therefore does not reset the slot's words. When the wave in a slot ends, each
+home that the slot names belonged to a thread of that wave that has finished,
+and no other slot names the same home at that lane position. A new wave
+initializes its registers through the map like every other access.
+
+Each word has a valid flop that the core reset clears. A word that is not valid
+reads as its own slot for all eight lanes, and the first update writes the full
+word and sets the valid flop. The map is thus defined after every reset and from
+any power-up contents of the macros.
+
+Hit records
+===========
+
+A lane's 64-bit record is stored in bank ``lane mod 16`` at address
+``tag x 2 + lane / 16``. Write-back of group ``g`` (lanes ``8g`` to ``8g+7``) reads banks
+``8 x (g mod 2)`` to ``8 x (g mod 2) + 7``, so bank ``b`` is read in beats
+``b / 8`` and ``b / 8 + 2`` and is free for writes in the other two. The 2:1 multiplexer for
+output lane position ``k`` selects bank ``k`` or bank ``k + 8``.
+
+A write-back read always wins the bank, and the write waits in the bank's
+queue. A lane's ready bit is set only when its record has been written, so
+write-back never reads a record that is still queued.
+
+Ingest
+------
+
+The ingest registers each accepted beat, checks its parity, tag and lane, and
+steers the results into the queues of their banks, oldest first. Results for
+one bank keep their order (earlier beat first, lower result index first within
+a beat). Four results of one beat can fall in one bank, and two such beats can
+follow each other. The ingest steers only the results that fit and holds the
+rest, and a one-beat skid register takes the beat that is already on its way
+while ``trv_ready`` (a flop) falls.
+
+Bank write-queue depth
+----------------------
+
+Three cases set the depth D of each bank's queue.
+
+* The worst single beat puts four results in one bank. With D of at least 4 an
+  empty queue takes it whole in the cycle it arrives. A second such beat right
+  after it waits in the head register, a third goes into the skid register and
+  ``trv_ready`` falls. A deeper queue is not needed for correctness, because
+  the ingest holds whatever does not fit.
+* Results that keep hitting one bank are limited by that bank's port to 0.5 or
+  1 a cycle, whatever the depth, so no depth makes that case sustainable.
+* The sustained rate is four results a cycle over 16 banks, 0.25 writes per
+  bank and cycle in the mean. Write-back reads a bank only for the proceeding
+  lanes, banks 0 to 7 in beats 0 and 2 and banks 8 to 15 in beats 1 and 3, so
+  even under back-to-back bursts a bank drains at least 0.5 records a cycle,
+  and 1 without write-back. A queue therefore only holds short bursts.
+
+A cycle model of the ingest and the 16 queues, with four results offered every
+cycle in uniformly random lanes and write-back running half the time in bursts
+of four beats, gives the rates below.
+
+====  ==========================================  =========================
+D     Accepted lanes per 1000 cycles (model)      Queue flops, 16 banks
+====  ==========================================  =========================
+2     3,700                                       2,272
+3     3,950                                       3,408
+4     3,995                                       4,544
+6     4,000 (less than 0.1 lost)                  6,816
+8     4,000                                       9,088
+====  ==========================================  =========================
+
+We take D = 4. It meets the worst beat in one cycle, and each step beyond it
+costs about 1,140 flops with their input multiplexers (about 2,500 cells) and
+widens every bank channel by about 6 um. An entry holds the record, the 6-bit
+tag and the lane's upper bit (71 bits), and the head entry drives the macro's
+write data directly. The RTL's fit test is more cautious than the model's,
+because it counts the room in a queue from the start of the cycle. A run of the
+ingest and the hit store alone, with full beats in random lanes, accepted 3.96
+results a cycle without write-back, 3.9 with every bank read every other cycle,
+and 3.6 with every bank read at random half the time. The workload run is the
+measure against the 4,000 lanes per 1000 cycles, and these rates are estimates
+until it reports.
+
+Write-back
+==========
+
+Every proceed pushes one job. A job sends exactly four beats, groups 0 to 3 in
+order and back to back, each with the proceeding lanes of its group, the homes
+of its eight lanes from the map and the records of the proceeding lanes. Lanes
+outside the job's mask are not read, which leaves their banks to the write
+queues. Jobs leave in the order of their proceeds, and consecutive jobs run
+back to back when the next one is ready. A job starts once every map update
+queued up to its proceed has been written. The read requests of beat *k* are
+registered in cycle *s* + 1 + *k* of a job that starts in cycle *s*, the bank
+and map macros are read in the next cycle, and the beat leaves the port in
+cycle *s* + 5 + *k*.
+
+Job queue depth
+---------------
+
+A job keeps the write-back busy for four cycles, so write-back takes one
+proceed every four cycles. At the sustained four lanes a cycle, proceeds of at
+least 16 lanes (the reset ``PROCEED_THRESHOLD``) come at most once per four
+cycles on average, so the queue only absorbs bursts, as when several slots
+become ready together at a reconvergence point or after a burst of returns. The
+issue register lets a proceed through at most every other cycle, so in a burst
+the queue gains about one job per four cycles. The queue reports room only
+while two entries are free, because the decision pipeline has a job in flight,
+and so a queue of 8 takes a run of about 14 back-to-back proceeds before
+decisions are deferred. A deeper queue would lengthen the hold on a partner's
+next query, which waits for every job ahead of the one that reads its tag (up to
+8 x 4 = 32 cycles). We take a depth of 8 jobs. A job entry holds the slot, the
+proceeding lanes, the partner and its lanes, and the source and its lanes (114
+bits), so the queue has 912 flops.
+
+Clocks
+======
+
+===========  ===================================  ==============  ===============  ===========
+Clock        Source                               1.15 GHz        1.2 GHz (ECO)    Shift
+===========  ===================================  ==============  ===============  ===========
+``clk``      compute unit clock generator         0.8695 ns       0.8333 ns        10 ns
+``axi_clk``  same generator, ``clk`` / 2          1.739 ns        1.6666 ns        10 ns
+===========  ===================================  ==============  ===============  ===========
+
+Both clocks come from one generator with their rising edges aligned. The
+constraints create both on their ports and derive the ``axi_clk`` period as
+exactly twice the core period from one variable, so paths between them are
+timed as synchronous single-core-cycle paths. That is why the ECO period of
+``axi_clk`` is 1.6666 ns and not 1.6667 ns, which would leave a 0.1 ps setup
+window on every crossing path. Both trees are balanced to the same insertion
+delay.
+
+A signal from ``axi_clk`` into ``clk`` is sampled at every core edge, so an
+AXI-domain pulse lasts two core cycles. The configuration registers are flops
+in the AXI domain, read directly by the core. A core-domain value read by the
+AXI domain is a single-core-cycle path.
+
+Resets
+======
+
+``rst_n`` resets the core domain and ``axi_rst_n`` the AXI domain. Both are
+active low and asynchronous at the pins. Each passes a two-flop synchronizer in
+its own domain and is then used as a synchronous reset, because the ASAP7 scan
+flops have no asynchronous reset. Assertion and release therefore both take two
+cycles of the domain's clock to reach the logic, and the clock must run while a
+reset is asserted.
+
+No port accepts a transfer while the logic behind it is in reset. The port
+values during each reset and in the first cycles after it are given in
+*Ararat-WM interface*.
+
+Core reset alone
+----------------
+
+Every slot becomes idle and every stack empty, the map's valid flops clear, the
+queues empty, the counters and sticky bits clear, and every valid and ready
+output of the core is low. The macros keep their contents, which are never read
+before they are written again. The configuration registers keep their values.
+AXI accesses to core-domain registers other than ``STATUS`` wait for the end of
+the core reset, and ``STATUS`` reads with its reset flag set.
+
+The block cannot tell a result of a ray launched before the reset from one
+launched after it. The traversal unit must therefore cancel every outstanding
+query and discard every held result before ``rst_n`` is released, as the
+integration notes require.
+
+AXI reset alone
+---------------
+
+The AXI slave drops every ready and valid, and the configuration registers
+return to their reset values. The core keeps running and uses the reset values
+from the cycle in which they appear, so a transfer in flight at the AXI port is
+lost, and decisions may change their thresholds in mid-stream.
+
+Modes, scan and clock gating
+============================
+
+========  =============  ============================================
+Mode      ``scan_en``    Clocks
+========  =============  ============================================
+func      0              ``clk`` and ``axi_clk`` as above
+shift     1              both at 100 MHz, in phase
+========  =============  ============================================
+
+Every flop is a scan flop (``SDFH*``, whose chains invert). There are 16 chains,
+chains 0 to 14 on ``clk`` and chain 15 on ``axi_clk``, so no chain crosses a clock and none
+needs a lockup latch. Flops are swapped to scan flops after the floorplan and
+stitched by location after global placement, and no chain ends on the first
+stage of a synchronizer. ``scan_out`` is tied low and ``scan_in`` is unread in
+the RTL, since the chains exist only in the layout.
+
+Clock gates are ``ICGx1_ASAP7_75t_L`` cells behind ``wm_clock_gate``, one per
+scoreboard slot and one per pipeline group, with the test enable on ``scan_en``
+so that every gated clock runs in shift mode.
+
+Threshold voltage
+=================
+
+LVT is the base flavour for logic, flops and clock buffers. SLVT may be used
+where timing needs it, up to 35% of the cells. The 1.15 GHz database is closed
+with SLVT under 25% of the cells, so that the ECO rounds have ten points of
+room.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is a rectangle of about 1.6:1 (width to height), fixed at RTL freeze
+from the synthesized area with scan flops and the macros at a utilization of
+60%. Utilization counts cells and macros over the core area, as sign-off does.
+The outline never grows afterwards.
+
+=======================================  ===========================
+Item                                     Area
+=======================================  ===========================
+18 ``fakeram7_128x64``, 16.72 x 21.6 um  18 x 361.2 = 6,500.7 um2
+3 ``fakeram_256x128``, 16.72 x 84.0 um   3 x 1,404.5 = 4,213.4 um2
+Standard cells (estimate)                11,000 um2
+Total                                    21,714 um2
+Core at 60%                              36,190 um2
+=======================================  ===========================
+
+At 1.6:1 the core is sqrt(36,190 / 1.6) = 150.4 um high and 240.6 um wide,
+rounded to a grid of 2.16 um that fits both the row height and the macros' M4
+pin pitch. The die adds a margin of 2.16 um on every side for the pins. The
+cell area is an estimate made before synthesis, and the first synthesis replaces
+it. It is likely low. The hit store alone synthesizes to about 22,800 cells,
+5,776 of them flops, or about 3,800 um2, and at 14,000 um2 of cells the same
+rule gives a core of 256.7 by 160.4 um.
+
+Pins
+----
+
+=======  ==========================================================================
+Edge     Ports
+=======  ==========================================================================
+West     traversal return (``trv_``)
+East     sequencer arrival (``seq_``), issue (``iss_``), register-file write-back (``wb_``)
+South    AXI4-Lite (``s_axi_``), ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``, scan (``scan_``)
+=======  ==========================================================================
+
+The west edge carries 310 pins and the east edge 737, on the horizontal layers
+M4 and M6. The 143 south pins are on M5. At 150 um of height the east pins need
+a pitch of 0.2 um, which M4 and M6 together provide with room to spare.
+
+Placement
+---------
+
+Data flows from west to east. The ingest sits against the west edge. The
+scoreboard, select and matcher form one region in the middle, laid out as slot
+slices, because the matcher reads every slot's PC and masks in every cycle and
+the picked slot is broadcast back to all of them. The decision logic sits at the
+north end of that region, below the reconvergence macros, which stand side by
+side along the north edge.
+
+The hit banks sit in the east half as eight facing pairs in two columns of four.
+Bank ``k`` (MY, pins east) faces bank ``k + 8`` (R0, pins west) across a channel
+that holds both write queues, the macro input and output registers, the hold
+buffers and the 2:1 multiplexer for write-back lane ``k``, so the 1,024 bits of
+bank output never travel far. The two map macros sit below the banks in the
+south-east, next to the write-back and issue registers, which line the east
+edge. The AXI registers sit near the south edge. Macros are placed in R0 or MY
+only, since a rotation would put their M4 pins on the wrong axis, and every
+macro keeps room for about five hold buffers per input pin on its pin side.
+
+Channel widths
+--------------
+
+A channel is as tall as its macros and its width follows from the cells it
+holds, at a local density of 70%. Flops are ``SDFHx1_ASAP7_75t_L`` (0.365 um2),
+hold buffers ``BUFx2_ASAP7_75t_L`` (0.073 um2), and the other cells are taken
+at about 0.1 um2 each. The counts come from the synthesis of ``wm_hit_store``
+alone (about 22,800 cells, 5,776 of them flops), an eighth of it per pair.
+
+========================================  ==========  ==============  ======================================
+Hit-bank channel (one pair, D = 4)        Count       Area (um2)      Note
+========================================  ==========  ==============  ======================================
+Flops                                     2 x 361     263             queue 284, address and control 13, read data 64
+Other cells                               2,128       213             queue input multiplexers, clock gates
+Hold buffers (five per input pin)         2 x 365     53              73 input pins a macro
+Total                                                 529
+Width at 70% and 21.6 um                              35 um
+Width with two 1.08 um macro halos                    37 um
+========================================  ==========  ==============  ======================================
+
+The channel therefore needs about 37 um, against the 23 um of the first
+estimate, which assumed far smaller queues. The bank region becomes
+2 x (2 x 16.72 + 37) = 141 um wide and 86.4 um high. These figures are
+estimates until the first placement, which may also show that part of the
+queue logic can sit outside the channel.
+
+A reconvergence macro has 10 address and control flops, 96 read-data flops
+(the pop does not need the active mask) and a share of the 128-bit write-data
+register that all three macros use, with 690 hold buffers, about 130 um2. Over
+its 84 um pin edge that needs a channel of about 3 um, and two macros facing
+each other share one of about 6 um. The shared write-data register keeps the
+three macros side by side. A map macro needs
+about 100 um2 over 21.6 um, a channel of about 7 um. These widths are estimates
+until the first placement.
+
+M7 reservation
+--------------
+
+The compute unit's top level reserves a third of the M7 tracks over the block
+for its texture and write-back buses. M7 is vertical with a 64 nm pitch, so a
+240.6 um wide core has 3,759 tracks, of which 1,253 belong to the parent. The
+floorplan blocks them as evenly spaced vertical stripes, 3.584 um (56 tracks)
+wide every 10.752 um (168 tracks), over the full height of the die. The period
+is two pitches of the M5 straps, and each stripe sits in the middle of the gap
+between two M5 strap pairs, so the grid's via stacks from M5 to M8 never land
+inside a stripe. That makes about 22 stripes and 1,230 tracks across the core.
+The block's LEF obstructs M7 everywhere except in these stripes, so the
+parent's router finds them free. Signals use M2
+to M7, and M8 and M9 carry power only.
+
+Power grid
+----------
+
+The standard-cell rows get M1 and M2 follow-pin rails, tied to M5 and M6
+straps at a pitch of about 5.4 um, which in turn connect to M8 and M9 straps at
+about 21.6 um. The M9 straps are the block's power pins for the parent. Every
+macro is connected through its M4 supply rails to M5 straps that cross it. The
+exact widths and pitches stand in the flow's settings and are checked against
+the IR budget below.
+
+Timing budgets
+==============
+
+Stage budget
+------------
+
+At the slow corner a flop stage at 1.2 GHz has 833 ps. Less 25 ps of
+uncertainty, about 75 ps of clock-to-Q and 30 ps of setup of an
+``SDFHx1_ASAP7_75t_L``, about 700 ps remain for logic and wire, and the 5% OCV
+derate takes another 35 ps of that. At 1.15 GHz the same stage has about 740 ps.
+The pipeline above is cut for the 1.2 GHz figure.
+
+The macros have a typical-only Liberty (218 ps clock-to-output, 50 ps setup and
+hold), so every sign-off derates them by 10%, to 240 ps and 55 ps. A read stage
+then leaves 833 - 25 - 240 - 30 = 538 ps for the wire from the macro to its
+output register, and a write stage 833 - 25 - 75 - 55 = 678 ps from the input
+register to the macro pin. The hold margin at the macro inputs at the fast
+corner is what the hold buffers in the channels are for. These figures rest on
+the typical-only macro model and are estimates.
+
+Port budgets
+------------
+
+A port's external delay is a share of the period of its own clock, counted from
+the mean clock arrival at the block's registers. The remainder, less 25 ps of
+uncertainty, is what the block has inside.
+
+==============================  =======  ==================  ==================
+Interface                       Share    External (ps)       Inside (ps)
+                                         1.15 / 1.2 GHz      1.15 / 1.2 GHz
+==============================  =======  ==================  ==================
+Traversal return (``trv_``)     40%      347.8 / 333.3       496.7 / 475.0
+Sequencer arrival (``seq_``)    45%      391.3 / 375.0       453.2 / 433.3
+Issue (``iss_``)                45%      391.3 / 375.0       453.2 / 433.3
+Write-back (``wb_``)            55%      478.2 / 458.3       366.3 / 350.0
+AXI4-Lite (``s_axi_``)          50%      869.5 / 833.3       844.5 / 808.3
+Scan and other ports, func      50%      434.8 / 416.7       409.8 / 391.7
+All ports, shift                50%      5,000               4,975
+==============================  =======  ==================  ==================
+
+The AXI row is against ``axi_clk``. The reset pins are bounded by a maximum
+delay of one core period (869.5 ps) to the first synchronizer flop. Every input
+is driven by a ``BUFx4_ASAP7_75t_L`` and every output sees 5 fF.
+
+The write-back outputs have the least room, 350 ps at 1.2 GHz for clock-to-Q,
+wire and output buffer. That is why their registers line the east edge. A path
+from an input port to an output port would get 833 - 375 - 375 - 25 = 58 ps at
+1.2 GHz on the sequencer interface, so every ready and valid output, and every
+other output as well, is driven straight from a flop.
+
+Static IR drop
+==============
+
+The specification's limit on static drop is 3% per rail, and it covers
+the whole path from the chip's supply to a cell, since the drops of the levels
+add. The block takes half of it, 1.5% per rail from its M9 power pins to any
+cell or macro pin (9.5 mV at 0.63 V), and leaves the other 1.5% to the
+compute unit and the chip above its pins. The macros are assumed to draw
+1.5 mW per ``fakeram7_128x64`` and 3 mW per ``fakeram_256x128``, 36 mW for the
+21 macros. The logic's share comes from the power analysis with the activity of
+the sustained workload.
+
+Timing ECO to 1.2 GHz
+=====================
+
+The 1.15 GHz routed database is signed off and kept as it is. Each ECO round is
+a script in ``eco/`` that reads that database and the sign-off parasitics,
+resizes cells, swaps Vt, adds buffers or moves cells, and routes incrementally.
+The rules are these.
+
+* The RTL, the macro placement, the pins, the outline and the clock tree stay
+  frozen. Any RTL or test change is a patch in ``eco/`` that make applies to a
+  copy.
+* At most three rounds, and at most 5% of the instances touched over all
+  rounds (about 4,000 at 80,000 cells).
+* SLVT stays at or under 35% of the cells.
+* Every round is proved equivalent to the frozen RTL and signed off again with
+  the same limits, a ``[frozen]`` table and its own 1.2 GHz clock entry, with
+  ``axi_clk`` at 1.6666 ns.
+* Each round records its WNS, TNS, hold and instances changed.
+
+Estimates
+=========
+
+Several figures above rest on estimates and are replaced as data comes in.
+
+* The cell area and the outline, until the first synthesis of the whole block.
+* The channel widths, until the first placement.
+* The accepted rates of the bank queues, until the workload run reports.
+* Every macro timing figure, because the macro model is typical only.
+* The static IR drop, until the power analysis with the workload's activity.
