@@ -1,0 +1,1910 @@
+// Self-checking top-level testbench of the wave manager
+
+`timescale 1ns/1ps
+
+module ararat_wm_tb;
+
+  import wm_ref_pkg::*;
+
+  // Clocks
+
+  real period_ns = 0.8695;
+  logic clk = 1'b0;
+  logic axi_clk = 1'b0;
+  longint cycle = 0;
+  realtime posedge_time = 0;
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    forever begin
+      #(period_ns / 2.0);
+      clk = 1'b1;
+      axi_clk = ~axi_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // Device under test
+
+  logic rst_n = 1'b0;
+  logic axi_rst_n = 1'b0;
+  logic trv_valid = 1'b0;
+  logic trv_ready;
+  logic [3:0] trv_lane_valid = '0;
+  logic [303:0] trv_result = '0;
+  logic seq_valid = 1'b0;
+  logic seq_ready;
+  logic [1:0] seq_kind = '0;
+  logic [5:0] seq_wave = '0;
+  logic [31:0] seq_pc = '0;
+  logic [31:0] seq_mask = '0;
+  logic seq_applied;
+  logic [5:0] seq_applied_wave;
+  logic iss_valid;
+  logic iss_ready = 1'b0;
+  logic [5:0] iss_wave;
+  logic [31:0] iss_pc;
+  logic [31:0] iss_mask;
+  logic iss_swap;
+  logic [5:0] iss_partner;
+  logic wb_valid;
+  logic [5:0] wb_wave;
+  logic [1:0] wb_group;
+  logic [7:0] wb_lane_mask;
+  logic [47:0] wb_home;
+  logic [511:0] wb_data;
+  logic s_axi_awvalid = 1'b0;
+  logic s_axi_awready;
+  logic [11:0] s_axi_awaddr = '0;
+  logic s_axi_wvalid = 1'b0;
+  logic s_axi_wready;
+  logic [31:0] s_axi_wdata = '0;
+  logic [3:0] s_axi_wstrb = '0;
+  logic s_axi_bvalid;
+  logic s_axi_bready = 1'b0;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_arvalid = 1'b0;
+  logic s_axi_arready;
+  logic [11:0] s_axi_araddr = '0;
+  logic s_axi_rvalid;
+  logic s_axi_rready = 1'b0;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic scan_en = 1'b0;
+  logic [15:0] scan_in = '0;
+  logic [15:0] scan_out;
+
+  ararat_wm dut (
+    .clk(clk),
+    .axi_clk(axi_clk),
+    .rst_n(rst_n),
+    .axi_rst_n(axi_rst_n),
+    .trv_valid(trv_valid),
+    .trv_ready(trv_ready),
+    .trv_lane_valid(trv_lane_valid),
+    .trv_result(trv_result),
+    .seq_valid(seq_valid),
+    .seq_ready(seq_ready),
+    .seq_kind(seq_kind),
+    .seq_wave(seq_wave),
+    .seq_pc(seq_pc),
+    .seq_mask(seq_mask),
+    .seq_applied(seq_applied),
+    .seq_applied_wave(seq_applied_wave),
+    .iss_valid(iss_valid),
+    .iss_ready(iss_ready),
+    .iss_wave(iss_wave),
+    .iss_pc(iss_pc),
+    .iss_mask(iss_mask),
+    .iss_swap(iss_swap),
+    .iss_partner(iss_partner),
+    .wb_valid(wb_valid),
+    .wb_wave(wb_wave),
+    .wb_group(wb_group),
+    .wb_lane_mask(wb_lane_mask),
+    .wb_home(wb_home),
+    .wb_data(wb_data),
+    .s_axi_awvalid(s_axi_awvalid),
+    .s_axi_awready(s_axi_awready),
+    .s_axi_awaddr(s_axi_awaddr),
+    .s_axi_wvalid(s_axi_wvalid),
+    .s_axi_wready(s_axi_wready),
+    .s_axi_wdata(s_axi_wdata),
+    .s_axi_wstrb(s_axi_wstrb),
+    .s_axi_bvalid(s_axi_bvalid),
+    .s_axi_bready(s_axi_bready),
+    .s_axi_bresp(s_axi_bresp),
+    .s_axi_arvalid(s_axi_arvalid),
+    .s_axi_arready(s_axi_arready),
+    .s_axi_araddr(s_axi_araddr),
+    .s_axi_rvalid(s_axi_rvalid),
+    .s_axi_rready(s_axi_rready),
+    .s_axi_rdata(s_axi_rdata),
+    .s_axi_rresp(s_axi_rresp),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // Register map
+
+  localparam logic [11:0] REG_ID = 12'h000;
+  localparam logic [11:0] REG_PARAMS = 12'h004;
+  localparam logic [11:0] REG_CTRL = 12'h010;
+  localparam logic [11:0] REG_MIN_GAIN = 12'h014;
+  localparam logic [11:0] REG_THRESHOLD = 12'h018;
+  localparam logic [11:0] REG_TIMEOUT = 12'h01C;
+  localparam logic [11:0] REG_STATUS = 12'h020;
+  localparam logic [11:0] REG_PARITY_ERRORS = 12'h024;
+  localparam logic [11:0] REG_PROTOCOL_ERRORS = 12'h028;
+  localparam logic [11:0] REG_RESULTS = 12'h030;
+  localparam logic [11:0] REG_DECISIONS = 12'h034;
+  localparam logic [11:0] REG_PROCEEDS = 12'h038;
+  localparam logic [11:0] REG_SWAPS = 12'h03C;
+  localparam logic [11:0] REG_STALLS = 12'h040;
+  localparam logic [11:0] REG_SPLITS = 12'h044;
+
+  localparam logic [1:0] RESP_OKAY = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  localparam longint NEVER = 64'h7fff_ffff_ffff_ffff;
+
+  wm_ref_model model;
+  string test_name = "workload";
+  int seed = 1;
+  bit verbose = 0;
+  int slots = 48;
+  longint watchdog_limit = 60000;
+
+  // Random numbers, the same in every simulator
+
+  int unsigned rng_state = 32'h2545_f491;
+
+  function automatic int unsigned rnd();
+    rng_state ^= rng_state << 13;
+    rng_state ^= rng_state >> 17;
+    rng_state ^= rng_state << 5;
+    return rng_state;
+  endfunction
+
+  function automatic int rnd_range(int low, int high);
+    return low + int'(rnd() % (high - low + 1));
+  endfunction
+
+  function automatic bit chance(int percent);
+    return int'(rnd() % 100) < percent;
+  endfunction
+
+  function automatic void fail(string message);
+    model.fail(message);
+  endfunction
+
+  function automatic logic [31:0] lane_range(int low, int high);
+    logic [31:0] mask = '0;
+    for (int p = low; p <= high; p++)
+      mask[p] = 1'b1;
+    return mask;
+  endfunction
+
+  // Traversal unit model
+
+  typedef struct {
+    int id;
+    longint due;
+  } pending_ray_t;
+
+  localparam int BEAT_NORMAL = 0;
+  localparam int BEAT_PARITY = 1;
+  localparam int BEAT_PROTOCOL = 2;
+
+  typedef struct {
+    logic [3:0] lane_valid;
+    logic [75:0] word[4];
+    int id[4];
+    int kind[4];
+  } beat_t;
+
+  pending_ray_t pool[$];
+  beat_t beat_q[$];
+  beat_t current_beat;
+  bit beat_shown = 0;
+  bit hold_rays = 0;
+  int delay_min = 8;
+  int delay_max = 90;
+  int jitter_max = 20;
+  int trv_gap_percent = 0;
+  longint last_accept[MAX_SLOTS];
+  longint accepted_lanes = 0;
+  longint trv_stall_cycles = 0;
+
+  logic drv_trv_valid = 1'b0;
+  logic [3:0] drv_lane_valid = '0;
+  logic [303:0] drv_result = '0;
+
+  function automatic void release_rays(int tag, logic [31:0] lanes, longint due);
+    foreach (pool[i])
+      if (model.rays[pool[i].id].tag == tag && lanes[model.rays[pool[i].id].lane])
+        pool[i].due = due;
+  endfunction
+
+  function automatic int take_ray(int tag, int lane);
+    foreach (pool[i])
+      if (model.rays[pool[i].id].tag == tag && model.rays[pool[i].id].lane == lane) begin
+        int id = pool[i].id;
+        pool.delete(i);
+        return id;
+      end
+    fail($sformatf("bench has no ray out on slot %0d lane %0d", tag, lane));
+    return 0;
+  endfunction
+
+  function automatic void queue_beat(int ids[4], int count);
+    beat_t beat;
+    beat.lane_valid = '0;
+    for (int i = 0; i < 4; i++) begin
+      beat.word[i] = '0;
+      beat.id[i] = 0;
+      beat.kind[i] = BEAT_NORMAL;
+      if (i < count && ids[i] != 0) begin
+        beat.lane_valid[i] = 1'b1;
+        beat.id[i] = ids[i];
+        beat.word[i] = model.result_word(ids[i]);
+      end
+    end
+    beat_q.push_back(beat);
+  endfunction
+
+  // Queue every outstanding ray of a slot as explicit beats in random lane order
+  function automatic void queue_slot_beats(int tag, logic [31:0] lanes);
+    int ids[$];
+    int four[4];
+    for (int p = 0; p < LANES; p++)
+      if (lanes[p])
+        ids.push_back(take_ray(tag, p));
+    ids.shuffle();
+    while (ids.size() > 0) begin
+      int n = 0;
+      for (int i = 0; i < 4; i++) begin
+        four[i] = 0;
+        if (ids.size() > 0) begin
+          four[i] = ids.pop_front();
+          n++;
+        end
+      end
+      queue_beat(four, n);
+    end
+  endfunction
+
+  function automatic void build_beat();
+    int candidates[$];
+    int order[$] = '{0, 1, 2, 3};
+    if (beat_q.size() > 0) begin
+      current_beat = beat_q.pop_front();
+      beat_shown = 1;
+      return;
+    end
+    beat_shown = 0;
+    if (trv_gap_percent > 0 && chance(trv_gap_percent))
+      return;
+    foreach (pool[i]) begin
+      if (pool[i].due <= cycle)
+        candidates.push_back(i);
+      if (candidates.size() >= 12)
+        break;
+    end
+    if (candidates.size() == 0)
+      return;
+    candidates.shuffle();
+    while (candidates.size() > 4)
+      void'(candidates.pop_back());
+    candidates.rsort();
+    order.shuffle();
+    current_beat.lane_valid = '0;
+    for (int i = 0; i < 4; i++) begin
+      current_beat.word[i] = '0;
+      current_beat.id[i] = 0;
+      current_beat.kind[i] = BEAT_NORMAL;
+    end
+    foreach (candidates[k]) begin
+      int id = pool[candidates[k]].id;
+      int position = order[k];
+      pool.delete(candidates[k]);
+      current_beat.lane_valid[position] = 1'b1;
+      current_beat.id[position] = id;
+      current_beat.word[position] = model.result_word(id);
+    end
+    beat_shown = 1;
+  endfunction
+
+  function automatic void drive_beat();
+    drv_trv_valid = beat_shown;
+    drv_lane_valid = beat_shown ? current_beat.lane_valid : 4'b0;
+    for (int i = 0; i < 4; i++)
+      drv_result[76*i +: 76] = beat_shown ? current_beat.word[i] : 76'b0;
+  endfunction
+
+  // Sequencer model
+
+  typedef struct {
+    int kind;
+    int wave;
+    logic [31:0] pc;
+    logic [31:0] mask;
+  } arrival_t;
+
+  localparam int SQ_FREE = 0;
+  localparam int SQ_ARRIVING = 1;
+  localparam int SQ_WAITING = 2;
+  localparam int SQ_RUNNING = 3;
+  localparam int SQ_EXECUTING = 4;
+
+  arrival_t arrival_q[$];
+  arrival_t inflight[MAX_SLOTS][$];
+  arrival_t current_arrival;
+  bit arrival_shown = 0;
+  longint arrivals_accepted = 0;
+  longint arrivals_applied = 0;
+
+  int sq_state[MAX_SLOTS];
+  logic [31:0] sq_running[MAX_SLOTS];
+  bit sq_taken[MAX_SLOTS];
+  bit sq_written[MAX_SLOTS];
+  longint sq_exec_end[MAX_SLOTS];
+  int sq_budget[MAX_SLOTS];
+  int sq_kernel[MAX_SLOTS];
+  int sq_step[MAX_SLOTS];
+  bit short_rays[MAX_SLOTS];
+  longint applied_at[MAX_SLOTS];
+  longint arrival_taken_at[MAX_SLOTS];
+
+  bit auto_sequencer = 0;
+  bit auto_launch = 0;
+  int new_percent = 20;
+  int return_percent = 50;
+  int exec_min = 2;
+  int exec_max = 16;
+  int kernels = 2;
+
+  logic drv_seq_valid = 1'b0;
+  logic [1:0] drv_seq_kind = '0;
+  logic [5:0] drv_seq_wave = '0;
+  logic [31:0] drv_seq_pc = '0;
+  logic [31:0] drv_seq_mask = '0;
+
+  function automatic logic [31:0] program_pc(int kernel, int step);
+    return 32'h0040_0000 + 32'(kernel) * 32'h1000 + 32'(step) * 4;
+  endfunction
+
+  function automatic void send_arrival(int kind, int wave, logic [31:0] pc, logic [31:0] mask);
+    arrival_t a;
+    a.kind = kind;
+    a.wave = wave;
+    a.pc = pc;
+    a.mask = mask;
+    arrival_q.push_back(a);
+    if (wave < MAX_SLOTS)
+      sq_state[wave] = SQ_ARRIVING;
+  endfunction
+
+  function automatic bit arrival_pending(int wave);
+    if (inflight[wave].size() != 0)
+      return 1;
+    if (arrival_shown && current_arrival.wave == wave)
+      return 1;
+    foreach (arrival_q[i])
+      if (arrival_q[i].wave == wave)
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic void launch_query(int wave, logic [31:0] pc, logic [31:0] mask);
+    longint base = cycle + rnd_range(delay_min, delay_max);
+    for (int p = 0; p < LANES; p++)
+      if (mask[p]) begin
+        pending_ray_t entry;
+        entry.id = model.launch(wave, p, pc, rnd(), 4'(rnd()));
+        if (hold_rays)
+          entry.due = NEVER;
+        else if (short_rays[wave])
+          entry.due = cycle + 1;
+        else
+          entry.due = base + rnd_range(0, jitter_max);
+        pool.push_back(entry);
+      end
+  endfunction
+
+  function automatic void on_applied(int wave);
+    arrival_t a;
+    bit legal;
+    if (wave >= MAX_SLOTS || inflight[wave].size() == 0) begin
+      fail($sformatf("seq_applied for wave %0d, which has no arrival outstanding", wave));
+      return;
+    end
+    a = inflight[wave].pop_front();
+    arrivals_applied++;
+    if (verbose)
+      $display("TRACE %0d applied kind %0d wave %0d pc %h mask %h", cycle, a.kind, wave, a.pc, a.mask);
+    applied_at[wave] = cycle;
+    legal = model.applied(a.kind, wave, a.pc, a.mask);
+    if (legal && (a.kind == KIND_NEW || a.kind == KIND_FURTHER))
+      launch_query(wave, a.pc, a.mask);
+    sq_state[wave] = legal ? SQ_WAITING : SQ_FREE;
+  endfunction
+
+  // Issue and write-back observation
+
+  typedef struct {
+    longint cycle;
+    int wave;
+    logic [31:0] pc;
+    logic [31:0] mask;
+    bit swap;
+    int partner;
+  } issue_t;
+
+  issue_t issue_log[$];
+  bit iss_held = 0;
+  issue_t held_issue;
+  int issue_count[MAX_SLOTS];
+  int burst_count[MAX_SLOTS];
+  longint issue_cycle[MAX_SLOTS];
+  int iss_ready_percent = 100;
+  bit iss_ready_forced_low = 0;
+  logic drv_iss_ready = 1'b1;
+
+  // Workload window
+  bit window = 0;
+  longint window_cycles = 0;
+  longint window_lanes = 0;
+  longint window_beats = 0;
+  longint window_burst_cycles = 0;
+  longint window_masked_lanes = 0;
+  longint burst_first = 0;
+  longint window_start = 0;
+  longint window_short_offers = 0;
+  longint window_waiting_slots = 0;
+
+  // Core reset state seen by the bench
+  bit core_reset_active = 0;
+  bit core_reset_released = 1;
+  int core_reset_cycles = 0;
+  bit checks_on = 0;
+
+  function automatic void on_issue();
+    issue_t i;
+    i.cycle = cycle;
+    i.wave = iss_wave;
+    i.pc = iss_pc;
+    i.mask = iss_mask;
+    i.swap = iss_swap;
+    i.partner = iss_partner;
+    if (verbose)
+      $display("TRACE %0d issue wave %0d pc %h mask %h swap %0d partner %0d", cycle, iss_wave, iss_pc, iss_mask,
+               iss_swap, iss_partner);
+    model.issue(iss_wave, iss_pc, iss_mask, iss_swap, iss_partner);
+    issue_log.push_back(i);
+    if (issue_log.size() > 256)
+      void'(issue_log.pop_front());
+    held_issue = i;
+    if (iss_wave < MAX_SLOTS) begin
+      issue_count[iss_wave]++;
+      issue_cycle[iss_wave] = cycle;
+      sq_state[iss_wave] = SQ_RUNNING;
+      sq_running[iss_wave] = iss_mask;
+      sq_taken[iss_wave] = 0;
+      sq_written[iss_wave] = 0;
+    end
+  endfunction
+
+  function automatic void running_done(int wave);
+    if (sq_state[wave] == SQ_RUNNING && sq_taken[wave] && sq_written[wave]) begin
+      sq_state[wave] = SQ_EXECUTING;
+      sq_exec_end[wave] = cycle + rnd_range(exec_min, exec_max);
+      if (!auto_sequencer && model.stack[wave].size() == 0)
+        sq_state[wave] = SQ_FREE;
+    end
+  endfunction
+
+  function automatic void auto_step();
+    for (int w = 0; w < slots; w++) begin
+      if (sq_state[w] == SQ_EXECUTING && cycle >= sq_exec_end[w]) begin
+        int depth = model.stack[w].size();
+        if (depth > 0 && (!auto_launch || chance(return_percent) || depth >= 4 || sq_budget[w] <= 0)) begin
+          send_arrival(KIND_RETURN, w, model.stack[w][depth - 1].pc, '0);
+        end else if (auto_launch && sq_budget[w] > 0) begin
+          logic [31:0] mask = sq_running[w];
+          if (chance(15)) begin
+            mask = mask & rnd();
+            if (mask == 0)
+              mask = sq_running[w];
+          end
+          sq_budget[w]--;
+          sq_step[w]++;
+          send_arrival(KIND_FURTHER, w, program_pc(sq_kernel[w], sq_step[w]), mask);
+        end else if (depth == 0) begin
+          sq_state[w] = SQ_FREE;
+        end
+      end else if (sq_state[w] == SQ_FREE && auto_launch && model.slot_idle(w) &&
+                   !arrival_pending(w) && chance(new_percent)) begin
+        logic [31:0] mask = chance(80) ? 32'hffff_ffff : rnd();
+        if (mask == 0)
+          mask = 32'h0000_ffff;
+        sq_kernel[w] = rnd_range(0, kernels - 1);
+        sq_step[w] = 0;
+        sq_budget[w] = rnd_range(1, 5);
+        send_arrival(KIND_NEW, w, program_pc(sq_kernel[w], 0), mask);
+      end
+    end
+  endfunction
+
+  function automatic void clear_sequencer();
+    arrival_q.delete();
+    arrival_shown = 0;
+    for (int w = 0; w < MAX_SLOTS; w++) begin
+      inflight[w].delete();
+      sq_state[w] = SQ_FREE;
+      sq_running[w] = '0;
+      short_rays[w] = 0;
+    end
+    pool.delete();
+    beat_q.delete();
+    beat_shown = 0;
+    iss_held = 0;
+    arrivals_applied = arrivals_accepted;
+  endfunction
+
+  // Core clock: sample the ports, feed the model, choose the next inputs
+
+  always @(posedge clk) begin
+    posedge_time = $realtime;
+    cycle++;
+    model.tick(cycle);
+    if (cycle > watchdog_limit) begin
+      fail($sformatf("watchdog: test %s still running at cycle %0d", test_name, cycle));
+      finish_run();
+    end
+    if (core_reset_active) begin
+      core_reset_cycles++;
+      if (core_reset_cycles > 5 && (trv_ready !== 1'b0 || seq_ready !== 1'b0 || iss_valid !== 1'b0 ||
+                                    wb_valid !== 1'b0 || seq_applied !== 1'b0))
+        fail("a core output is not low while rst_n is asserted");
+    end else begin
+      core_step();
+    end
+  end
+
+  function automatic void core_step();
+    if (checks_on) begin
+      if ($isunknown({trv_ready, seq_ready, seq_applied, iss_valid, wb_valid}))
+        fail("a core valid or ready output is unknown");
+      if (seq_applied === 1'b1 && $isunknown(seq_applied_wave))
+        fail("seq_applied_wave is unknown");
+      if (iss_valid === 1'b1 && $isunknown({iss_wave, iss_pc, iss_mask, iss_swap, iss_partner}))
+        fail("an iss_* field is unknown while iss_valid is high");
+      if (wb_valid === 1'b1 && $isunknown({wb_wave, wb_group, wb_lane_mask, wb_home, wb_data}))
+        fail("a wb_* field is unknown while wb_valid is high");
+    end
+
+    // Traversal return
+    if (trv_valid && trv_ready) begin
+      for (int i = 0; i < 4; i++)
+        if (current_beat.lane_valid[i]) begin
+          case (current_beat.kind[i])
+            BEAT_NORMAL: begin
+              if (verbose)
+                $display("TRACE %0d result slot %0d lane %0d ray %0d", cycle, model.rays[current_beat.id[i]].tag,
+                         model.rays[current_beat.id[i]].lane, current_beat.id[i]);
+              model.accept(current_beat.id[i]);
+              last_accept[model.rays[current_beat.id[i]].tag] = cycle;
+              accepted_lanes++;
+              if (window)
+                window_lanes++;
+            end
+            BEAT_PARITY: model.expect_parity_drop();
+            default: model.expect_protocol_drop();
+          endcase
+        end
+      beat_shown = 0;
+    end else if (trv_valid) begin
+      trv_stall_cycles++;
+    end
+
+    // Arrivals
+    if (seq_valid && seq_ready) begin
+      inflight[current_arrival.wave].push_back(current_arrival);
+      arrival_taken_at[current_arrival.wave] = cycle;
+      arrivals_accepted++;
+      arrival_shown = 0;
+    end
+    if (seq_applied)
+      on_applied(seq_applied_wave);
+
+    // Issue
+    if (iss_valid) begin
+      if (!iss_held) begin
+        on_issue();
+      end else if (iss_wave != held_issue.wave || iss_pc != held_issue.pc || iss_mask != held_issue.mask ||
+                   iss_swap != held_issue.swap || iss_partner != held_issue.partner) begin
+        fail("iss_* changed while iss_valid waited for iss_ready");
+      end
+      if (iss_ready) begin
+        iss_held = 0;
+        if (iss_wave < MAX_SLOTS) begin
+          sq_taken[iss_wave] = 1;
+          running_done(iss_wave);
+        end
+      end else begin
+        iss_held = 1;
+      end
+    end else begin
+      if (iss_held)
+        fail("iss_valid fell before iss_ready");
+      iss_held = 0;
+    end
+
+    // Write-back
+    if (wb_valid) begin
+      if (wb_group == 0)
+        burst_first = cycle;
+      model.wb_beat(wb_wave, wb_group, wb_lane_mask, wb_home, wb_data);
+      if (window && wb_group == 3 && burst_first > window_start) begin
+        window_beats += 4;
+        window_burst_cycles += cycle - burst_first + 1;
+      end
+      if (window)
+        for (int k = 0; k < 8; k++)
+          window_masked_lanes += wb_lane_mask[k];
+    end
+    while (model.completed.size() > 0) begin
+      decision_t d = model.completed.pop_front();
+      burst_count[d.wave]++;
+      sq_written[d.wave] = 1;
+      running_done(d.wave);
+    end
+
+    if (window) begin
+      window_cycles++;
+      if (!(trv_valid && trv_lane_valid == 4'hf))
+        window_short_offers++;
+      for (int w = 0; w < slots; w++)
+        if (model.group[w] != 0)
+          window_waiting_slots++;
+    end
+
+    // Next inputs
+    if (auto_sequencer)
+      auto_step();
+    if (!beat_shown)
+      build_beat();
+    drive_beat();
+    if (!arrival_shown && arrival_q.size() > 0) begin
+      current_arrival = arrival_q.pop_front();
+      arrival_shown = 1;
+    end
+    drv_seq_valid = arrival_shown;
+    drv_seq_kind = arrival_shown ? 2'(current_arrival.kind) : 2'b0;
+    drv_seq_wave = arrival_shown ? 6'(current_arrival.wave) : 6'b0;
+    drv_seq_pc = arrival_shown ? current_arrival.pc : 32'b0;
+    drv_seq_mask = arrival_shown ? current_arrival.mask : 32'b0;
+    drv_iss_ready = !iss_ready_forced_low && chance(iss_ready_percent);
+  endfunction
+
+  // Core inputs change at the falling edge, so that a combinational path to an output shows.
+  always @(negedge clk) begin
+    if (core_reset_active) begin
+      trv_valid <= 1'b0;
+      trv_lane_valid <= '0;
+      seq_valid <= 1'b0;
+    end else begin
+      trv_valid <= drv_trv_valid;
+      trv_lane_valid <= drv_lane_valid;
+      trv_result <= drv_result;
+      seq_valid <= drv_seq_valid;
+      seq_kind <= drv_seq_kind;
+      seq_wave <= drv_seq_wave;
+      seq_pc <= drv_seq_pc;
+      seq_mask <= drv_seq_mask;
+    end
+    iss_ready <= drv_iss_ready;
+  end
+
+  // Every output comes from a flop, so it changes only at a rising clock edge.
+  always @(trv_ready or seq_ready or seq_applied or seq_applied_wave or iss_valid or iss_wave or iss_pc or
+           iss_mask or iss_swap or iss_partner or wb_valid or wb_wave or wb_group or wb_lane_mask or
+           wb_home or wb_data or s_axi_awready or s_axi_wready or s_axi_bvalid or s_axi_bresp or
+           s_axi_arready or s_axi_rvalid or s_axi_rdata or s_axi_rresp)
+    if (checks_on && $realtime != posedge_time)
+      fail("an output changed between clock edges");
+
+  // AXI4-Lite master
+
+  bit axi_reset_active = 0;
+  int axi_expect_response = 0;
+
+  always @(posedge axi_clk) begin
+    if (checks_on && !axi_reset_active) begin
+      if ($isunknown({s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_arready, s_axi_rvalid}))
+        fail("an AXI valid or ready output is unknown");
+      if ((s_axi_bvalid || s_axi_rvalid) && axi_expect_response == 0)
+        fail("AXI response without a request");
+      if ((s_axi_bvalid === 1'b1 && $isunknown(s_axi_bresp)) ||
+          (s_axi_rvalid === 1'b1 && $isunknown({s_axi_rdata, s_axi_rresp})))
+        fail("an AXI response field is unknown");
+    end
+  end
+
+  task automatic axi_write(input logic [11:0] address, input logic [31:0] data, input logic [3:0] strobe,
+                           output logic [1:0] resp, input int wait_limit = 400);
+    bit address_done = 0;
+    bit data_done = 0;
+    int waited = 0;
+    axi_expect_response++;
+    @(negedge clk);
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = address;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = data;
+    s_axi_wstrb = strobe;
+    s_axi_bready = 1'b1;
+    resp = 2'bxx;
+    forever begin
+      @(posedge axi_clk);
+      if (s_axi_awvalid && s_axi_awready)
+        address_done = 1;
+      if (s_axi_wvalid && s_axi_wready)
+        data_done = 1;
+      if (s_axi_bvalid && s_axi_bready) begin
+        if (!(address_done && data_done))
+          fail($sformatf("AXI write response to %h before its address and data were taken", address));
+        resp = s_axi_bresp;
+        break;
+      end
+      waited++;
+      if (waited > wait_limit) begin
+        fail($sformatf("AXI write to %h got no response", address));
+        break;
+      end
+      @(negedge clk);
+      if (address_done)
+        s_axi_awvalid = 1'b0;
+      if (data_done)
+        s_axi_wvalid = 1'b0;
+    end
+    @(negedge clk);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    axi_expect_response--;
+  endtask
+
+  task automatic axi_read(input logic [11:0] address, output logic [31:0] data, output logic [1:0] resp,
+                          input int wait_limit = 400);
+    bit address_done = 0;
+    int waited = 0;
+    axi_expect_response++;
+    @(negedge clk);
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = address;
+    s_axi_rready = 1'b1;
+    data = 'x;
+    resp = 2'bxx;
+    forever begin
+      @(posedge axi_clk);
+      if (s_axi_arvalid && s_axi_arready)
+        address_done = 1;
+      if (s_axi_rvalid && s_axi_rready) begin
+        if (!address_done)
+          fail($sformatf("AXI read data from %h before its address was taken", address));
+        data = s_axi_rdata;
+        resp = s_axi_rresp;
+        break;
+      end
+      waited++;
+      if (waited > wait_limit) begin
+        fail($sformatf("AXI read of %h got no response", address));
+        break;
+      end
+      @(negedge clk);
+      if (address_done)
+        s_axi_arvalid = 1'b0;
+    end
+    @(negedge clk);
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+    axi_expect_response--;
+  endtask
+
+  task automatic write_reg(input logic [11:0] address, input logic [31:0] data);
+    logic [1:0] resp;
+    axi_write(address, data, 4'hf, resp);
+    if (resp !== RESP_OKAY)
+      fail($sformatf("AXI write to %h answered %b", address, resp));
+  endtask
+
+  task automatic read_reg(input logic [11:0] address, output logic [31:0] data);
+    logic [1:0] resp;
+    axi_read(address, data, resp);
+    if (resp !== RESP_OKAY)
+      fail($sformatf("AXI read of %h answered %b", address, resp));
+  endtask
+
+  task automatic expect_reg(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] data;
+    read_reg(address, data);
+    if (data !== expected)
+      fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
+  endtask
+
+  task automatic set_config(input bit swap_enable, input int min_gain, input int threshold, input int timeout);
+    model.cfg_writing = 1;
+    write_reg(REG_CTRL, {31'b0, swap_enable});
+    write_reg(REG_MIN_GAIN, min_gain);
+    write_reg(REG_THRESHOLD, threshold);
+    write_reg(REG_TIMEOUT, timeout);
+    model.set_config(swap_enable, min_gain, threshold, timeout);
+    wait_cycles(4);
+  endtask
+
+  // Waiting
+
+  task automatic wait_cycles(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_applied(input int wave, input int limit = 2000);
+    int waited = 0;
+    while (arrival_pending(wave)) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("arrival for wave %0d not applied after %0d cycles", wave, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_issues(input int wave, input int count, input int limit = 2000);
+    int waited = 0;
+    while (issue_count[wave] < count) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("wave %0d not issued after %0d cycles", wave, limit));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_bursts(input int wave, input int count, input int limit = 2000);
+    int waited = 0;
+    while (burst_count[wave] < count) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("write-back of wave %0d missing after %0d cycles", wave, limit));
+        return;
+      end
+    end
+  endtask
+
+  function automatic bit quiet();
+    if (arrival_q.size() != 0 || arrival_shown || pool.size() != 0 || beat_q.size() != 0 || beat_shown)
+      return 0;
+    if (model.decisions.size() != 0 || model.burst_active || iss_held)
+      return 0;
+    for (int w = 0; w < slots; w++)
+      if (inflight[w].size() != 0 || model.group[w] != 0 || model.stack[w].size() != 0 ||
+          sq_state[w] == SQ_RUNNING || sq_state[w] == SQ_EXECUTING || sq_state[w] == SQ_ARRIVING)
+        return 0;
+    return 1;
+  endfunction
+
+  task automatic wait_quiet(input int limit);
+    int waited = 0;
+    while (!quiet()) begin
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("traffic did not drain in %0d cycles (%0d rays out, %0d decisions unwritten)",
+                       limit, pool.size(), model.decisions.size()));
+        for (int w = 0; w < slots; w++)
+          if (model.group[w] != 0 || model.stack[w].size() != 0 || sq_state[w] != SQ_FREE)
+            $display("INFO slot %0d group %h ready %h depth %0d state %0d", w, model.group[w],
+                     model.ready_mask(w), model.stack[w].size(), sq_state[w]);
+        model.report_unissued();
+        return;
+      end
+    end
+    if (model.unissued_results() != 0)
+      model.report_unissued();
+  endtask
+
+  // Resets
+
+  task automatic core_reset_pulse(input int length);
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_reset_active = 1;
+    core_reset_cycles = 0;
+    // The traversal unit cancels every query and the sequencer drops its waves.
+    clear_sequencer();
+    drv_trv_valid = 1'b0;
+    drv_seq_valid = 1'b0;
+    wait_cycles(3);
+    model.core_reset();
+    wait_cycles(length);
+    @(negedge clk);
+    rst_n = 1'b1;
+    core_reset_active = 0;
+  endtask
+
+  task automatic check_counters(input string what, input bit exact_swaps = 0);
+    logic [31:0] results, decisions, proceeds, swaps, stalls, splits, parity, protocol, status;
+    read_reg(REG_RESULTS, results);
+    read_reg(REG_PROCEEDS, proceeds);
+    read_reg(REG_SPLITS, splits);
+    read_reg(REG_SWAPS, swaps);
+    read_reg(REG_DECISIONS, decisions);
+    read_reg(REG_STALLS, stalls);
+    read_reg(REG_PARITY_ERRORS, parity);
+    read_reg(REG_PROTOCOL_ERRORS, protocol);
+    read_reg(REG_STATUS, status);
+    $display("INFO %s: results %0d proceeds %0d splits %0d swaps %0d decisions %0d stalls %0d", what,
+             results, proceeds, splits, swaps, decisions, stalls);
+    if (results != 32'(model.n_results))
+      fail($sformatf("%s: RESULTS %0d, expected %0d", what, results, model.n_results));
+    if (proceeds != 32'(model.n_proceeds))
+      fail($sformatf("%s: PROCEEDS %0d, expected %0d", what, proceeds, model.n_proceeds));
+    if (splits != 32'(model.n_splits))
+      fail($sformatf("%s: SPLITS %0d, expected %0d", what, splits, model.n_splits));
+    if (swaps < 32'(model.n_swaps_issued) || (exact_swaps && swaps != 32'(model.n_swaps_issued)))
+      fail($sformatf("%s: SWAPS %0d, %0d issued with a swap", what, swaps, model.n_swaps_issued));
+    if (decisions != proceeds + stalls)
+      fail($sformatf("%s: DECISIONS %0d is not PROCEEDS %0d plus STALLS %0d", what, decisions, proceeds, stalls));
+    if (parity != 32'(model.n_parity))
+      fail($sformatf("%s: PARITY_ERRORS %0d, expected %0d", what, parity, model.n_parity));
+    if (protocol != 32'(model.n_protocol))
+      fail($sformatf("%s: PROTOCOL_ERRORS %0d, expected %0d", what, protocol, model.n_protocol));
+    if (status[1:0] !== {model.n_protocol != 0, model.n_parity != 0} || status[8] !== 1'b0)
+      fail($sformatf("%s: STATUS %h with %0d parity and %0d protocol errors", what, status,
+                     model.n_parity, model.n_protocol));
+  endtask
+
+  task automatic bring_up();
+    logic [31:0] params;
+    rst_n = 1'b0;
+    axi_rst_n = 1'b0;
+    core_reset_active = 1;
+    wait_cycles(8);
+    @(negedge clk);
+    rst_n = 1'b1;
+    axi_rst_n = 1'b1;
+    core_reset_active = 0;
+    wait_cycles(6);
+    checks_on = 1;
+    expect_reg(REG_ID, 32'h4157_4D31, "ID");
+    read_reg(REG_PARAMS, params);
+    slots = params[7:0];
+    if (slots < 24 || slots > 64 || params[31:8] !== 24'h10_10_20) begin
+      fail($sformatf("PARAMS reads %h", params));
+      if (slots < 24 || slots > 64)
+        slots = 48;
+    end
+    model.slots = slots;
+    $display("INFO %0d wave slots", slots);
+  endtask
+
+  // Tests
+
+  task automatic run_workload();
+    logic [31:0] decisions_start, decisions_end;
+    longint start_cycle, end_cycle;
+    real ingest, decision_rate, burst_rate;
+    auto_sequencer = 1;
+    auto_launch = 1;
+    delay_min = 2;
+    delay_max = 24;
+    jitter_max = 12;
+    exec_min = 2;
+    exec_max = 8;
+    new_percent = 50;
+    wait_cycles(1500);
+    read_reg(REG_DECISIONS, decisions_start);
+    start_cycle = cycle;
+    window_start = cycle;
+    window = 1;
+    wait_cycles(8000);
+    read_reg(REG_DECISIONS, decisions_end);
+    end_cycle = cycle;
+    window = 0;
+    auto_launch = 0;
+    delay_min = 2;
+    delay_max = 10;
+    foreach (pool[i])
+      if (pool[i].due > cycle + 10)
+        pool[i].due = cycle + 10;
+    wait_quiet(8000);
+    check_counters("workload");
+    ingest = 1000.0 * window_lanes / window_cycles;
+    decision_rate = 1000.0 * (decisions_end - decisions_start) / (end_cycle - start_cycle);
+    burst_rate = window_burst_cycles == 0 ? 0.0 : 1000.0 * 8 * window_beats / window_burst_cycles;
+    $display("INFO workload: %0d lanes accepted in %0d cycles, %0d cycles with trv_ready low, %0d swapped lanes",
+             window_lanes, window_cycles, trv_stall_cycles, model.n_exchanges);
+    $display("INFO workload: %0d write-back beats carrying %0d lanes", window_beats, window_masked_lanes);
+    $display("INFO workload: %0d cycles without a full beat offered, %0.1f slots waiting on average",
+             window_short_offers, 1.0 * window_waiting_slots / window_cycles);
+    $display("FIGURE ingest_lanes_per_kcycle %0.1f", ingest);
+    $display("FIGURE decisions_per_kcycle %0.1f", decision_rate);
+    $display("FIGURE writeback_burst_lanes_per_kcycle %0.1f", burst_rate);
+    if (model.n_exchanges == 0 || model.n_splits == 0)
+      fail("the workload made no swap or no split");
+  endtask
+
+  task automatic run_latency();
+    int worst = 0;
+    set_config(1, 4, 32, 512);
+    hold_rays = 1;
+    for (int k = 0; k < 6; k++) begin
+      int wave = (k * 11 + 3) % slots;
+      int issued = issue_count[wave];
+      int latency;
+      send_arrival(KIND_NEW, wave, program_pc(3, k), 32'hffff_ffff);
+      wait_applied(wave);
+      wait_cycles(20);
+      queue_slot_beats(wave, 32'hffff_ffff);
+      wait_issues(wave, issued + 1, 200);
+      latency = int'(issue_cycle[wave] - 1 - last_accept[wave]);
+      $display("INFO wave %0d decided %0d cycles after its last result", wave, latency);
+      if (latency > worst)
+        worst = latency;
+      if (latency > 10)
+        fail($sformatf("wave %0d decided %0d cycles after its last result, limit 10", wave, latency));
+      wait_quiet(400);
+    end
+    hold_rays = 0;
+    $display("FIGURE decision_latency_cycles %0d", worst);
+  endtask
+
+  // R2: a lane of the swap mask commits, and the partner is picked, around the decision
+  task automatic swap_race(input int index, input int x_offset, input int partner_offset);
+    int a = (2 * index) % slots;
+    int b = (2 * index + 1) % slots;
+    logic [31:0] pc = program_pc(4, index);
+    longint trigger;
+    send_arrival(KIND_NEW, a, pc, 32'hffff_ffff);
+    wait_applied(a);
+    send_arrival(KIND_NEW, b, pc, lane_range(8, 31));
+    wait_applied(b);
+    release_rays(a, lane_range(0, 7), cycle + 1);
+    wait_cycles(24);
+    release_rays(b, lane_range(16, 31), cycle + 1);
+    wait_cycles(24);
+    trigger = cycle + 4;
+    release_rays(a, 32'h0000_0100, trigger);
+    release_rays(a, 32'h0010_0000, trigger + x_offset);
+    if (partner_offset >= -1)
+      release_rays(b, 32'h0000_0200, trigger + partner_offset);
+    wait_cycles(40);
+    release_rays(a, 32'hffff_ffff, cycle + 1);
+    release_rays(b, 32'hffff_ffff, cycle + 1);
+    finish_split_waves(600);
+  endtask
+
+  // Return every split slot until the traffic drains
+  task automatic finish_split_waves(input int limit);
+    int waited = 0;
+    while (!quiet()) begin
+      for (int w = 0; w < slots; w++)
+        if (model.group[w] == 0 && model.stack[w].size() != 0 && !arrival_pending(w) &&
+            sq_state[w] == SQ_EXECUTING) begin
+          send_arrival(KIND_RETURN, w, '0, '0);
+        end
+      for (int w = 0; w < slots; w++)
+        if (sq_state[w] == SQ_EXECUTING && model.group[w] == 0 && model.stack[w].size() == 0)
+          sq_state[w] = SQ_FREE;
+      @(negedge clk);
+      waited++;
+      if (waited > limit) begin
+        wait_quiet(0);
+        return;
+      end
+    end
+  endtask
+
+  // R1: the origin's next query is parked behind its displaced lanes while a return on another slot passes
+  task automatic parked_origin();
+    int a = 3 % slots;
+    int b = 7 % slots;
+    int c = 11 % slots;
+    int origin, partner;
+    logic [31:0] x_lanes;
+    int count_before;
+    issue_t swap_issue;
+    bit found = 0;
+    longint parked_since;
+
+    // Slot c is split so that it can take a return later
+    set_config(1, 1, 16, 65535);
+    send_arrival(KIND_NEW, c, program_pc(5, 0), 32'hffff_ffff);
+    wait_applied(c);
+    release_rays(c, lane_range(0, 19), cycle + 1);
+    wait_issues(c, issue_count[c] + 1);
+    wait_bursts(c, issue_count[c]);
+    if (model.stack[c].size() != 1)
+      fail("slot c did not split");
+
+    set_config(1, 1, 63, 65535);
+    send_arrival(KIND_NEW, a, program_pc(5, 1), 32'hffff_ffff);
+    wait_applied(a);
+    send_arrival(KIND_NEW, b, program_pc(5, 1), 32'hffff_ffff);
+    wait_applied(b);
+    count_before = issue_log.size();
+    release_rays(a, lane_range(0, 23), cycle + 1);
+    wait_cycles(30);
+    release_rays(b, lane_range(24, 31), cycle + 1);
+    for (int waited = 0; waited < 200 && !found; waited++) begin
+      @(negedge clk);
+      foreach (issue_log[i])
+        if (issue_log[i].swap && (issue_log[i].wave == a || issue_log[i].wave == b) && !found) begin
+          swap_issue = issue_log[i];
+          found = 1;
+        end
+    end
+    if (!found) begin
+      fail("R1: no swap between the two slots");
+      return;
+    end
+    origin = swap_issue.wave;
+    partner = swap_issue.partner;
+    wait_bursts(origin, issue_count[origin]);
+    x_lanes = '0;
+    for (int p = 0; p < LANES; p++)
+      if (model.cells[partner][p].state == CELL_TRAV && model.rays[model.cells[partner][p].ray].tag == origin)
+        x_lanes[p] = 1'b1;
+    $display("INFO R1: wave %0d swapped lanes %h with %0d", origin, x_lanes, partner);
+
+    // The partner's own lanes reach a low threshold, but its foreign lanes still traverse.
+    set_config(1, 1, 2, 65535);
+    count_before = issue_count[partner];
+    release_rays(partner, ~x_lanes, cycle + 1);
+    wait_cycles(80);
+    if (issue_count[partner] != count_before)
+      fail("R1: the partner proceeded while its foreign lanes were traversing");
+
+    // The origin's next query waits, a return on another slot passes.
+    send_arrival(KIND_FURTHER, origin, program_pc(5, 2), swap_issue.mask);
+    parked_since = cycle;
+    wait_cycles(20);
+    if (!arrival_pending(origin))
+      fail("R1: the origin's next query was applied while its lanes were displaced");
+    send_arrival(KIND_RETURN, c, '0, '0);
+    wait_applied(c, 40);
+    if (!seq_ready)
+      fail("R1: seq_ready is low with one arrival parked");
+    if (!arrival_pending(origin))
+      fail("R1: the origin's next query was applied before its displaced lanes were written back");
+
+    // Displaced lanes return, the partner proceeds, the parked query goes in.
+    release_rays(origin, x_lanes, cycle + 1);
+    release_rays(c, 32'hffff_ffff, cycle + 1);
+    wait_applied(origin, 400);
+    $display("INFO R1: parked query applied %0d cycles after it was sent", cycle - parked_since);
+    release_rays(origin, 32'hffff_ffff, cycle + 1);
+    finish_split_waves(1000);
+  endtask
+
+  // Two full waves at one pc swap half their lanes, and both finish
+  task automatic make_swap(input int a, input int b);
+    hold_rays = 1;
+    set_config(1, 1, 63, 65535);
+    send_arrival(KIND_NEW, a, program_pc(6, 0), 32'hffff_ffff);
+    wait_applied(a);
+    send_arrival(KIND_NEW, b, program_pc(6, 0), 32'hffff_ffff);
+    wait_applied(b);
+    release_rays(a, lane_range(0, 15), cycle + 1);
+    wait_cycles(30);
+    release_rays(b, lane_range(16, 31), cycle + 1);
+    wait_cycles(60);
+    release_rays(a, 32'hffff_ffff, cycle + 1);
+    release_rays(b, 32'hffff_ffff, cycle + 1);
+    finish_split_waves(600);
+  endtask
+
+  // S2: a new wave on a slot keeps the homes that earlier swaps left there
+  task automatic new_wave_keeps_map();
+    int a = 20 % slots;
+    int b = 21 % slots;
+    int moved = 0;
+    make_swap(a, b);
+    for (int p = 0; p < LANES; p++)
+      if (model.cells[a][p].home != a)
+        moved++;
+    if (moved == 0)
+      fail("S2: no lane of the slot was swapped");
+    send_arrival(KIND_NEW, a, program_pc(6, 1), 32'hffff_ffff);
+    wait_applied(a);
+    release_rays(a, 32'hffff_ffff, cycle + 1);
+    finish_split_waves(600);
+    $display("INFO S2: %0d lanes of slot %0d kept a foreign home across a new wave", moved, a);
+  endtask
+
+  task automatic run_swap();
+    int index = 0;
+    hold_rays = 1;
+    set_config(1, 1, 20, 65535);
+    for (int x = 0; x <= 6; x++)
+      for (int partner = -2; partner <= 4; partner++) begin
+        swap_race(index, x, partner);
+        index++;
+      end
+    $display("INFO swap races: %0d swapped lanes, %0d issues with a swap", model.n_exchanges, model.n_swaps_issued);
+    if (model.n_swaps_issued == 0)
+      fail("swap races: no issue carried a swap");
+    new_wave_keeps_map();
+    wait_quiet(1000);
+    check_counters("swap");
+  endtask
+
+  task automatic run_hazards();
+    hold_rays = 1;
+    parked_origin();
+    wait_quiet(1000);
+    many_waves_then_next_query();
+    check_counters("hazards");
+  endtask
+
+  // S3, R7 and the full stack
+  task automatic run_reconv();
+    int wave = 9 % slots;
+    logic [31:0] group_mask = 32'hffff_ffff;
+    logic [31:0] pcs[17];
+    int issued;
+    int latency;
+    hold_rays = 1;
+    set_config(0, 4, 63, 40);
+    pcs[0] = program_pc(8, 0);
+    send_arrival(KIND_NEW, wave, pcs[0], group_mask);
+    wait_applied(wave);
+
+    // Sixteen partial proceeds by timeout, each followed by a further query of the running lanes
+    for (int level = 0; level < 16; level++) begin
+      int left_lane = 31 - level;
+      issued = issue_count[wave];
+      queue_slot_beats(wave, group_mask & ~(32'h1 << left_lane));
+      wait_issues(wave, issued + 1, 400);
+      wait_bursts(wave, issued + 1);
+      if (issue_log[$].mask != (group_mask & ~(32'h1 << left_lane)))
+        fail($sformatf("stack level %0d: issued %h", level, issue_log[$].mask));
+      if (model.stack[wave].size() != level + 1)
+        fail($sformatf("stack level %0d: depth %0d", level, model.stack[wave].size()));
+      // Left-behind lanes collect results while the slot is split, except the one kept for R7.
+      if (level != 5)
+        release_rays(wave, 32'h1 << left_lane, cycle + 1);
+      group_mask = group_mask & ~(32'h1 << left_lane);
+      pcs[level + 1] = program_pc(8, level + 1);
+      send_arrival(KIND_FURTHER, wave, pcs[level + 1], group_mask);
+      wait_applied(wave);
+    end
+
+    // With sixteen entries the slot must not split again, even after the timeout.
+    issued = issue_count[wave];
+    queue_slot_beats(wave, group_mask & ~32'h1);
+    wait_cycles(150);
+    if (issue_count[wave] != issued)
+      fail("partial proceed with a full stack");
+    release_rays(wave, 32'h1, cycle + 1);
+    wait_issues(wave, issued + 1, 100);
+    wait_bursts(wave, issued + 1);
+
+    // Sixteen returns in last-in first-out order
+    for (int level = 15; level >= 0; level--) begin
+      issued = issue_count[wave];
+      send_arrival(KIND_RETURN, wave, '0, '0);
+      wait_applied(wave);
+      if (level == 5) begin
+        wait_cycles(20);
+        if (issue_count[wave] != issued)
+          fail("R7: the popped group proceeded before its result arrived");
+        release_rays(wave, 32'h1 << (31 - level), cycle + 1);
+        wait_issues(wave, issued + 1, 100);
+        latency = int'(issue_cycle[wave] - 1 - last_accept[wave]);
+        $display("INFO R7: popped group decided %0d cycles after its result", latency);
+      end else begin
+        wait_issues(wave, issued + 1, 100);
+        latency = int'(issue_cycle[wave] - 1 - arrival_taken_at[wave]);
+        $display("INFO R7: popped group decided %0d cycles after its return was taken", latency);
+      end
+      if (latency > 10)
+        fail($sformatf("R7: popped group at level %0d decided after %0d cycles", level, latency));
+      if (issue_log[$].pc != pcs[level] || issue_log[$].mask != (32'h1 << (31 - level)))
+        fail($sformatf("return to level %0d issued pc %h mask %h", level, issue_log[$].pc, issue_log[$].mask));
+      wait_bursts(wave, issued + 1);
+    end
+    if (model.stack[wave].size() != 0)
+      fail("stack not empty after sixteen returns");
+    hold_rays = 0;
+    wait_quiet(500);
+    check_counters("reconv", 1);
+  endtask
+
+  // R3: four results of one beat into one bank, beat after beat
+  task automatic one_bank_beats(input int bank);
+    int ids[$];
+    int four[4];
+    for (int w = 0; w < 16; w++) begin
+      send_arrival(KIND_NEW, w, program_pc(9, bank), (32'h1 << bank) | (32'h1 << (bank + 16)));
+      wait_applied(w);
+    end
+    for (int w = 0; w < 16; w++) begin
+      ids.push_back(take_ray(w, bank));
+      ids.push_back(take_ray(w, bank + 16));
+    end
+    while (ids.size() > 0) begin
+      for (int i = 0; i < 4; i++)
+        four[i] = ids.pop_front();
+      queue_beat(four, 4);
+    end
+    wait_quiet(1000);
+  endtask
+
+  task automatic run_ingest_bank();
+    longint stalls_before = trv_stall_cycles;
+    hold_rays = 1;
+    set_config(0, 4, 63, 65535);
+    one_bank_beats(0);
+    one_bank_beats(5);
+    one_bank_beats(15);
+    $display("INFO R3: trv_ready held back %0d beats", trv_stall_cycles - stalls_before);
+    if (trv_stall_cycles == stalls_before)
+      fail("R3: trv_ready never fell with four results a beat into one bank");
+    check_counters("ingest_bank");
+    hold_rays = 0;
+  endtask
+
+  task automatic run_parity();
+    logic [31:0] status, count;
+    int s1 = 5 % slots;
+    int s2 = 7 % slots;
+    int s1_issues;
+    hold_rays = 1;
+    set_config(0, 4, 63, 65535);
+
+    // R11: a flipped tag bit that names another traversing slot, and a flipped distance bit
+    s1_issues = issue_count[s1];
+    send_arrival(KIND_NEW, s1, program_pc(10, 0), 32'hffff_ffff);
+    wait_applied(s1);
+    send_arrival(KIND_NEW, s2, program_pc(10, 1), 32'hffff_ffff);
+    wait_applied(s2);
+    begin
+      beat_t beat;
+      int bad_tag = take_ray(s1, 3);
+      int bad_distance = take_ray(s1, 4);
+      beat.lane_valid = 4'b0101;
+      for (int i = 0; i < 4; i++) begin
+        beat.word[i] = '0;
+        beat.id[i] = 0;
+        beat.kind[i] = BEAT_NORMAL;
+      end
+      beat.word[0] = model.result_word(bad_tag) ^ (76'h1 << (64 + 1));
+      beat.kind[0] = BEAT_PARITY;
+      beat.word[2] = model.result_word(bad_distance) ^ (76'h1 << 17);
+      beat.kind[2] = BEAT_PARITY;
+      beat_q.push_back(beat);
+    end
+    wait_cycles(10);
+    release_rays(s1, 32'hffff_ffff, cycle + 1);
+    release_rays(s2, 32'hffff_ffff, cycle + 1);
+    wait_issues(s2, issue_count[s2] + 1, 300);
+    wait_cycles(200);
+    if (issue_count[s1] != s1_issues)
+      fail("R11: the wave with dropped results proceeded");
+    read_reg(REG_PARITY_ERRORS, count);
+    if (count != 2)
+      fail($sformatf("R11: PARITY_ERRORS %0d, expected 2", count));
+    read_reg(REG_STATUS, status);
+    if (status[0] !== 1'b1)
+      fail($sformatf("R11: STATUS %h has no parity error", status));
+    write_reg(REG_STATUS, 32'h0000_0001);
+    read_reg(REG_STATUS, status);
+    if (status[0] !== 1'b0)
+      fail($sformatf("R11: STATUS %h after clearing the parity bit", status));
+    model.n_parity = 0;
+    core_reset_pulse(10);
+    wait_cycles(10);
+
+    // Protocol errors
+    begin
+      beat_t beat;
+      logic [74:0] body;
+      int idle = 30 % slots;
+      send_arrival(KIND_NEW, s1, program_pc(10, 2), 32'hffff_ffff);
+      wait_applied(s1);
+      beat.lane_valid = '0;
+      for (int i = 0; i < 4; i++) begin
+        beat.word[i] = '0;
+        beat.id[i] = 0;
+        beat.kind[i] = BEAT_PROTOCOL;
+      end
+      body = {5'd6, 6'(idle), 4'h1, 28'h0, 32'h3f80_0000};
+      beat.word[1] = {^body, body};
+      beat.lane_valid[1] = 1'b1;
+      if (slots < 64) begin
+        body = {5'd2, 6'd63, 4'h1, 28'h0, 32'h3f80_0000};
+        beat.word[3] = {^body, body};
+        beat.lane_valid[3] = 1'b1;
+      end
+      beat_q.push_back(beat);
+      send_arrival(KIND_RETURN, idle, '0, '0);
+      send_arrival(KIND_RESERVED, (idle + 1) % slots, '0, '0);
+      send_arrival(KIND_NEW, s1, program_pc(10, 3), 32'hffff_ffff);
+      wait_applied(s1);
+      send_arrival(KIND_FURTHER, s1, program_pc(10, 4), 32'h0000_ffff);
+      wait_applied(s1);
+      wait_applied(idle);
+      wait_applied((idle + 1) % slots);
+      release_rays(s1, 32'hffff_ffff, cycle + 1);
+      wait_issues(s1, issue_count[s1] + 1, 300);
+      wait_quiet(400);
+      check_counters("protocol errors");
+      write_reg(REG_STATUS, 32'h0000_0002);
+      read_reg(REG_STATUS, status);
+      if (status[1] !== 1'b0)
+        fail($sformatf("STATUS %h after clearing the protocol bit", status));
+      model.n_protocol = 0;
+    end
+    hold_rays = 0;
+  endtask
+
+  // R4 and S6: back-off keeps stalled old slots from starving the youngest full one
+  task automatic run_starvation();
+    logic [31:0] stalls_start, stalls_end;
+    longint start_cycle;
+    int young = slots - 1;
+    int alone;
+    hold_rays = 1;
+    set_config(1, 4, 63, 65535);
+
+    // The same wave alone gives the latency without contention.
+    send_arrival(KIND_NEW, young, program_pc(12, 9), 32'hffff_ffff);
+    wait_applied(young);
+    wait_cycles(10);
+    queue_slot_beats(young, 32'hffff_ffff);
+    wait_issues(young, 1, 200);
+    alone = int'(issue_cycle[young] - 1 - last_accept[young]);
+    wait_quiet(200);
+
+    for (int w = 0; w < slots - 1; w++)
+      send_arrival(KIND_NEW, w, program_pc(11, w), 32'hffff_ffff);
+    for (int w = 0; w < slots - 1; w++)
+      wait_applied(w);
+    for (int w = 0; w < slots - 1; w++)
+      release_rays(w, 32'h1, cycle + 1);
+    wait_cycles(200);
+
+    // Without back-off the old slots would be picked every cycle.
+    read_reg(REG_STALLS, stalls_start);
+    start_cycle = cycle;
+    wait_cycles(640);
+    read_reg(REG_STALLS, stalls_end);
+    begin
+      longint span = cycle - start_cycle;
+      longint bound = (slots - 1) * (span / 64 + 1);
+      $display("INFO R4: %0d stalls in %0d cycles with %0d stalled slots", stalls_end - stalls_start, span, slots - 1);
+      if (stalls_end - stalls_start > bound)
+        fail($sformatf("R4: %0d stalls in %0d cycles, back-off allows %0d", stalls_end - stalls_start, span, bound));
+    end
+
+    for (int k = 0; k < 4; k++) begin
+      int issued = issue_count[young];
+      int wait_time;
+      send_arrival(KIND_NEW, young, program_pc(12, k), 32'hffff_ffff);
+      wait_applied(young);
+      wait_cycles(rnd_range(5, 60));
+      queue_slot_beats(young, 32'hffff_ffff);
+      wait_issues(young, issued + 1, 600);
+      // The wait is the latency beyond that of the same wave alone.
+      wait_time = int'(issue_cycle[young] - 1 - last_accept[young]) - alone;
+      $display("INFO S6: youngest full slot waited %0d cycles beyond its %0d-cycle latency alone", wait_time, alone);
+      if (wait_time > 48)
+        fail($sformatf("S6: youngest full slot waited %0d cycles", wait_time));
+      wait_bursts(young, issued + 1);
+    end
+    for (int w = 0; w < slots - 1; w++)
+      release_rays(w, 32'hffff_ffff, cycle + 1 + w);
+    wait_quiet(2000);
+    check_counters("starvation");
+  endtask
+
+  // Core reset alone in mid-traffic
+  task automatic run_core_reset();
+    logic [31:0] data;
+    logic [1:0] resp;
+    int swapped_slot = -1;
+    make_swap(20 % slots, 21 % slots);
+    hold_rays = 0;
+    auto_sequencer = 1;
+    auto_launch = 1;
+    delay_min = 6;
+    delay_max = 60;
+    trv_gap_percent = 20;
+    set_config(1, 2, 12, 300);
+    wait_cycles(1200);
+
+    // R9: the first wave after the reset goes to a slot whose map words hold a swap.
+    for (int w = 0; w < slots && swapped_slot < 0; w++)
+      for (int p = 0; p < LANES; p++)
+        if (model.cells[w][p].home != w)
+          swapped_slot = w;
+    $display("INFO core_reset: %0d swapped lanes before the reset, slot %0d holds foreign homes",
+             model.n_exchanges, swapped_slot);
+    if (swapped_slot < 0) begin
+      fail("R9: no slot held a swapped lane at the core reset");
+      swapped_slot = 0;
+    end
+
+    // Core reset with rays out and results held; the AXI side keeps answering STATUS.
+    @(negedge clk);
+    rst_n = 1'b0;
+    core_reset_active = 1;
+    core_reset_cycles = 0;
+    core_reset_released = 0;
+    clear_sequencer();
+    model.core_reset();
+    fork
+      begin
+        wait_cycles(6);
+        read_reg(REG_STATUS, data);
+        if (data[8] !== 1'b1)
+          fail($sformatf("STATUS %h during the core reset", data));
+        axi_read(REG_RESULTS, data, resp, 800);
+        if (!core_reset_released)
+          fail("a core-domain register answered during the core reset");
+        if (resp !== RESP_OKAY || data > 32'(model.n_results))
+          fail($sformatf("RESULTS after the core reset reads %h (%b)", data, resp));
+      end
+      begin
+        wait_cycles(40);
+        @(negedge clk);
+        rst_n = 1'b1;
+        core_reset_active = 0;
+        core_reset_released = 1;
+        // First cycle after the reset
+        sq_kernel[swapped_slot] = 0;
+        sq_step[swapped_slot] = 0;
+        sq_budget[swapped_slot] = 2;
+        send_arrival(KIND_NEW, swapped_slot, program_pc(0, 0), 32'hffff_ffff);
+      end
+    join
+    expect_reg(REG_MIN_GAIN, 2, "MIN_GAIN after the core reset");
+    read_reg(REG_STATUS, data);
+    if (data[8] !== 1'b0)
+      fail($sformatf("STATUS %h after the core reset", data));
+    wait_cycles(1200);
+    auto_launch = 0;
+    delay_min = 2;
+    delay_max = 10;
+    foreach (pool[i])
+      if (pool[i].due > cycle + 10)
+        pool[i].due = cycle + 10;
+    wait_quiet(6000);
+    check_counters("core_reset");
+  endtask
+
+  // AXI reset alone in mid-traffic
+  task automatic run_axi_reset();
+    logic [31:0] data;
+    logic [1:0] resp;
+    int issued_before;
+    auto_sequencer = 1;
+    auto_launch = 1;
+    delay_min = 6;
+    delay_max = 60;
+    set_config(1, 2, 12, 300);
+    wait_cycles(800);
+
+    // AXI reset in the middle of a write; the core keeps running on reset values.
+    issued_before = 0;
+    for (int w = 0; w < slots; w++)
+      issued_before += issue_count[w];
+    axi_expect_response++;
+    @(negedge clk);
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = REG_TIMEOUT;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b1;
+    wait_cycles(3);
+    @(negedge clk);
+    axi_rst_n = 1'b0;
+    axi_reset_active = 1;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    axi_expect_response = 0;
+    model.set_config(1, 4, 16, 512);
+    wait_cycles(8);
+    for (int k = 0; k < 60; k++) begin
+      @(negedge clk);
+      if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_bvalid !== 1'b0 ||
+          s_axi_arready !== 1'b0 || s_axi_rvalid !== 1'b0)
+        fail("an AXI ready or valid is not low during the AXI reset");
+    end
+    begin
+      int issued_now = 0;
+      for (int w = 0; w < slots; w++)
+        issued_now += issue_count[w];
+      if (issued_now == issued_before)
+        fail("the core stopped issuing during the AXI reset");
+    end
+    @(posedge axi_clk);
+    @(negedge clk);
+    axi_rst_n = 1'b1;
+    axi_reset_active = 0;
+    // First AXI cycle after the reset
+    axi_read(REG_MIN_GAIN, data, resp, 100);
+    if (resp !== RESP_OKAY || data !== 32'd4)
+      fail($sformatf("MIN_GAIN after the AXI reset reads %h (%b)", data, resp));
+    expect_reg(REG_CTRL, 32'h1, "CTRL after the AXI reset");
+    expect_reg(REG_THRESHOLD, 32'd16, "PROCEED_THRESHOLD after the AXI reset");
+    expect_reg(REG_TIMEOUT, 32'd512, "TIMEOUT after the AXI reset");
+    wait_cycles(800);
+    auto_launch = 0;
+    delay_min = 2;
+    delay_max = 10;
+    foreach (pool[i])
+      if (pool[i].due > cycle + 10)
+        pool[i].due = cycle + 10;
+    wait_quiet(6000);
+    check_counters("axi_reset");
+  endtask
+
+  task automatic run_axi();
+    logic [31:0] data, read_data;
+    logic [1:0] resp, read_resp;
+    logic [11:0] unmapped[5] = '{12'h008, 12'h02C, 12'h048, 12'h100, 12'hffc};
+
+    // Reset values
+    expect_reg(REG_CTRL, 32'h1, "CTRL reset");
+    expect_reg(REG_MIN_GAIN, 32'd4, "MIN_GAIN reset");
+    expect_reg(REG_THRESHOLD, 32'd16, "PROCEED_THRESHOLD reset");
+    expect_reg(REG_TIMEOUT, 32'd512, "TIMEOUT reset");
+    expect_reg(REG_STATUS, 32'h0, "STATUS reset");
+    for (logic [11:0] address = REG_PARITY_ERRORS; address <= REG_SPLITS; address += 4)
+      if (address != 12'h02C)
+        expect_reg(address, 32'h0, "counter reset");
+
+    // Field widths and strobes
+    write_reg(REG_MIN_GAIN, 32'hffff_ffff);
+    expect_reg(REG_MIN_GAIN, 32'h3f, "MIN_GAIN width");
+    write_reg(REG_THRESHOLD, 32'hffff_ffc5);
+    expect_reg(REG_THRESHOLD, 32'h05, "PROCEED_THRESHOLD width");
+    write_reg(REG_TIMEOUT, 32'hffff_ffff);
+    expect_reg(REG_TIMEOUT, 32'hffff, "TIMEOUT width");
+    axi_write(REG_TIMEOUT, 32'h0000_1234, 4'b0001, resp);
+    expect_reg(REG_TIMEOUT, 32'hff34, "TIMEOUT low byte strobe");
+    axi_write(REG_TIMEOUT, 32'h0000_5600, 4'b0010, resp);
+    expect_reg(REG_TIMEOUT, 32'h5634, "TIMEOUT second byte strobe");
+    axi_write(REG_TIMEOUT, 32'h0000_0000, 4'b0000, resp);
+    expect_reg(REG_TIMEOUT, 32'h5634, "TIMEOUT without strobes");
+    write_reg(REG_CTRL, 32'h0);
+    expect_reg(REG_CTRL, 32'h0, "CTRL cleared");
+
+    // Read-only and unmapped addresses
+    axi_write(REG_ID, 32'h0, 4'hf, resp);
+    if (resp !== RESP_SLVERR)
+      fail($sformatf("write to ID answered %b", resp));
+    expect_reg(REG_ID, 32'h4157_4D31, "ID after a write");
+    axi_write(REG_RESULTS, 32'h1234, 4'hf, resp);
+    if (resp !== RESP_SLVERR)
+      fail($sformatf("write to RESULTS answered %b", resp));
+    expect_reg(REG_RESULTS, 32'h0, "RESULTS after a write");
+    foreach (unmapped[i]) begin
+      logic [11:0] address = unmapped[i];
+      axi_read(address, data, resp);
+      if (resp !== RESP_SLVERR || data !== 32'h0)
+        fail($sformatf("read of unmapped %h gave %h (%b)", address, data, resp));
+      axi_write(address, 32'hffff_ffff, 4'hf, resp);
+      if (resp !== RESP_SLVERR)
+        fail($sformatf("write to unmapped %h answered %b", address, resp));
+    end
+    axi_write(REG_STATUS, 32'h0000_0100, 4'hf, resp);
+    expect_reg(REG_STATUS, 32'h0, "STATUS after writing bit 8");
+
+    // A read and a write of one register in the same cycle: the write goes first.
+    fork
+      axi_write(REG_TIMEOUT, 32'h0000_0777, 4'hf, resp);
+      axi_read(REG_TIMEOUT, read_data, read_resp);
+    join
+    if (resp !== RESP_OKAY || read_resp !== RESP_OKAY || read_data !== 32'h777)
+      fail($sformatf("same-cycle read of TIMEOUT gave %h (%b, %b)", read_data, resp, read_resp));
+    fork
+      axi_write(REG_MIN_GAIN, 32'h0000_0009, 4'hf, resp);
+      axi_read(REG_MIN_GAIN, read_data, read_resp);
+    join
+    if (read_data !== 32'h9)
+      fail($sformatf("same-cycle read of MIN_GAIN gave %h", read_data));
+
+    // Address and data on different cycles, in both orders
+    axi_expect_response++;
+    @(negedge clk);
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = 32'h0000_000c;
+    s_axi_wstrb = 4'hf;
+    s_axi_bready = 1'b1;
+    wait_cycles(6);
+    @(negedge clk);
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = REG_THRESHOLD;
+    for (int k = 0; k < 100 && !(s_axi_bvalid === 1'b1); k++) begin
+      @(posedge axi_clk);
+      @(negedge clk);
+      if (s_axi_awready)
+        s_axi_awvalid = 1'b0;
+      if (s_axi_wready)
+        s_axi_wvalid = 1'b0;
+    end
+    @(posedge axi_clk);
+    @(negedge clk);
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    axi_expect_response--;
+    expect_reg(REG_THRESHOLD, 32'h0c, "PROCEED_THRESHOLD written data first");
+
+    // Configuration takes effect: swaps off, small traffic, counters
+    set_config(0, 4, 16, 512);
+    auto_sequencer = 1;
+    auto_launch = 1;
+    delay_min = 6;
+    delay_max = 40;
+    wait_cycles(1500);
+    auto_launch = 0;
+    wait_quiet(4000);
+    if (model.n_swaps_issued != 0 || model.n_exchanges != 0)
+      fail("swaps with SWAP_ENABLE cleared");
+    check_counters("axi", 1);
+    set_config(1, 4, 16, 512);
+  endtask
+
+  // R5: many full waves finish together, and the last one's next query follows its issue at once
+  task automatic many_waves_then_next_query();
+    int count = 16;
+    int last;
+    hold_rays = 1;
+    set_config(1, 4, 63, 65535);
+
+    for (int w = 0; w < count; w++) begin
+      send_arrival(KIND_NEW, w, program_pc(13, w), 32'hffff_ffff);
+      wait_applied(w);
+    end
+    for (int w = 0; w < count; w++)
+      release_rays(w, 32'h7fff_ffff, cycle + 1 + w);
+    wait_cycles(200);
+    begin
+      int ids[$];
+      int four[4];
+      for (int w = 0; w < count; w++)
+        ids.push_back(take_ray(w, 31));
+      while (ids.size() > 0) begin
+        for (int i = 0; i < 4; i++)
+          four[i] = ids.pop_front();
+        queue_beat(four, 4);
+      end
+    end
+    last = -1;
+    for (int waited = 0; waited < 200 && last < 0; waited++) begin
+      bit all = 1;
+      @(negedge clk);
+      for (int w = 0; w < count; w++)
+        if (issue_count[w] == 0)
+          all = 0;
+      if (all)
+        last = issue_log[$].wave;
+    end
+    if (last < 0) begin
+      fail("R5: the waves did not all proceed");
+    end else begin
+      short_rays[last] = 1;
+      hold_rays = 0;
+      send_arrival(KIND_FURTHER, last, program_pc(13, 40), 32'hffff_ffff);
+      wait_applied(last, 400);
+      hold_rays = 1;
+      short_rays[last] = 0;
+      $display("INFO R5: wave %0d's next query applied, %0d write-back bursts done", last, burst_count[last]);
+      wait_issues(last, 2, 400);
+    end
+    wait_quiet(1000);
+    hold_rays = 0;
+  endtask
+
+  // S4: back-pressure on the issue port and full queues
+  task automatic run_backpressure();
+    hold_rays = 1;
+    set_config(1, 4, 63, 65535);
+
+    // Issue register held: write-back completes before the issue is taken.
+    iss_ready_forced_low = 1;
+    send_arrival(KIND_NEW, 40 % slots, program_pc(14, 0), 32'hffff_ffff);
+    wait_applied(40 % slots);
+    release_rays(40 % slots, 32'hffff_ffff, cycle + 1);
+    send_arrival(KIND_NEW, 41 % slots, program_pc(14, 1), 32'hffff_ffff);
+    wait_applied(41 % slots);
+    release_rays(41 % slots, 32'hffff_ffff, cycle + 1);
+    wait_cycles(150);
+    if (issue_count[40 % slots] + issue_count[41 % slots] != 1)
+      fail("S4: a second issue appeared while iss_ready was low");
+    if (burst_count[40 % slots] + burst_count[41 % slots] != 1)
+      fail("S4: the held issue's write-back did not complete");
+    iss_ready_forced_low = 0;
+    hold_rays = 0;
+    wait_quiet(600);
+
+    // Random back-pressure on iss_ready under sustained traffic with many swaps
+    set_config(1, 1, 12, 200);
+    iss_ready_percent = 40;
+    auto_sequencer = 1;
+    auto_launch = 1;
+    kernels = 1;
+    delay_min = 4;
+    delay_max = 40;
+    jitter_max = 30;
+    wait_cycles(2500);
+    auto_launch = 0;
+    iss_ready_percent = 100;
+    delay_min = 2;
+    delay_max = 10;
+    foreach (pool[i])
+      if (pool[i].due > cycle + 10)
+        pool[i].due = cycle + 10;
+    wait_quiet(6000);
+    check_counters("backpressure");
+  endtask
+
+  task automatic finish_run();
+    if (arrivals_applied != arrivals_accepted)
+      fail($sformatf("%0d arrivals taken, %0d seq_applied pulses", arrivals_accepted, arrivals_applied));
+    $display("INFO test %s: %0d cycles, %0d results, %0d issues, %0d swapped lanes, %0d errors", test_name, cycle,
+             accepted_lanes, model.n_proceeds, model.n_exchanges, model.errors);
+    if (model.errors == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL");
+    $finish;
+  endtask
+
+  initial begin
+    model = new();
+    void'($value$plusargs("test=%s", test_name));
+    verbose = $test$plusargs("verbose");
+    void'($value$plusargs("seed=%d", seed));
+    rng_state = rng_state ^ (32'(seed) * 32'h9e37_79b9);
+    for (int w = 0; w < MAX_SLOTS; w++) begin
+      sq_state[w] = SQ_FREE;
+      issue_count[w] = 0;
+      burst_count[w] = 0;
+      last_accept[w] = 0;
+      short_rays[w] = 0;
+    end
+    bring_up();
+    case (test_name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "swap": run_swap();
+      "hazards": run_hazards();
+      "reconv": run_reconv();
+      "ingest_bank": run_ingest_bank();
+      "parity": run_parity();
+      "starvation": run_starvation();
+      "core_reset": run_core_reset();
+      "axi_reset": run_axi_reset();
+      "axi": run_axi();
+      "backpressure": run_backpressure();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    wait_cycles(10);
+    finish_run();
+  end
+
+endmodule
