@@ -16,29 +16,78 @@
     "rtl/wm_select.sv",
     "rtl/wm_matcher.sv",
     "rtl/wm_reconv.sv",
+    "rtl/wm_arrival.sv",
     "rtl/wm_decide.sv",
     "rtl/ararat_wm.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.8695, "target_ns": 0.8695},
-    {"port": "axi_clk", "period_ns": 1.739, "target_ns": 1.739}
+    {
+      "port": "clk",
+      "period_ns": 0.8695,
+      "target_ns": 0.8695
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 1.739,
+      "target_ns": 1.739
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "ararat_wm_tb",
-    "files": ["tb/wm_ref_model.sv", "tb/ararat_wm_tb.sv"],
+    "files": [
+      "tb/wm_ref_model.sv",
+      "tb/ararat_wm_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=swap",
+      "+test=hazards",
+      "+test=reconv",
+      "+test=ingest_bank",
+      "+test=parity",
+      "+test=starvation",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=axi",
+      "+test=backpressure"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "tb/wm_ref_model.sv",
-  "macros": ["fakeram7_128x64", "fakeram_256x128"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_decisions_per_kcycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_decisions_per_kcycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
