@@ -32,17 +32,13 @@ stage = "layout"
 reason = "flops are swapped to scan flops and stitched into 16 chains in the layout, so the RTL leaves scan_in unread and scan_out low"
 
 # Resets
+# Shift mode only moves the scan chains and is not searched for crossings, so an entry of
+# its own would match nothing once the chains are stitched.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each through a two-flop synchronizer in its own domain"
-
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "in shift the synchronizer flops take their scan inputs and the tester holds both reset pins inactive"
 
 [power]
 workload = "test=workload"
