@@ -1,0 +1,11 @@
+# Tool commands of the flow
+
+# Synthesis (gatesyn) and layout (laypnr, which takes OpenROAD's Tcl)
+SYNTHESIZE := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+LAYOUT := laypnr -exit
+TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null) $(shell laypnr --version 2>/dev/null)
+
+# Simulation and equivalence targets
+-include tools/sim.mk
+-include tools/equiv.mk
