@@ -1,0 +1,146 @@
+# Ararat-WM build
+
+DESIGN_NAME := ararat_wm
+# Sizing parameter, taken from the top's default so that sign-off and the flow agree
+WAVE_SLOTS ?= $(shell sed -n 's/^ *parameter int WAVE_SLOTS = \([0-9]*\).*/\1/p' rtl/ararat_wm.sv)
+BUILD ?= build/flow
+SDC ?= constraints/func.sdc
+RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+OPENROAD ?= openroad
+SIGNOFF ?= signoff
+PICTURE_WIDTH ?= 800
+CELL_TARGET ?= 80000
+SIGNOFF_JOBS ?= 4
+
+include tools/tools.mk
+
+export DESIGN_NAME WAVE_SLOTS RTL_FILES
+export FLOW_RESULTS := $(BUILD)
+export FLOW_SDC := $(SDC)
+export SYNTH_DIR := $(BUILD)/synth
+
+SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN_NAME).v
+FLOW_COMMON := flow/config.tcl flow/load.tcl $(SDC)
+
+.PHONY: all synth floorplan pdn place report picture check_floorplan early ci clean FORCE
+all: report
+
+# Content stamps
+# A stage reruns when the hash of its inputs changes, not their dates. The
+# stamp is rewritten only when its content differs, and it takes the date of
+# the stage's output when it is back at the inputs that built that output
+# ($(3)), so that a failed try with other inputs costs no rerun.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; \
+	elif [ -e $(3) ] && cmp -s $@.new $@.built; then mv $@.new $@; touch -r $(3) $@; \
+	else mv $@.new $@; fi
+endef
+
+# Stage runner: $(1) log name, $(2) command
+define run_stage
+	@mkdir -p $(@D) $(BUILD)/logs
+	@echo "== $(1)"
+	@$(2) > $(BUILD)/logs/$(1).log 2>&1 || { tail -40 $(BUILD)/logs/$(1).log; exit 1; }
+endef
+
+# Synthesis
+$(BUILD)/synth/inputs.sha256: FORCE
+	$(call stamp,design.json $(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) flow/config.tcl,WAVE_SLOTS=$(WAVE_SLOTS) $(TOOL_VERSIONS),$(SYNTH_NETLIST))
+
+$(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha256
+	$(call run_stage,synth,$(SYNTHESIZE) $(SYNTH_SCRIPT))
+	python3 scripts/cell_count.py --target $(CELL_TARGET) $@ > $(BUILD)/synth/cell_count.rpt
+	@cp $< $<.built
+	@cat $(BUILD)/synth/cell_count.rpt
+
+synth: $(SYNTH_NETLIST)
+
+# Floorplan: outline, macros, taps, pins and the M7 reservation
+$(BUILD)/floorplan/inputs.sha256: $(SYNTH_NETLIST) FORCE
+	$(call stamp,$(SYNTH_NETLIST) $(FLOW_COMMON) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl,CORE_SIZE_UM=$(CORE_SIZE_UM) $(TOOL_VERSIONS),$(BUILD)/floorplan/$(DESIGN_NAME).odb)
+
+$(BUILD)/floorplan/$(DESIGN_NAME).odb: $(BUILD)/floorplan/inputs.sha256
+	$(call run_stage,floorplan,$(LAYOUT) flow/floorplan.tcl)
+	@cp $< $<.built
+	@grep -h "^Floorplan:" $(BUILD)/logs/floorplan.log
+
+floorplan: $(BUILD)/floorplan/$(DESIGN_NAME).odb
+
+# Power grid
+$(BUILD)/pdn/inputs.sha256: $(BUILD)/floorplan/$(DESIGN_NAME).odb FORCE
+	$(call stamp,$(BUILD)/floorplan/$(DESIGN_NAME).odb $(FLOW_COMMON) flow/pdn.tcl,$(TOOL_VERSIONS),$(BUILD)/pdn/$(DESIGN_NAME).odb)
+
+$(BUILD)/pdn/$(DESIGN_NAME).odb: $(BUILD)/pdn/inputs.sha256
+	$(call run_stage,pdn,$(LAYOUT) flow/pdn.tcl)
+	@cp $< $<.built
+
+pdn: $(BUILD)/pdn/$(DESIGN_NAME).odb
+
+# Scan swap, global placement and scan stitching
+$(BUILD)/place_global/inputs.sha256: $(BUILD)/pdn/$(DESIGN_NAME).odb FORCE
+	$(call stamp,$(BUILD)/pdn/$(DESIGN_NAME).odb $(FLOW_COMMON) flow/place_global.tcl flow/scan_swap.tcl flow/pins.tcl flow/scan_stitch.tcl,$(TOOL_VERSIONS),$(BUILD)/place_global/$(DESIGN_NAME).odb)
+
+$(BUILD)/place_global/$(DESIGN_NAME).odb: $(BUILD)/place_global/inputs.sha256
+	$(call run_stage,place_global,$(LAYOUT) flow/place_global.tcl)
+	@cp $< $<.built
+	@grep -h "^Scan:" $(BUILD)/logs/place_global.log
+
+# Detailed placement and repair
+$(BUILD)/place/inputs.sha256: $(BUILD)/place_global/$(DESIGN_NAME).odb FORCE
+	$(call stamp,$(BUILD)/place_global/$(DESIGN_NAME).odb $(FLOW_COMMON) flow/place.tcl,$(TOOL_VERSIONS),$(BUILD)/place/$(DESIGN_NAME).odb)
+
+$(BUILD)/place/$(DESIGN_NAME).odb: $(BUILD)/place/inputs.sha256
+	$(call run_stage,place,$(LAYOUT) flow/place.tcl)
+	@cp $< $<.built
+
+$(BUILD)/place/$(DESIGN_NAME).def: $(BUILD)/place/$(DESIGN_NAME).odb
+
+place: $(BUILD)/place/$(DESIGN_NAME).odb
+
+# Later stages (clock tree, routing, final views) follow the same pattern:
+# cts from place, route from cts, final from route.
+
+# Placement report and picture
+$(BUILD)/report/inputs.sha256: $(BUILD)/place/$(DESIGN_NAME).odb FORCE
+	$(call stamp,$(BUILD)/place/$(DESIGN_NAME).odb $(FLOW_COMMON) flow/report.tcl flow/picture.tcl,$(TOOL_VERSIONS),$(BUILD)/report/place.rpt)
+
+$(BUILD)/report/place.rpt: $(BUILD)/report/inputs.sha256
+	$(call run_stage,report,$(LAYOUT) flow/report.tcl)
+	$(call run_stage,picture,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/place/$(DESIGN_NAME).def \
+	  PICTURE_PNG=$(BUILD)/report/$(DESIGN_NAME)_place_full.png PICTURE_WIDTH=$$(($(PICTURE_WIDTH) * 3)) \
+	  $(OPENROAD) -exit flow/picture.tcl)
+	@# Cells show only when drawn large, so the picture is drawn at three times its width and scaled down.
+	convert $(BUILD)/report/$(DESIGN_NAME)_place_full.png -resize $(PICTURE_WIDTH)x -colors 64 $(BUILD)/report/$(DESIGN_NAME)_place.png
+	@cp $< $<.built
+	@cat $@
+
+report: $(BUILD)/report/place.rpt
+
+picture: $(BUILD)/report/place.rpt
+	cp $(BUILD)/report/$(DESIGN_NAME)_place.png runs/$(DESIGN_NAME)_place.png
+
+# Checks
+check_floorplan: $(BUILD)/place/$(DESIGN_NAME).odb
+	env CHECK_STAGE=floorplan CHECK_DEF=$(BUILD)/floorplan/$(DESIGN_NAME).def \
+	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(BUILD)/logs/check_floorplan.log 2>&1 \
+	  || { grep -v "^\[INFO" $(BUILD)/logs/check_floorplan.log; exit 1; }
+	@grep "^ok\|^MISS\|^check" $(BUILD)/logs/check_floorplan.log
+	env CHECK_STAGE=place CHECK_DEF=$(BUILD)/place/$(DESIGN_NAME).def \
+	  $(OPENROAD) -exit -no_init scripts/check_floorplan.tcl > $(BUILD)/logs/check_place.log 2>&1 \
+	  || { grep -v "^\[INFO" $(BUILD)/logs/check_place.log; exit 1; }
+	@grep "^ok\|^MISS\|^check" $(BUILD)/logs/check_place.log
+
+early: $(BUILD)/place/$(DESIGN_NAME).odb
+	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --early $(BUILD)/place/$(DESIGN_NAME).def --out $(BUILD)/signoff/early
+
+ci:
+	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci
+	$(MAKE) report
+	$(MAKE) early
+	$(MAKE) equiv NETLIST=$(BUILD)/place/$(DESIGN_NAME).v
+	$(MAKE) check_floorplan
+
+clean:
+	rm -rf $(BUILD)

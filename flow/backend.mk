@@ -1,0 +1,78 @@
+# Back end: clock trees, routing, fill, GDS and hand-off views
+# Included by the Makefile, whose variables, stamp and run_stage it uses.
+
+FINAL ?= $(BUILD)/final
+VIEWS ?= $(BUILD)/views
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+PYTHON ?= $(PYTHON_EXE)
+ROUTED_PICTURE_WIDTH ?= 480
+
+.PHONY: cts route final gds views
+
+# Clock trees and repair
+$(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(DESIGN_NAME).odb FORCE
+	$(call stamp,$(BUILD)/place/$(DESIGN_NAME).odb $(FLOW_COMMON) flow/cts.tcl,$(TOOL_VERSIONS),$(BUILD)/cts/$(DESIGN_NAME).odb)
+
+$(BUILD)/cts/$(DESIGN_NAME).odb: $(BUILD)/cts/inputs.sha256
+	$(call run_stage,cts,$(LAYOUT) flow/cts.tcl)
+	@cp $< $<.built
+	@grep -h "^CTS:" $(BUILD)/logs/cts.log
+
+cts: $(BUILD)/cts/$(DESIGN_NAME).odb
+
+# Global and detailed routing
+$(BUILD)/route/inputs.sha256: $(BUILD)/cts/$(DESIGN_NAME).odb FORCE
+	$(call stamp,$(BUILD)/cts/$(DESIGN_NAME).odb $(FLOW_COMMON) flow/route.tcl,$(TOOL_VERSIONS),$(BUILD)/route/$(DESIGN_NAME).odb)
+
+$(BUILD)/route/$(DESIGN_NAME).odb: $(BUILD)/route/inputs.sha256
+	$(call run_stage,route,$(LAYOUT) flow/route.tcl)
+	@cp $< $<.built
+	@grep -h "^Route:" $(BUILD)/logs/route.log
+
+route: $(BUILD)/route/$(DESIGN_NAME).odb
+
+# Fill, final layout, netlist and parasitics
+$(FINAL)/inputs.sha256: $(BUILD)/route/$(DESIGN_NAME).odb FORCE
+	$(call stamp,$(BUILD)/route/$(DESIGN_NAME).odb $(FLOW_COMMON) flow/final.tcl,$(TOOL_VERSIONS),$(FINAL)/$(DESIGN_NAME).def)
+
+$(FINAL)/$(DESIGN_NAME).def: $(FINAL)/inputs.sha256
+	$(call run_stage,final,env FINAL_DIR=$(FINAL) $(LAYOUT) flow/final.tcl)
+	@cp $< $<.built
+	@cat $(FINAL)/final.rpt
+
+final: $(FINAL)/$(DESIGN_NAME).def
+
+# GDS merge and the routed picture
+$(FINAL)/gds.sha256: $(FINAL)/$(DESIGN_NAME).def FORCE
+	$(call stamp,$(FINAL)/$(DESIGN_NAME).def flow/gds.py flow/picture.tcl,$(PLATFORM_DIR),$(FINAL)/$(DESIGN_NAME).gds)
+
+$(FINAL)/$(DESIGN_NAME).gds: $(FINAL)/gds.sha256
+	$(call run_stage,gds,$(PYTHON) flow/gds.py --platform $(PLATFORM_DIR) \
+	  --def $(FINAL)/$(DESIGN_NAME).def --out $@)
+	$(call run_stage,picture_routed,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL)/$(DESIGN_NAME).def \
+	  PICTURE_PNG=$(FINAL)/$(DESIGN_NAME)_routed_full.png PICTURE_WIDTH=$$(($(ROUTED_PICTURE_WIDTH) * 3)) \
+	  $(OPENROAD) -exit flow/picture.tcl)
+	convert $(FINAL)/$(DESIGN_NAME)_routed_full.png -resize $(ROUTED_PICTURE_WIDTH)x -colors 64 $(FINAL)/$(DESIGN_NAME)_routed.png
+	@cp $< $<.built
+
+gds: $(FINAL)/$(DESIGN_NAME).gds
+
+# Hand-off views
+# Each corner's Liberty comes from a session with that corner alone, since a
+# session with both gives the fast view the slow clock-to-output. The views
+# are timed without the input driver, which the parent supplies itself.
+VIEWS_ENV := env FINAL_DIR=$(FINAL) VIEWS_DIR=$(VIEWS) VIEW_SDC=$(VIEWS)/$(DESIGN_NAME)_views.sdc
+
+$(VIEWS)/inputs.sha256: $(FINAL)/$(DESIGN_NAME).gds FORCE
+	$(call stamp,$(FINAL)/$(DESIGN_NAME).def $(FINAL)/$(DESIGN_NAME).gds $(FLOW_COMMON) flow/views.tcl,$(TOOL_VERSIONS),$(VIEWS)/$(DESIGN_NAME).lef)
+
+$(VIEWS)/$(DESIGN_NAME).lef: $(VIEWS)/inputs.sha256
+	@mkdir -p $(VIEWS)
+	grep -v "^ *set_driving_cell" $(SDC) > $(VIEWS)/$(DESIGN_NAME)_views.sdc
+	$(call run_stage,views_slow,$(VIEWS_ENV) VIEW_CORNER=slow $(LAYOUT) flow/views.tcl)
+	$(call run_stage,views_fast,$(VIEWS_ENV) VIEW_CORNER=fast $(LAYOUT) flow/views.tcl)
+	cp $(FINAL)/$(DESIGN_NAME).v $(FINAL)/$(DESIGN_NAME).gds $(VIEWS)/
+	cp $(FINAL)/$(DESIGN_NAME).slow.spef $(FINAL)/$(DESIGN_NAME).fast.spef $(VIEWS)/
+	@cp $< $<.built
+
+views: $(VIEWS)/$(DESIGN_NAME).lef

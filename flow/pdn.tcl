@@ -1,0 +1,45 @@
+# Power grid
+
+set stage_input $::env(FLOW_RESULTS)/floorplan/$::env(DESIGN_NAME).odb
+source flow/load.tcl
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Core grid
+define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+foreach {layer strap} [list M5 $pdn_m5 M6 $pdn_m6 M8 $pdn_m8 M9 $pdn_m9] {
+  add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] \
+    -spacing [dict get $strap spacing] -pitch [dict get $strap pitch] \
+    -offset [dict get $strap offset]
+}
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The stacks from M5 to M8 pass V6 and V7, whose cuts need 78 nm of pitch.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch $cut_pitch_v6
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_v8
+
+# Macro grids
+# The fakeram supply pins run across the macro on M4, and M5 straps cross them.
+# The macro grid's halo is half the rows' halo, so that the core straps still
+# reach the last rail beside a macro.
+define_pdn_grid -name macro -macro -default -voltage_domains CORE \
+  -halo [expr {$macro_halo_um / 2.0}] -starts_with POWER
+add_pdn_stripe -grid macro -layer M5 -width [dict get $pdn_macro_m5 width] \
+  -spacing [dict get $pdn_macro_m5 spacing] -pitch [dict get $pdn_macro_m5 pitch] \
+  -offset [dict get $pdn_macro_m5 offset]
+add_pdn_connect -grid macro -layers {M4 M5}
+add_pdn_connect -grid macro -layers {M5 M6}
+
+file delete $results/pdn/failed_vias.rpt
+pdngen -failed_via_report $results/pdn/failed_vias.rpt
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+write_db $results/pdn/$design.odb
+write_def $results/pdn/$design.def

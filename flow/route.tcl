@@ -1,0 +1,121 @@
+# Global and detailed routing
+
+# The port budgets in the SDC count from the mean register arrival, which
+# needs the built tree before the constraints are read.
+set ::clock_tree_built 1
+set stage_input $::env(FLOW_RESULTS)/cts/$::env(DESIGN_NAME).odb
+source flow/load.tcl
+set_propagated_clock [all_clocks]
+set_wire_rc -clock -layer M5
+set extraction_rules $platform_dir/rcx_patterns.rules
+set out $results/route
+# Hold repair may use the kit's hold buffers, as after the clock tree.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set block [ord::get_db_block]
+
+proc report_stage {label} {
+  foreach corner $::corners {
+    puts [format "Route: %s %s setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $label $corner \
+      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+      [sta::worst_slack -min -corner $corner]]
+  }
+}
+
+# Layers
+# Signals stay on M2 to M7 and M8 and M9 carry power alone. The reserved M7
+# stripes are obstructions from the floorplan, which both routers respect.
+set_routing_layers -signal $signal_layers -clock $clock_layers
+# M2 and M3 lose a share to the cell pins and rails, M7 to the stripes.
+set_global_routing_layer_adjustment M2 0.40
+set_global_routing_layer_adjustment M3 0.30
+set_global_routing_layer_adjustment M4-M7 0.15
+
+# Global route
+# An overflow stops the stage here, since detailed routing would not close.
+global_route -congestion_iterations 100 -congestion_report_file $out/congestion.rpt \
+  -guide_file $out/route.guide
+estimate_parasitics -global_routing
+report_stage "global route"
+
+# Repair on global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup
+unset_dont_use [get_lib_cells $hold_cells]
+repair_timing -hold
+set_dont_use $layout_dont_use
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_stage "global route repaired"
+
+# Gate for detailed routing
+# Detailed routing takes most of the run time and gains only a little setup,
+# so it starts only when global routing is close to closing.
+set setup_floor [expr {-0.02 * 869.5}]
+if {[sta::worst_slack -max -corner slow] < $setup_floor && ![info exists ::env(ROUTE_ANYWAY)]} {
+  write_db $out/${design}_global.odb
+  error "Route: setup misses by more than 2 % of the period at global route"
+}
+
+# Antennas
+set antennas [check_antennas -report_file $out/antenna_global.rpt]
+puts "Route: $antennas antenna violations on global routes"
+if {$antennas > 0} {
+  repair_antennas -ratio_margin 10
+}
+
+# Detailed route
+# Vias into the SRAM pins stay inside the pin shapes on M4. The lowest pins
+# sit 48 nm above the macro edge, and an access via that reaches past it
+# meets the obstruction of a bank stacked below.
+proc route_detail {out} {
+  detailed_route -output_drc $out/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+    -via_in_pin_bottom_layer M4 -via_in_pin_top_layer M4 -verbose 1
+  set violations 0
+  set drc [open $out/drc.rpt]
+  while {[gets $drc line] >= 0} {
+    if {[string match "*violation type*" $line]} {
+      incr violations
+    }
+  }
+  close $drc
+  set antennas [check_antennas -report_file $out/antenna.rpt]
+  puts "Route: $violations router violations, $antennas antenna violations"
+  if {$violations > 0 || $antennas > 0} {
+    write_db $out/${::design}_failed.odb
+    write_def $out/${::design}_failed.def
+    error "Route: $violations router violations and $antennas antenna violations left"
+  }
+
+  # The database is written ahead of extraction, which drops the router's
+  # patches.
+  write_db $out/$::design.odb
+  write_def $out/$::design.def
+}
+route_detail $out
+
+# Repair on extracted wires
+# Changed cells get new routes from an incremental global and detailed
+# route, which leave the rest of the wiring in place.
+extract_parasitics -ext_model_file $extraction_rules
+report_stage "detailed route"
+if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+  global_route -start_incremental
+  repair_timing -setup
+  unset_dont_use [get_lib_cells $hold_cells]
+  repair_timing -hold
+  set_dont_use $layout_dont_use
+  detailed_placement
+  global_route -end_incremental
+  route_detail $out
+  extract_parasitics -ext_model_file $extraction_rules
+  report_stage "repaired route"
+}
+
+foreach corner $corners {
+  report_checks -path_delay max -corner $corner -group_path_count 10 -fields {slew cap fanout} > $out/setup_$corner.rpt
+  report_checks -path_delay min -corner $corner -group_path_count 10 -fields {slew cap fanout} > $out/hold_$corner.rpt
+}
+report_clock_skew > $out/skew.rpt
+report_clock_skew -hold >> $out/skew.rpt
