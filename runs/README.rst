@@ -1,0 +1,19 @@
+Runs
+====
+
+Each row is one run of the flow that decided something; its record is the
+file named in the first column. Timing is setup at the slow corner
+(SS, 0.63 V, 100 C) at 1.15 GHz, with the SDC's derates and uncertainty and
+ideal clocks, since no clock tree is built yet. Hold, overflow and router
+DRC need the clock tree and routing, which these runs did not reach. The
+picture ``ararat_wm_place.png`` shows the placed database of run 004, with
+the M7 stripes in red and the M9 supply pins in olive.
+
+========================  =============  ========  ========  =======  ========  =======  ===============
+Run                       Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow  DRC      Cell area (um2)
+========================  =============  ========  ========  =======  ========  =======  ===============
+``001-floorplan-grid``    power grid     n/a       n/a       not run  not run   not run  n/a
+``002-first-synthesis``   placement      -46.0     -941.6    not run  not run   not run  20,883
+``003-hit-bank-channel``  placement      +27.7     0.0       not run  not run   not run  18,295
+``004-placed-48-slots``   placement      +42.5     0.0       not run  not run   not run  19,657
+========================  =============  ========  ========  =======  ========  =======  ===============
