@@ -2,7 +2,7 @@
 module ararat_wm
   import wm_pkg::*;
 #(
-  parameter int WAVE_SLOTS = 48
+  parameter int WAVE_SLOTS = 33
 ) (
   input  logic         clk,
   input  logic         axi_clk,
@@ -161,6 +161,7 @@ module ararat_wm
   logic [31:0]                           pop_done_pending;
   logic [WAVE_SLOTS-1:0]                 pick;
   logic                                  decision_valid;
+  logic                                  decision_fallback;
   logic [5:0]                            decision_slot;
   logic [5:0]                            decision_partner;
   logic                                  decision_swap;
@@ -174,9 +175,20 @@ module ararat_wm
   logic [WAVE_SLOTS-1:0]                 popping;
   logic [WAVE_SLOTS-1:0]                 backoff;
   logic [WAVE_SLOTS-1:0]                 in_flight;
+  logic [WAVE_SLOTS-1:0]                 fallback_flight;
+  logic [WAVE_SLOTS-1:0]                 fallback_deciding;
+  logic [WAVE_SLOTS-1:0]                 spoiled;
+  logic                                  pick_fallback;
+  logic [WAVE_SLOTS-1:0]                 backoff_late;
   logic [WAVE_SLOTS-1:0]                 reserved;
   logic [WAVE_SLOTS-1:0]                 displaced_any;
   logic [WAVE_SLOTS-1:0]                 incoming;
+  logic [WAVE_SLOTS-1:0]                 lent;
+  logic [WAVE_SLOTS-1:0]                 borrowing;
+  logic [WAVE_SLOTS-1:0][31:0]           slot_swappable;
+  logic [WAVE_SLOTS-1:0][5:0]            slot_partner;
+  logic                                  decision_returned;
+  logic [5:0]                            decision_lender;
   logic [WAVE_SLOTS-1:0]                 partner_ok;
   logic [WAVE_SLOTS-1:0][31:0]           slot_pc;
   logic [WAVE_SLOTS-1:0][31:0]           slot_group;
@@ -215,7 +227,10 @@ module ararat_wm
     .pop_counter            (pop_done_counter),
     .pop_pending            (pop_done_pending),
     .pick                   (pick),
+    .pick_fallback          (pick_fallback),
+    .reserved               (reserved),
     .decision_valid         (decision_valid),
+    .decision_fallback      (decision_fallback),
     .decision_slot          (decision_slot),
     .decision_partner       (decision_partner),
     .decision_swap          (decision_swap),
@@ -224,19 +239,29 @@ module ararat_wm
     .decision_proceed_lanes (decision_proceed_lanes),
     .decision_push          (decision_push),
     .decision_backoff       (decision_backoff),
+    .decision_returned      (decision_returned),
+    .decision_lender        (decision_lender),
     .now                    (now),
     .group_valid            (group_valid),
     .popping                (popping),
     .backoff                (backoff),
     .in_flight              (in_flight),
+    .fallback_flight        (fallback_flight),
+    .fallback_deciding      (fallback_deciding),
+    .spoiled                (spoiled),
+    .backoff_late           (backoff_late),
     .displaced_any          (displaced_any),
     .incoming               (incoming),
+    .lent                   (lent),
+    .borrowing              (borrowing),
     .partner_ok             (partner_ok),
     .slot_pc                (slot_pc),
     .slot_group             (slot_group),
-    .slot_ready             (slot_ready),
+    .slot_swappable         (slot_swappable),
     .slot_traversing        (slot_traversing),
     .slot_displaced         (slot_displaced),
+    .slot_ready             (slot_ready),
+    .slot_partner           (slot_partner),
     .slot_source            (slot_source),
     .slot_depth             (slot_depth),
     .slot_stamp             (slot_stamp),
@@ -247,11 +272,14 @@ module ararat_wm
 
   // Pick, partner search and decision
   logic                  picked_valid;
+  logic                  picked_fallback;
   logic [WAVE_SLOTS-1:0] picked;
   logic [5:0]            picked_slot;
+  logic                  picture_valid;
   picture_t              picture;
   logic                  partner_valid;
   logic [WAVE_SLOTS-1:0] partner;
+  logic [WAVE_SLOTS-1:0] same_pc;
 
   wm_select #(
     .WAVE_SLOTS (WAVE_SLOTS)
@@ -261,11 +289,17 @@ module ararat_wm
     .group_valid  (group_valid),
     .popping      (popping),
     .in_flight    (in_flight),
+    .fallback_flight (fallback_flight),
+    .fallback_deciding (fallback_deciding),
     .reserved     (reserved),
     .backoff      (backoff),
+    .same_pc      (same_pc),
+    .backoff_late (backoff_late),
     .older        (older),
     .pick         (pick),
+    .pick_fallback (pick_fallback),
     .picked_valid (picked_valid),
+    .picked_fallback (picked_fallback),
     .picked       (picked),
     .picked_slot  (picked_slot)
   );
@@ -275,7 +309,9 @@ module ararat_wm
   ) u_matcher (
     .clk             (clk),
     .rst             (core_rst),
+    .scan_en         (scan_en),
     .picked_valid    (picked_valid),
+    .picked_fallback (picked_fallback),
     .picked          (picked),
     .picked_slot     (picked_slot),
     .slot_pc         (slot_pc),
@@ -283,13 +319,18 @@ module ararat_wm
     .slot_ready      (slot_ready),
     .slot_traversing (slot_traversing),
     .slot_displaced  (slot_displaced),
+    .slot_swappable  (slot_swappable),
+    .slot_partner    (slot_partner),
+    .borrowing       (borrowing),
     .slot_source     (slot_source),
     .slot_depth      (slot_depth),
     .slot_stamp      (slot_stamp),
     .displaced_any   (displaced_any),
     .incoming        (incoming),
+    .group_valid     (group_valid),
     .partner_ok      (partner_ok),
     .in_flight       (in_flight),
+    .fallback_flight (fallback_flight),
     .reserved        (reserved),
     .older           (older),
     .commit_valid    (commit_valid),
@@ -297,9 +338,11 @@ module ararat_wm
     .commit_lane_hi  (commit_lane_hi),
     .cfg_swap_enable (cfg_swap_enable),
     .cfg_min_gain    (cfg_min_gain),
+    .picture_valid   (picture_valid),
     .picture         (picture),
     .partner_valid   (partner_valid),
-    .partner         (partner)
+    .partner         (partner),
+    .same_pc         (same_pc)
   );
 
   logic         stack_push_valid;
@@ -331,12 +374,14 @@ module ararat_wm
     .clk                    (clk),
     .rst                    (core_rst),
     .scan_en                (scan_en),
+    .picture_valid          (picture_valid),
     .picture                (picture),
     .partner_valid          (partner_valid),
     .partner                (partner),
-    .slot_ready             (slot_ready),
+    .slot_swappable         (slot_swappable),
     .partner_ok             (partner_ok),
     .in_flight              (in_flight),
+    .spoiled                (spoiled),
     .slot_pc                (slot_pc),
     .commit_valid           (commit_valid),
     .commit_tag             (commit_tag),
@@ -348,6 +393,7 @@ module ararat_wm
     .cfg_proceed_threshold  (cfg_proceed_threshold),
     .cfg_timeout            (cfg_timeout),
     .decision_valid         (decision_valid),
+    .decision_fallback      (decision_fallback),
     .decision_slot          (decision_slot),
     .decision_partner       (decision_partner),
     .decision_swap          (decision_swap),
@@ -356,6 +402,8 @@ module ararat_wm
     .decision_proceed_lanes (decision_proceed_lanes),
     .decision_push          (decision_push),
     .decision_backoff       (decision_backoff),
+    .decision_returned      (decision_returned),
+    .decision_lender        (decision_lender),
     .reserved               (reserved),
     .push_valid             (stack_push_valid),
     .push_slot              (stack_push_slot),
@@ -414,6 +462,7 @@ module ararat_wm
     .slot_depth       (slot_depth),
     .displaced_any    (displaced_any),
     .incoming         (incoming),
+    .lent             (lent),
     .tag_busy         (tag_busy),
     .job_valid        (job_valid),
     .job_slot         (job_slot),

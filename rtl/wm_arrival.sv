@@ -1,10 +1,9 @@
 // Sequencer arrivals. An arrival is registered at the port, checked against
-// the slot's state in the next cycle and applied from a command register in
-// the cycle after, or dropped there as a protocol error. A return starts its
-// stack read as soon as it passes the check. A new or further query for a
-// slot whose records may still be read is held in a one-entry parking
-// register while other arrivals go on, and so is a return whose stack read
-// cannot start yet. seq_applied follows one cycle after the effect.
+// its slot's state in the next cycle, and applied or dropped as a protocol
+// error from a command register in the cycle after. A new or further query
+// for a slot whose records may still be read waits in a one-entry parking
+// register while other arrivals go on, and so does a return whose stack read
+// cannot start. A return that passes the check starts its read at once.
 module wm_arrival
   import wm_pkg::*;
 #(
@@ -27,6 +26,7 @@ module wm_arrival
   input  logic [WAVE_SLOTS-1:0][4:0] slot_depth,
   input  logic [WAVE_SLOTS-1:0]      displaced_any,
   input  logic [WAVE_SLOTS-1:0]      incoming,
+  input  logic [WAVE_SLOTS-1:0]      lent,
   input  logic [WAVE_SLOTS-1:0]      tag_busy,
 
   input  logic                       job_valid,
@@ -69,7 +69,7 @@ module wm_arrival
 
   logic [WAVE_SLOTS-1:0] busy;
 
-  assign busy = displaced_any | incoming | tag_busy;
+  assign busy = displaced_any | incoming | lent | tag_busy;
 
   // State rules and holds for a waiting arrival. The write-back queue's busy
   // flags cover a job from the cycle after it shows in the job register, so
@@ -84,25 +84,31 @@ module wm_arrival
     input logic                       job_hold,
     input logic                       same_slot,
     input logic                       stack_free,
-    input logic                       entry_busy
+    input logic                       entry_busy,
+    input logic                       no_lanes
   );
-    logic known;
     logic idle;
     logic empty;
     logic hold;
     logic ok;
-    known = {1'b0, wave} < 7'(WAVE_SLOTS);
-    idle = known && !waiting[wave];
-    empty = known && depth[wave] == '0;
-    hold = known && (held[wave] || job_hold);
+    idle = 1'b0;
+    empty = 1'b0;
+    hold = 1'b0;
+    for (int slot = 0; slot < WAVE_SLOTS; slot++) begin
+      if (wave == 6'(slot)) begin
+        idle = !waiting[slot];
+        empty = depth[slot] == '0;
+        hold = held[slot] || job_hold;
+      end
+    end
     judge = 2'b00;
     case (kind)
       KIND_NEW: begin
-        ok = idle && empty;
+        ok = idle && empty && !no_lanes;
         judge = {ok, same_slot || hold || entry_busy};
       end
       KIND_FURTHER: begin
-        ok = idle;
+        ok = idle && !no_lanes;
         judge = {ok, same_slot || hold || entry_busy};
       end
       KIND_RETURN: begin
@@ -127,11 +133,8 @@ module wm_arrival
   logic inbox_blocked;
   logic parked_ok;
   logic parked_blocked;
-  logic stack_free;
-
-  assign stack_free = pop_ready;
-  assign {inbox_ok, inbox_blocked} = judge(inbox.kind, inbox.wave, group_valid, slot_depth, busy, inbox_job, command_valid && command.wave == inbox.wave, stack_free, pop_loading_next);
-  assign {parked_ok, parked_blocked} = judge(parked.kind, parked.wave, group_valid, slot_depth, busy, parked_job, command_valid && command.wave == parked.wave, stack_free, pop_loading_next);
+  assign {inbox_ok, inbox_blocked} = judge(inbox.kind, inbox.wave, group_valid, slot_depth, busy, inbox_job, command_valid && command.wave == inbox.wave, pop_ready, pop_loading_next, inbox.mask == '0);
+  assign {parked_ok, parked_blocked} = judge(parked.kind, parked.wave, group_valid, slot_depth, busy, parked_job, command_valid && command.wave == parked.wave, pop_ready, pop_loading_next, parked.mask == '0);
 
   // Order: the parked arrival first, and the inbox never passes an arrival
   // for the same slot.
@@ -223,7 +226,14 @@ module wm_arrival
 
   assign pop_valid = apply && chosen_ok && chosen.kind == KIND_RETURN;
   assign pop_slot = chosen.wave;
-  assign pop_depth = 4'(slot_depth[chosen.wave] - 5'd1);
+  always_comb begin
+    pop_depth = '0;
+    for (int slot = 0; slot < WAVE_SLOTS; slot++) begin
+      if (chosen.wave == 6'(slot)) begin
+        pop_depth = 4'(slot_depth[slot] - 5'd1);
+      end
+    end
+  end
 
   inbox_never_lost: assert property (@(posedge clk) disable iff (rst !== 1'b0) accept |-> !inbox_valid || apply_inbox || park_inbox);
   one_parked: assert property (@(posedge clk) disable iff (rst !== 1'b0) park_inbox |-> !parked_valid || apply_parked);

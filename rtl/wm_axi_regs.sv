@@ -46,9 +46,6 @@ module wm_axi_regs #(
   input  logic [31:0] splits
 );
 
-  localparam logic [1:0] OKAY = 2'b00;
-  localparam logic [1:0] SLVERR = 2'b10;
-
   // Word addresses
   localparam logic [9:0] ID = 10'h000;
   localparam logic [9:0] PARAMS = 10'h001;
@@ -78,6 +75,8 @@ module wm_axi_regs #(
 
   state_t      state;
   logic        write_ready;
+  logic        write_error;
+  logic        read_error;
   logic [9:0]  address;
   logic [15:0] write_data;
   logic [1:0]  write_strobe;
@@ -136,13 +135,13 @@ module wm_axi_regs #(
       write_ready <= 1'b0;
       s_axi_arready <= 1'b0;
       s_axi_bvalid <= 1'b0;
-      s_axi_bresp <= OKAY;
+      write_error <= 1'b0;
       s_axi_rvalid <= 1'b0;
-      s_axi_rresp <= OKAY;
+      read_error <= 1'b0;
       s_axi_rdata <= '0;
       cfg_swap_enable <= 1'b1;
       cfg_min_gain <= 6'd4;
-      cfg_proceed_threshold <= 6'd16;
+      cfg_proceed_threshold <= 6'd32;
       cfg_timeout <= 16'd512;
       clear_parity_error <= 1'b0;
       clear_protocol_error <= 1'b0;
@@ -198,7 +197,7 @@ module wm_axi_regs #(
               default: begin
               end
             endcase
-            s_axi_bresp <= write_mapped ? OKAY : SLVERR;
+            write_error <= !write_mapped;
             s_axi_bvalid <= 1'b1;
             state <= WRITE_RESPONSE;
           end
@@ -219,7 +218,7 @@ module wm_axi_regs #(
         READ_DO: begin
           if (!core_wait) begin
             s_axi_rdata <= read_value;
-            s_axi_rresp <= read_mapped ? OKAY : SLVERR;
+            read_error <= !read_mapped;
             s_axi_rvalid <= 1'b1;
             state <= READ_RESPONSE;
           end
@@ -239,9 +238,11 @@ module wm_axi_regs #(
     end
   end
 
-  // Address and data are taken together
+  // Address and data are taken together, and the only error is SLVERR
   assign s_axi_awready = write_ready;
   assign s_axi_wready = write_ready;
+  assign s_axi_bresp = {write_error, 1'b0};
+  assign s_axi_rresp = {read_error, 1'b0};
 
   // Byte offsets are ignored, and no writable field sits above bit 15
   assign unused_port_bits = {s_axi_awaddr[1:0], s_axi_araddr[1:0], s_axi_wdata[31:16], s_axi_wstrb[3:2]};

@@ -1,9 +1,8 @@
 // Stall, proceed or swap for the picked slot, in two cycles. Cycle 7 reads
-// the reserved partner's current swappable lanes, forms the exchange mask
-// against the picture of the picked slot and counts it. Cycle 8 checks the
-// gain, the proceed threshold and the timeout with and without the swap,
-// makes the decision and sends its updates to the scoreboard, the stack,
-// the lane map, the write-back queue and the issue register.
+// the partner's current ready lanes, forms the exchange mask against the
+// picture of the picked slot and counts it. Cycle 8 weighs the gain, the
+// proceed threshold and the timeout with and without the swap, and sends the
+// outcome to the scoreboard, the stack, the lane map, write-back and issue.
 module wm_decide
   import wm_pkg::*;
 #(
@@ -13,12 +12,14 @@ module wm_decide
   input  logic                        rst,
   input  logic                        scan_en,
 
+  input  logic                        picture_valid,
   input  picture_t                    picture,
   input  logic                        partner_valid,
   input  logic [WAVE_SLOTS-1:0]       partner,
-  input  logic [WAVE_SLOTS-1:0][31:0] slot_ready,
+  input  logic [WAVE_SLOTS-1:0][31:0] slot_swappable,
   input  logic [WAVE_SLOTS-1:0]       partner_ok,
   input  logic [WAVE_SLOTS-1:0]       in_flight,
+  input  logic [WAVE_SLOTS-1:0]       spoiled,
   input  logic [WAVE_SLOTS-1:0][31:0] slot_pc,
 
   input  logic [15:0]                 commit_valid,
@@ -33,6 +34,7 @@ module wm_decide
   input  logic [15:0]                 cfg_timeout,
 
   output logic                        decision_valid,
+  output logic                        decision_fallback,
   output logic [5:0]                  decision_slot,
   output logic [5:0]                  decision_partner,
   output logic                        decision_swap,
@@ -41,6 +43,8 @@ module wm_decide
   output logic [31:0]                 decision_proceed_lanes,
   output logic                        decision_push,
   output logic                        decision_backoff,
+  output logic                        decision_returned,
+  output logic [5:0]                  decision_lender,
   output logic [WAVE_SLOTS-1:0]       reserved,
 
   output logic                        push_valid,
@@ -79,7 +83,7 @@ module wm_decide
 );
 
   typedef struct packed {
-    logic        valid;
+    logic        fallback;
     logic [5:0]  slot;
     logic [31:0] pc;
     logic [31:0] group;
@@ -87,6 +91,8 @@ module wm_decide
     logic [5:0]  source;
     logic [4:0]  depth;
     logic [31:0] foreign;
+    logic [31:0] borrowed;
+    logic [5:0]  lender;
     logic [31:0] ready_group;
     logic [31:0] traversing_group;
     logic [31:0] exchange;
@@ -109,6 +115,8 @@ module wm_decide
   logic [31:0] waited;
   counted_t    first;
   counted_t    second;
+  logic        second_valid;
+  logic        second_clk;
   logic [WAVE_SLOTS-1:0] second_partner;
 
   always_comb begin
@@ -117,7 +125,7 @@ module wm_decide
     partner_slot = '0;
     for (int slot = 0; slot < WAVE_SLOTS; slot++) begin
       if (partner[slot]) begin
-        partner_lanes = partner_lanes | slot_ready[slot];
+        partner_lanes = partner_lanes | slot_swappable[slot];
         partner_free = partner_free | partner_ok[slot];
         partner_slot = partner_slot | 6'(slot);
       end
@@ -128,7 +136,7 @@ module wm_decide
   assign waited = now - picture.stamp;
 
   always_comb begin
-    first.valid = picture.valid;
+    first.fallback = picture.fallback;
     first.slot = picture.slot;
     first.pc = picture.pc;
     first.group = picture.group;
@@ -136,6 +144,8 @@ module wm_decide
     first.source = picture.source;
     first.depth = picture.depth;
     first.foreign = picture.foreign;
+    first.borrowed = picture.borrowed;
+    first.lender = picture.lender;
     first.ready_group = picture.ready & picture.group;
     first.traversing_group = picture.traversing & picture.group;
     first.exchange = offer & partner_lanes & ~tagged_lanes(picture.slot, commit_valid, commit_tag, commit_lane_hi);
@@ -151,12 +161,24 @@ module wm_decide
   end
 
   always_ff @(posedge clk) begin
-    second <= first;
-    second_partner <= partner;
     if (rst) begin
-      second.valid <= 1'b0;
+      second_valid <= 1'b0;
       second_partner <= '0;
+    end else begin
+      second_valid <= picture_valid;
+      second_partner <= partner;
     end
+  end
+
+  wm_clock_gate u_second_gate (
+    .clk         (clk),
+    .enable      (picture_valid),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
+  );
+
+  always_ff @(posedge second_clk) begin
+    second <= first;
   end
 
   // Cycle 8: decision
@@ -179,6 +201,7 @@ module wm_decide
   logic        deferred;
   logic [31:0] proceed_lanes;
   logic [31:0] pending;
+  logic        overtaken;
 
   assign minimum_gain = cfg_min_gain == '0 ? 6'd1 : cfg_min_gain;
   assign conflict = (second.exchange & tagged_lanes(second.slot, commit_valid, commit_tag, commit_lane_hi)) != '0;
@@ -189,31 +212,47 @@ module wm_decide
 
   assign proceed_plain = second.complete_plain || (splittable && second.ready_group != '0 && ({1'b0, second.ready_count} >= threshold || second.timed_out));
   assign proceed_swap = second.complete_swap || (splittable && (swap_count >= threshold || second.timed_out));
-  assign use_swap = swap_ok && proceed_swap;
-  assign proceed = use_swap || proceed_plain;
+  assign proceed = swap_ok ? proceed_swap : proceed_plain;
 
-  assign issue_ok = issue_space && job_space;
-  assign take = second.valid && proceed && issue_ok;
-  assign take_swap = take && use_swap;
-  assign complete = use_swap ? second.complete_swap : second.complete_plain;
-  assign stall = second.valid && !proceed;
-  assign deferred = second.valid && proceed && !issue_ok;
+  // A fallback pick whose slot became a partner, or was picked again after a
+  // commit, is decided as deferred, since its picture is stale.
+  always_comb begin
+    overtaken = 1'b0;
+    for (int slot = 0; slot < WAVE_SLOTS; slot++) begin
+      if (second.slot == 6'(slot)) begin
+        overtaken = second.fallback && (spoiled[slot] || reserved[slot]);
+      end
+    end
+  end
 
-  assign proceed_lanes = use_swap ? second.ready_group | second.exchange : second.ready_group;
-  assign pending = use_swap ? second.traversing_group & ~second.exchange : second.traversing_group;
+  // A deferred proceed changes nothing, so it drops the swap too
+  assign issue_ok = issue_space && job_space && !overtaken;
+  assign take = second_valid && proceed && issue_ok;
+  assign stall = second_valid && !proceed && !overtaken;
+  assign deferred = second_valid && (proceed || overtaken) && !issue_ok;
+  assign use_swap = swap_ok && !deferred;
+  assign take_swap = second_valid && use_swap;
+  assign complete = swap_ok ? second.complete_swap : second.complete_plain;
+
+  assign proceed_lanes = swap_ok ? second.ready_group | second.exchange : second.ready_group;
+  assign pending = swap_ok ? second.traversing_group & ~second.exchange : second.traversing_group;
 
   // Scoreboard updates
-  assign decision_valid = second.valid;
+  assign decision_valid = second_valid;
+  assign decision_fallback = second.fallback;
   assign decision_slot = second.slot;
   assign decision_partner = second.partner_slot;
   assign decision_swap = take_swap;
   assign decision_swap_lanes = second.exchange;
   assign decision_proceed = take;
   assign decision_proceed_lanes = proceed_lanes;
+  // A proceed carries every borrowed lane, which ends the loan
+  assign decision_returned = take && second.borrowed != '0;
+  assign decision_lender = second.lender;
   assign decision_push = take && !complete;
-  // A commit in cycle 7 is not in the picture, so that stall backs off no further
+  // No back-off when a commit of cycle 7 is missing from the picture
   assign decision_backoff = stall && !second.late_commit;
-  // Partner reservation, in both decision cycles
+  // Partner reservation in both decision cycles
   assign reserved = partner | second_partner;
 
   // Stack push
@@ -245,10 +284,22 @@ module wm_decide
   always_ff @(posedge job_clk) begin
     job_slot <= second.slot;
     job_mask <= proceed_lanes;
-    job_partner <= use_swap ? second.partner_slot : 6'd0;
-    job_xmask <= use_swap ? second.exchange : 32'd0;
+    job_partner <= use_swap ? second.partner_slot : second.borrowed != '0 ? second.lender : 6'd0;
+    job_xmask <= use_swap ? second.exchange : second.borrowed & proceed_lanes;
     job_source <= second.source;
     job_fmask <= second.foreign & proceed_lanes;
+  end
+
+  logic swap_clk;
+
+  wm_clock_gate u_swap_gate (
+    .clk         (clk),
+    .enable      (take_swap),
+    .test_enable (scan_en),
+    .gated_clk   (swap_clk)
+  );
+
+  always_ff @(posedge swap_clk) begin
     swap_a <= second.slot;
     swap_b <= second.partner_slot;
     swap_x <= second.exchange;
@@ -283,13 +334,17 @@ module wm_decide
 
   wm_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (take),
+    .enable      (take || rst),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );
 
   always_ff @(posedge head_clk) begin
-    head <= '{wave: second.slot, pc: second.pc, mask: proceed_lanes, swap: use_swap, partner: use_swap ? second.partner_slot : 6'd0};
+    if (rst) begin
+      head <= '0;
+    end else begin
+      head <= '{wave: second.slot, pc: second.pc, mask: proceed_lanes, swap: use_swap, partner: use_swap ? second.partner_slot : 6'd0};
+    end
   end
 
   assign iss_valid = head_valid;
@@ -308,7 +363,7 @@ module wm_decide
       count_stall <= 1'b0;
       count_split <= 1'b0;
     end else begin
-      count_decision <= second.valid;
+      count_decision <= second_valid;
       count_proceed <= take;
       count_swap <= take_swap;
       count_stall <= stall || deferred;
@@ -316,8 +371,10 @@ module wm_decide
     end
   end
 
-  partner_not_in_flight: assert property (@(posedge clk) disable iff (rst !== 1'b0) take_swap |-> !in_flight[second.partner_slot]);
-  partner_same_pc: assert property (@(posedge clk) disable iff (rst !== 1'b0) take_swap |-> slot_pc[second.partner_slot] == second.pc);
+  localparam int SLOT_BITS = $clog2(WAVE_SLOTS);
+
+  partner_not_in_flight: assert property (@(posedge clk) disable iff (rst !== 1'b0) take_swap |-> (in_flight & second_partner) == '0);
+  partner_same_pc: assert property (@(posedge clk) disable iff (rst !== 1'b0) take_swap |-> slot_pc[SLOT_BITS'(second.partner_slot)] == second.pc);
   issue_not_overwritten: assert property (@(posedge clk) disable iff (rst !== 1'b0) take |-> !head_valid);
 
 endmodule

@@ -142,7 +142,7 @@ module wm_lane_map #(
     logic          op_ce;
     logic          op_we;
     logic [6:0]    op_addr;
-    logic [63:0]   op_wdata;
+    logic [47:0]   op_wdata;
     logic [63:0]   macro_rdata;
     logic          out_read;
     logic [1:0]    out_capture;
@@ -271,11 +271,16 @@ module wm_lane_map #(
       end else begin
         op_addr <= engine_addr;
       end
-      op_wdata <= {16'h0000, engine_wdata};
       out_slot <= op_addr[6:1];
       out_valid <= op_word_valid;
       data_slot <= out_slot;
       data_valid <= out_valid;
+    end
+
+    always_ff @(posedge clk) begin
+      if (port_free && engine_write) begin
+        op_wdata <= engine_wdata;
+      end
     end
 
     // Valid flops, set by the engine's writes
@@ -303,7 +308,7 @@ module wm_lane_map #(
       .ce    (op_ce),
       .we    (op_we),
       .addr  (op_addr),
-      .wdata (op_wdata),
+      .wdata ({16'h0000, op_wdata}),
       .rdata (macro_rdata)
     );
 

@@ -1,10 +1,9 @@
 // Partner search for the picked slot. Cycle 4 copies the picked slot's state
-// into a picture register that every slot slice reads. In cycle 5 each slice
-// compares its program counter and counts the lanes it could exchange: lanes
-// traversing in the picked slot where the slice holds a ready thread of its
-// own group. Cycle 6 takes the largest count, the oldest slot on ties, and
-// registers it as the partner, which reserves it for the two decision cycles. The picture follows the pipeline and takes in the picked
-// slot's commits of every cycle, so the decision starts from current masks.
+// into a picture register that every slot reads, and in cycle 5 each slot at
+// the same program counter counts the lanes it could exchange: lanes still
+// traversing in the picked slot where it holds a ready thread. Cycle 6 takes
+// the largest count, the oldest slot on ties, as the partner. The picture
+// travels with the pipeline and takes in the picked slot's commits.
 module wm_matcher
   import wm_pkg::*;
 #(
@@ -12,8 +11,10 @@ module wm_matcher
 ) (
   input  logic                                  clk,
   input  logic                                  rst,
+  input  logic                                  scan_en,
 
   input  logic                                  picked_valid,
+  input  logic                                  picked_fallback,
   input  logic [WAVE_SLOTS-1:0]                 picked,
   input  logic [5:0]                            picked_slot,
 
@@ -22,13 +23,18 @@ module wm_matcher
   input  logic [WAVE_SLOTS-1:0][31:0]           slot_ready,
   input  logic [WAVE_SLOTS-1:0][31:0]           slot_traversing,
   input  logic [WAVE_SLOTS-1:0][31:0]           slot_displaced,
+  input  logic [WAVE_SLOTS-1:0][31:0]           slot_swappable,
+  input  logic [WAVE_SLOTS-1:0][5:0]            slot_partner,
+  input  logic [WAVE_SLOTS-1:0]                 borrowing,
   input  logic [WAVE_SLOTS-1:0][5:0]            slot_source,
   input  logic [WAVE_SLOTS-1:0][4:0]            slot_depth,
   input  logic [WAVE_SLOTS-1:0][31:0]           slot_stamp,
   input  logic [WAVE_SLOTS-1:0]                 displaced_any,
   input  logic [WAVE_SLOTS-1:0]                 incoming,
+  input  logic [WAVE_SLOTS-1:0]                 group_valid,
   input  logic [WAVE_SLOTS-1:0]                 partner_ok,
   input  logic [WAVE_SLOTS-1:0]                 in_flight,
+  input  logic [WAVE_SLOTS-1:0]                 fallback_flight,
   input  logic [WAVE_SLOTS-1:0]                 reserved,
   input  logic [WAVE_SLOTS-1:0][WAVE_SLOTS-1:0] older,
 
@@ -39,21 +45,26 @@ module wm_matcher
   input  logic                                  cfg_swap_enable,
   input  logic [5:0]                            cfg_min_gain,
 
+  output logic                                  picture_valid,
   output picture_t                              picture,
   output logic                                  partner_valid,
-  output logic [WAVE_SLOTS-1:0]                 partner
+  output logic [WAVE_SLOTS-1:0]                 partner,
+  output logic [WAVE_SLOTS-1:0]                 same_pc
 );
 
   picture_t picked_state;
   picture_t broadcast;
   picture_t counted;
+  logic     broadcast_valid;
+  logic     counted_valid;
   logic     picked_incoming;
 
   // Cycle 4: copy of the picked slot. Its foreign lanes are its source's
-  // displaced lanes.
+  // displaced lanes, and after a swap without a proceed its own displaced
+  // lanes hold threads borrowed from its partner.
   always_comb begin
     picked_state = '0;
-    picked_state.valid = picked_valid;
+    picked_state.fallback = picked_fallback;
     picked_state.slot = picked_slot;
     picked_incoming = 1'b0;
     for (int slot = 0; slot < WAVE_SLOTS; slot++) begin
@@ -67,6 +78,10 @@ module wm_matcher
         picked_state.stamp = picked_state.stamp | slot_stamp[slot];
         picked_state.displaced_any = picked_state.displaced_any | displaced_any[slot];
         picked_incoming = picked_incoming | incoming[slot];
+        picked_state.lender = picked_state.lender | slot_partner[slot];
+        if (borrowing[slot]) begin
+          picked_state.borrowed = picked_state.borrowed | slot_displaced[slot];
+        end
       end
     end
     for (int slot = 0; slot < WAVE_SLOTS; slot++) begin
@@ -76,15 +91,53 @@ module wm_matcher
     end
   end
 
+  // Fallback flights that began before this pick. Such a slot may serve as
+  // this pick's partner only if its own flight began later, so that two
+  // fallback flights never spoil each other.
+  logic [WAVE_SLOTS-1:0] earlier_flights;
+  logic [WAVE_SLOTS-1:0] counted_flights;
+
   always_ff @(posedge clk) begin
-    broadcast <= track(picked_state, slot_commits(picked_slot, commit_valid, commit_slot, commit_lane_hi));
     if (rst) begin
-      broadcast.valid <= 1'b0;
+      earlier_flights <= '0;
+      counted_flights <= '0;
+    end else begin
+      earlier_flights <= picked_valid ? fallback_flight & ~picked : '0;
+      counted_flights <= earlier_flights;
     end
+  end
+
+  // Stage valids, and stage registers gated by them
+  logic broadcast_clk;
+  logic counted_clk;
+  logic picture_clk;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      broadcast_valid <= 1'b0;
+      counted_valid <= 1'b0;
+      picture_valid <= 1'b0;
+    end else begin
+      broadcast_valid <= picked_valid;
+      counted_valid <= broadcast_valid;
+      picture_valid <= counted_valid;
+    end
+  end
+
+  wm_clock_gate u_broadcast_gate (
+    .clk         (clk),
+    .enable      (picked_valid),
+    .test_enable (scan_en),
+    .gated_clk   (broadcast_clk)
+  );
+
+  always_ff @(posedge broadcast_clk) begin
+    broadcast <= track(picked_state, slot_commits(picked_slot, commit_valid, commit_slot, commit_lane_hi));
   end
 
   // Cycle 5: compare and count in every slice
   logic [31:0]                offer;
+  logic [WAVE_SLOTS-1:0]      pc_equal;
   logic [WAVE_SLOTS-1:0][5:0] gain_next;
   logic [WAVE_SLOTS-1:0][5:0] gain;
 
@@ -92,20 +145,35 @@ module wm_matcher
 
   always_comb begin
     for (int slot = 0; slot < WAVE_SLOTS; slot++) begin
+      pc_equal[slot] = broadcast_valid && group_valid[slot] && slot_pc[slot] == broadcast.pc && broadcast.slot != 6'(slot);
       gain_next[slot] = '0;
-      if (broadcast.valid && !broadcast.displaced_any && partner_ok[slot] && slot_pc[slot] == broadcast.pc) begin
-        gain_next[slot] = count_lanes(offer & slot_ready[slot]);
+      if (!broadcast.displaced_any && partner_ok[slot] && pc_equal[slot]) begin
+        gain_next[slot] = count_lanes(offer & slot_swappable[slot]);
       end
     end
   end
 
+  // Other slots at the picked slot's program counter, for the select's
+  // fallback pick
   always_ff @(posedge clk) begin
-    gain <= gain_next;
-    counted <= track(broadcast, slot_commits(broadcast.slot, commit_valid, commit_slot, commit_lane_hi));
     if (rst) begin
       gain <= '0;
-      counted.valid <= 1'b0;
+      same_pc <= '0;
+    end else begin
+      gain <= gain_next;
+      same_pc <= pc_equal;
     end
+  end
+
+  wm_clock_gate u_counted_gate (
+    .clk         (clk),
+    .enable      (broadcast_valid),
+    .test_enable (scan_en),
+    .gated_clk   (counted_clk)
+  );
+
+  always_ff @(posedge counted_clk) begin
+    counted <= track(broadcast, slot_commits(broadcast.slot, commit_valid, commit_slot, commit_lane_hi));
   end
 
   // Cycle 6: largest gain, oldest partner on ties
@@ -118,7 +186,7 @@ module wm_matcher
   logic [5:0]                   minimum_gain;
   logic                         enough;
 
-  assign candidate = ~in_flight & ~reserved;
+  assign candidate = ~in_flight & ~reserved & ~counted_flights;
 
   // Thermometer of the gains present. A slot is among the best when its own
   // thermometer reaches the top step, which avoids encoding the maximum.
@@ -145,7 +213,14 @@ module wm_matcher
 
   // Gain of the best partner against the minimum, from the thermometer
   assign minimum_gain = cfg_min_gain == '0 ? 6'd1 : cfg_min_gain;
-  assign enough = counted.valid && cfg_swap_enable && (minimum_gain > 6'd32 ? 1'b0 : reached[minimum_gain]);
+  always_comb begin
+    enough = 1'b0;
+    for (int level = 1; level <= 32; level++) begin
+      if (minimum_gain == 6'(level)) begin
+        enough = counted_valid && cfg_swap_enable && reached[level];
+      end
+    end
+  end
 
   always_comb begin
     for (int slot = 0; slot < WAVE_SLOTS; slot++) begin
@@ -159,17 +234,27 @@ module wm_matcher
   end
 
   always_ff @(posedge clk) begin
-    partner_valid <= enough;
-    partner <= enough ? winner : '0;
-    picture <= track(counted, slot_commits(counted.slot, commit_valid, commit_slot, commit_lane_hi));
     if (rst) begin
       partner_valid <= 1'b0;
       partner <= '0;
-      picture.valid <= 1'b0;
+    end else begin
+      partner_valid <= enough;
+      partner <= enough ? winner : '0;
     end
   end
 
+  wm_clock_gate u_picture_gate (
+    .clk         (clk),
+    .enable      (counted_valid),
+    .test_enable (scan_en),
+    .gated_clk   (picture_clk)
+  );
+
+  always_ff @(posedge picture_clk) begin
+    picture <= track(counted, slot_commits(counted.slot, commit_valid, commit_slot, commit_lane_hi));
+  end
+
   winner_one_hot: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(winner) && (enough -> winner != '0));
-  partner_not_picked_slot: assert property (@(posedge clk) disable iff (rst !== 1'b0) !enough || winner[counted.slot] == 1'b0);
+  partner_not_picked_slot: assert property (@(posedge clk) disable iff (rst !== 1'b0) !enough || (winner & (WAVE_SLOTS'(1) << counted.slot)) == '0);
 
 endmodule

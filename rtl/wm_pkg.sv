@@ -17,7 +17,7 @@ package wm_pkg;
 
   // Copy of a picked slot's state that travels down the decision pipeline
   typedef struct packed {
-    logic        valid;
+    logic        fallback;
     logic [5:0]  slot;
     logic [31:0] pc;
     logic [31:0] group;
@@ -28,6 +28,8 @@ package wm_pkg;
     logic [4:0]  depth;
     logic [31:0] stamp;
     logic        displaced_any;
+    logic [31:0] borrowed;
+    logic [5:0]  lender;
   } picture_t;
 
   function automatic logic [5:0] count_lanes(input logic [31:0] lanes);

@@ -168,9 +168,14 @@ module wm_reconv
     pending_within_active: assert property (@(posedge clk) disable iff (rst !== 1'b0) reading |-> (rdata[ENTRY_PENDING +: 32] & ~rdata[ENTRY_ACTIVE +: 32]) == '0);
   end
 
-  assign pop_done_pc = captured[pop_done_slot[5:4]][31:0];
-  assign pop_done_counter = captured[pop_done_slot[5:4]][63:32];
-  assign pop_done_pending = captured[pop_done_slot[5:4]][95:64];
+  always_comb begin
+    {pop_done_pending, pop_done_counter, pop_done_pc} = '0;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      if (pop_done_slot[5:4] == 2'(macro)) begin
+        {pop_done_pending, pop_done_counter, pop_done_pc} = captured[macro];
+      end
+    end
+  end
 
   assign pop_loading_next = read_returning;
 

@@ -1,13 +1,11 @@
 // Wave state of every slot in flops: program counter, current group, a ready
-// and a traversing bit per lane, the swap links (displaced lanes with their
-// partner, an incoming flag with its source), stack depth, back-off and age.
-// A slot's foreign lanes are always the displaced lanes of its source, so
-// they are not stored twice.
-// A bank commit carries the tag of the slot that launched the ray, so it is
-// first translated to the partner when its lane is displaced there, and only
-// a lane that is traversing in the receiving slot is accepted. Arrivals, stack
-// pops, picks and decisions change a slot through the ports below, one event
-// of each kind per cycle.
+// and a traversing bit per lane, swap links, stack depth, back-off and age.
+// A bank commit carries the tag of the slot that launched the ray, so it goes
+// to the tag's partner when its lane is displaced there, and it is accepted
+// only for a lane that is traversing in the receiving slot. A slot's foreign
+// lanes are its source's displaced lanes and are not stored a second time.
+// After a swap the origin holds the partner's threads in its displaced lanes
+// until it proceeds, and the partner's records stay lent to it until then.
 module wm_scoreboard
   import wm_pkg::*;
 #(
@@ -41,8 +39,11 @@ module wm_scoreboard
   input  logic [31:0]                           pop_pending,
 
   input  logic [WAVE_SLOTS-1:0]                 pick,
+  input  logic                                  pick_fallback,
+  input  logic [WAVE_SLOTS-1:0]                 reserved,
 
   input  logic                                  decision_valid,
+  input  logic                                  decision_fallback,
   input  logic [5:0]                            decision_slot,
   input  logic [5:0]                            decision_partner,
   input  logic                                  decision_swap,
@@ -51,20 +52,30 @@ module wm_scoreboard
   input  logic [31:0]                           decision_proceed_lanes,
   input  logic                                  decision_push,
   input  logic                                  decision_backoff,
+  input  logic                                  decision_returned,
+  input  logic [5:0]                            decision_lender,
 
   output logic [31:0]                           now,
   output logic [WAVE_SLOTS-1:0]                 group_valid,
   output logic [WAVE_SLOTS-1:0]                 popping,
   output logic [WAVE_SLOTS-1:0]                 backoff,
   output logic [WAVE_SLOTS-1:0]                 in_flight,
+  output logic [WAVE_SLOTS-1:0]                 fallback_flight,
+  output logic [WAVE_SLOTS-1:0]                 fallback_deciding,
+  output logic [WAVE_SLOTS-1:0]                 spoiled,
+  output logic [WAVE_SLOTS-1:0]                 backoff_late,
   output logic [WAVE_SLOTS-1:0]                 displaced_any,
   output logic [WAVE_SLOTS-1:0]                 incoming,
+  output logic [WAVE_SLOTS-1:0]                 lent,
+  output logic [WAVE_SLOTS-1:0]                 borrowing,
   output logic [WAVE_SLOTS-1:0]                 partner_ok,
   output logic [WAVE_SLOTS-1:0][31:0]           slot_pc,
   output logic [WAVE_SLOTS-1:0][31:0]           slot_group,
   output logic [WAVE_SLOTS-1:0][31:0]           slot_ready,
   output logic [WAVE_SLOTS-1:0][31:0]           slot_traversing,
   output logic [WAVE_SLOTS-1:0][31:0]           slot_displaced,
+  output logic [WAVE_SLOTS-1:0][31:0]           slot_swappable,
+  output logic [WAVE_SLOTS-1:0][5:0]            slot_partner,
   output logic [WAVE_SLOTS-1:0][5:0]            slot_source,
   output logic [WAVE_SLOTS-1:0][4:0]            slot_depth,
   output logic [WAVE_SLOTS-1:0][31:0]           slot_stamp,
@@ -99,17 +110,6 @@ module wm_scoreboard
     end
   end
 
-  assign commit_any = commit_valid != '0;
-
-  always_comb begin
-    for (int slot = 0; slot < WAVE_SLOTS; slot++) begin
-      tag_seen[slot] = 1'b0;
-      for (int bank = 0; bank < BANKS; bank++) begin
-        tag_seen[slot] = tag_seen[slot] | (commit_valid[bank] && tag_hit[bank][slot]);
-      end
-    end
-  end
-
   // Tag translation: a commit for a displaced lane goes to the tag's partner
   always_comb begin
     for (int bit_index = 0; bit_index < 6; bit_index++) begin
@@ -130,8 +130,20 @@ module wm_scoreboard
     end
   end
 
-  // Accepted and dropped commits, counted a cycle later. Both possible receivers are
-  // looked up at once, and the translation only picks one of them.
+  // Raw tags seen, for the slot clock gates
+  assign commit_any = commit_valid != '0;
+
+  always_comb begin
+    for (int slot = 0; slot < WAVE_SLOTS; slot++) begin
+      tag_seen[slot] = 1'b0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        tag_seen[slot] = tag_seen[slot] | (commit_valid[bank] && tag_hit[bank][slot]);
+      end
+    end
+  end
+
+  // Accepted and dropped commits, counted a cycle later. Both possible
+  // receivers are looked up at once and the translation picks one of them.
   logic [15:0][WAVE_SLOTS-1:0] traversing_lane;
   logic [15:0][WAVE_SLOTS-1:0] moved_hit;
   logic [15:0]                 own_traversing;
@@ -168,8 +180,8 @@ module wm_scoreboard
   assign commit_error_total = count_lanes({16'd0, commit_error});
   assign commit_taken_total = 5'(count_lanes({16'd0, commit_taken}));
 
-  // Group entry bus. A pop and an arrival that loads a group never meet,
-  // because the arrival logic waits while pop data is valid.
+  // Group load bus, shared by all slots. The arrival logic keeps a new group
+  // out of a cycle in which a popped entry is loaded.
   logic [31:0] entry_pc;
   logic [31:0] entry_group;
   logic [31:0] entry_stamp;
@@ -191,8 +203,11 @@ module wm_scoreboard
     logic        is_proceed;
     logic        is_release_slot;
     logic        is_release_source;
+    logic        is_lender;
     logic [15:0] bank_hit;
     logic        expire;
+    logic        late_start;
+    logic        backing_off_late;
     logic        lanes_enable;
     logic        entry_enable;
     logic        lanes_clk;
@@ -202,6 +217,10 @@ module wm_scoreboard
     logic [31:0] traversing;
     logic [31:0] displaced_lanes;
     logic        linked_in;
+    logic        lending;
+    logic        borrowed;
+    logic        returned_early;
+    logic        release_here;
     logic [5:0]  partner_slot;
     logic [5:0]  source_slot;
     logic [4:0]  depth;
@@ -230,7 +249,9 @@ module wm_scoreboard
     assign is_proceed = decided[slot] && decision_proceed;
     assign is_release_slot = release_valid && release_slot == 6'(slot);
     assign is_release_source = release_valid && release_source == 6'(slot);
+    assign is_lender = decision_valid && decision_returned && decision_lender == 6'(slot);
     assign expire = backing_off && backoff_stamp == now[5:0];
+    assign late_start = backing_off && 6'(backoff_stamp + 6'd16) == now[5:0];
 
     always_comb begin
       for (int bank = 0; bank < BANKS; bank++) begin
@@ -265,13 +286,16 @@ module wm_scoreboard
       end
     end
 
-    assign displaced_next = (displaced_lanes & ~(is_release_source ? release_mask : 32'd0)) | (is_swap_origin ? decision_swap_lanes : 32'd0);
+    // While the origin still holds borrowed threads in its displaced lanes,
+    // the partner's release is noted and the lanes clear when it proceeds.
+    assign release_here = is_release_source && (!borrowed || is_proceed);
+    assign displaced_next = is_proceed && borrowed && returned_early ? 32'd0 : (displaced_lanes & ~(release_here ? release_mask : 32'd0)) | (is_swap_origin ? decision_swap_lanes : 32'd0);
 
     // A commit can only reach this slot through its own tag or, while it
     // holds foreign lanes, through its source's tag, so the gate opens on
     // the raw tags and does not wait for the translation. It also opens for
     // the decision's partner whether or not the swap is made.
-    assign lanes_enable = rst || tag_seen[slot] || (linked_in && commit_any) || is_arrival || is_pop || decided[slot] || is_partner || is_release_slot || is_release_source || expire;
+    assign lanes_enable = rst || tag_seen[slot] || (linked_in && commit_any) || is_arrival || is_pop || decided[slot] || is_partner || is_lender || is_release_slot || is_release_source || expire || late_start;
 
     wm_clock_gate u_lanes_gate (
       .clk         (clk),
@@ -286,12 +310,16 @@ module wm_scoreboard
         traversing <= '0;
         displaced_lanes <= '0;
         linked_in <= 1'b0;
+        lending <= 1'b0;
+        borrowed <= 1'b0;
+        returned_early <= 1'b0;
         partner_slot <= '0;
         source_slot <= '0;
         depth <= '0;
         valid <= 1'b0;
         pop_wait <= 1'b0;
         backing_off <= 1'b0;
+        backing_off_late <= 1'b0;
       end else begin
         ready <= ready_next;
         traversing <= traversing_next;
@@ -301,6 +329,22 @@ module wm_scoreboard
           linked_in <= 1'b1;
         end else if (is_release_slot) begin
           linked_in <= 1'b0;
+        end
+        // The partner's records stay lent until the origin proceeds
+        if (is_swap_partner && !decision_proceed) begin
+          lending <= 1'b1;
+        end else if (is_lender) begin
+          lending <= 1'b0;
+        end
+        if (is_swap_origin && !decision_proceed) begin
+          borrowed <= 1'b1;
+        end else if (is_proceed) begin
+          borrowed <= 1'b0;
+        end
+        if (is_release_source && borrowed && !is_proceed) begin
+          returned_early <= 1'b1;
+        end else if (is_proceed) begin
+          returned_early <= 1'b0;
         end
         if (is_swap_origin) begin
           partner_slot <= decision_partner;
@@ -326,6 +370,13 @@ module wm_scoreboard
         // Any commit, arrival or pop ends the back-off at once. A commit
         // that is dropped as a protocol error ends it too.
         backing_off <= ((backing_off && !expire) || (decided[slot] && decision_backoff)) && bank_hit == '0 && !is_arrival && !is_pop;
+        // Late part of the back-off, from 16 cycles after the stall. It only
+        // counts while the back-off itself lasts.
+        if (decided[slot] && decision_backoff) begin
+          backing_off_late <= 1'b0;
+        end else if (late_start) begin
+          backing_off_late <= 1'b1;
+        end
       end
       if (decided[slot] && decision_backoff) begin
         backoff_stamp <= now[5:0];
@@ -354,8 +405,13 @@ module wm_scoreboard
     assign group_valid[slot] = valid;
     assign popping[slot] = pop_wait;
     assign backoff[slot] = backing_off;
+    assign backoff_late[slot] = backing_off && backing_off_late;
     assign displaced_any[slot] = displaced_lanes != '0;
     assign incoming[slot] = linked_in;
+    assign lent[slot] = lending;
+    assign borrowing[slot] = borrowed;
+    assign slot_swappable[slot] = ready & ~displaced_lanes;
+    assign slot_partner[slot] = partner_slot;
     assign partner_ok[slot] = valid && !pop_wait && !in_flight[slot] && depth == '0 && !linked_in;
     assign slot_pc[slot] = pc;
     assign slot_group[slot] = group;
@@ -366,20 +422,38 @@ module wm_scoreboard
     assign slot_stamp[slot] = stamp;
 
     ready_not_traversing: assert property (@(posedge clk) disable iff (rst !== 1'b0) (ready & traversing) == '0);
-    displaced_not_ready: assert property (@(posedge clk) disable iff (rst !== 1'b0) (ready & displaced_lanes) == '0);
-    // A partner's ready lanes are all in its group and none is displaced,
-    // so the matcher and the decision read the ready mask alone.
+    // No result of a displaced thread is taken at its origin
+    displaced_not_committed: assert property (@(posedge clk) disable iff (rst !== 1'b0) (accepted[slot] & displaced_lanes) == '0);
+    displaced_ready_only_borrowed: assert property (@(posedge clk) disable iff (rst !== 1'b0) borrowed || (ready & displaced_lanes) == '0);
+    // A partner's ready lanes are all in its group, so the matcher and the
+    // decision need not mask them with the group.
     partner_ready_in_group: assert property (@(posedge clk) disable iff (rst !== 1'b0) partner_ok[slot] |-> (ready & ~group) == '0);
     depth_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0) depth <= 5'(STACK_DEPTH));
   end
 
-  // The pick flag changes every cycle, so it stays off the slot clock gates
-  // and out of the select loop's enable path.
+  // Pick flags change every cycle, so they stay off the slot clock gates and
+  // out of the select loop's enable path. A slot in flight from a fallback
+  // pick may still become a partner or be picked again after a commit; its
+  // fallback decision then changes nothing ("spoiled"), because its picture
+  // is no longer current.
+  logic [WAVE_SLOTS-1:0] pick_preferred;
+  logic [WAVE_SLOTS-1:0] decided_preferred;
+  logic [WAVE_SLOTS-1:0] decided_fallback;
+
+  assign pick_preferred = pick_fallback ? '0 : pick;
+  assign decided_preferred = decision_fallback ? '0 : decided;
+  assign decided_fallback = decision_fallback ? decided : '0;
+  assign fallback_deciding = decided_fallback;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       in_flight <= '0;
+      fallback_flight <= '0;
+      spoiled <= '0;
     end else begin
-      in_flight <= (in_flight | pick) & ~decided;
+      in_flight <= (in_flight | pick_preferred) & ~decided_preferred;
+      fallback_flight <= (fallback_flight | (pick_fallback ? pick : '0)) & ~decided_fallback;
+      spoiled <= (spoiled | (fallback_flight & (reserved | pick_preferred))) & ~decided_fallback;
     end
   end
 
@@ -417,7 +491,23 @@ module wm_scoreboard
     end
   end
 
+  // Every displaced lane is accounted for: its thread sits in a slot with a
+  // live incoming link, or the origin still holds borrowed threads there.
+  logic [WAVE_SLOTS-1:0] received;
+
+  always_comb begin
+    received = '0;
+    for (int slot = 0; slot < WAVE_SLOTS; slot++) begin
+      for (int origin = 0; origin < WAVE_SLOTS; origin++) begin
+        if (incoming[slot] && slot_source[slot] == 6'(origin)) begin
+          received[origin] = 1'b1;
+        end
+      end
+    end
+  end
+
+  displaced_accounted: assert property (@(posedge clk) disable iff (rst !== 1'b0) (displaced_any & ~received & ~borrowing) == '0);
   entry_bus_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pop_valid && arrival_valid && arrival_kind != KIND_RETURN));
-  one_pick_per_decision: assert property (@(posedge clk) disable iff (rst !== 1'b0) (pick & in_flight) == '0);
+  one_pick_per_decision: assert property (@(posedge clk) disable iff (rst !== 1'b0) (pick & in_flight) == '0 && (pick_fallback ? (pick & fallback_flight) == '0 : 1'b1));
 
 endmodule

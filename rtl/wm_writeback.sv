@@ -153,6 +153,7 @@ module wm_writeback #(
   logic        active;
   logic [1:0]  beat;
   logic        next_ready;
+  logic        new_ready;
 
   assign head_slot = entry[0][113:108];
   assign head_partner = entry[0][107:102];
@@ -161,7 +162,17 @@ module wm_writeback #(
   assign head_at_partner = entry[0][63:32];
   assign head_at_source = entry[0][31:0];
   assign pop = active && beat == 2'd3;
-  assign next_ready = pop ? count > 4'd1 && map_wait[1] == 3'd0 : count != 0 && map_wait[0] == 3'd0;
+  assign new_ready = job_valid && update_pending == 3'd0 && !swap_valid;
+
+  // The job that will be at the head in the next cycle, a new one included,
+  // starts at once if it waits for no map update.
+  always_comb begin
+    if (pop) begin
+      next_ready = kept != 0 ? map_wait[1] == 3'd0 : new_ready;
+    end else begin
+      next_ready = count != 0 ? map_wait[0] == 3'd0 : new_ready;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -218,8 +229,17 @@ module wm_writeback #(
   assign map_read_slot = beat_slot[0];
   assign map_read_group = beat_group[0];
 
-  // Output registers
-  always_ff @(posedge clk) begin
+  // Output registers, clocked only while a burst runs or ends, and in reset
+  logic output_clk;
+
+  wm_clock_gate u_output_gate (
+    .clk         (clk),
+    .enable      (beat_valid[3] || wb_valid || rst),
+    .test_enable (scan_en),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
     if (rst) begin
       wb_valid <= 1'b0;
       wb_wave <= '0;
