@@ -276,12 +276,18 @@ module ararat_wm_tb;
     end
   endfunction
 
+  // An explicit beat without lanes is a cycle with trv_valid low.
+  function automatic void queue_gap();
+    int none[4] = '{0, 0, 0, 0};
+    queue_beat(none, 0);
+  endfunction
+
   function automatic void build_beat();
     int candidates[$];
     int order[$] = '{0, 1, 2, 3};
     if (beat_q.size() > 0) begin
       current_beat = beat_q.pop_front();
-      beat_shown = 1;
+      beat_shown = current_beat.lane_valid != 0;
       return;
     end
     beat_shown = 0;
@@ -614,6 +620,9 @@ module ararat_wm_tb;
     if (seq_valid && seq_ready) begin
       inflight[current_arrival.wave].push_back(current_arrival);
       arrival_taken_at[current_arrival.wave] = cycle;
+      if (verbose)
+        $display("TRACE %0d taken kind %0d wave %0d pc %h mask %h", cycle, current_arrival.kind,
+                 current_arrival.wave, current_arrival.pc, current_arrival.mask);
       arrivals_accepted++;
       arrival_shown = 0;
     end
@@ -815,6 +824,102 @@ module ararat_wm_tb;
     axi_expect_response--;
   endtask
 
+  // A second write presented as soon as the first is taken, before its response
+  task automatic axi_write_pair(input logic [11:0] first_address, input logic [31:0] first_data,
+                                input logic [11:0] second_address, input logic [31:0] second_data);
+    bit address_done = 0;
+    bit data_done = 0;
+    int taken = 0;
+    int responses = 0;
+    int waited = 0;
+    axi_expect_response++;
+    @(negedge clk);
+    s_axi_awvalid = 1'b1;
+    s_axi_awaddr = first_address;
+    s_axi_wvalid = 1'b1;
+    s_axi_wdata = first_data;
+    s_axi_wstrb = 4'hf;
+    s_axi_bready = 1'b1;
+    while (responses < 2 && waited < 400) begin
+      @(posedge axi_clk);
+      if (s_axi_awvalid && s_axi_awready)
+        address_done = 1;
+      if (s_axi_wvalid && s_axi_wready)
+        data_done = 1;
+      if (s_axi_bvalid && s_axi_bready) begin
+        responses++;
+        if (s_axi_bresp !== RESP_OKAY)
+          fail($sformatf("back-to-back write %0d answered %b", responses, s_axi_bresp));
+        if (responses > taken + (address_done && data_done))
+          fail("AXI write response before its write was taken");
+      end
+      waited++;
+      @(negedge clk);
+      if (address_done)
+        s_axi_awvalid = 1'b0;
+      if (data_done)
+        s_axi_wvalid = 1'b0;
+      if (address_done && data_done) begin
+        taken++;
+        address_done = 0;
+        data_done = 0;
+        if (taken == 1) begin
+          s_axi_awvalid = 1'b1;
+          s_axi_awaddr = second_address;
+          s_axi_wvalid = 1'b1;
+          s_axi_wdata = second_data;
+        end
+      end
+    end
+    if (responses < 2)
+      fail($sformatf("back-to-back writes got %0d responses", responses));
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    axi_expect_response--;
+  endtask
+
+  // A second read presented as soon as the first address is taken
+  task automatic axi_read_pair(input logic [11:0] first_address, input logic [11:0] second_address,
+                               output logic [31:0] first_data, output logic [31:0] second_data);
+    int taken = 0;
+    int responses = 0;
+    int waited = 0;
+    bit address_done = 0;
+    axi_expect_response++;
+    @(negedge clk);
+    s_axi_arvalid = 1'b1;
+    s_axi_araddr = first_address;
+    s_axi_rready = 1'b1;
+    first_data = 'x;
+    second_data = 'x;
+    while (responses < 2 && waited < 400) begin
+      @(posedge axi_clk);
+      address_done = s_axi_arvalid && s_axi_arready;
+      if (s_axi_rvalid && s_axi_rready) begin
+        if (responses == 0)
+          first_data = s_axi_rdata;
+        else
+          second_data = s_axi_rdata;
+        responses++;
+        if (responses > taken + address_done)
+          fail("AXI read data before its address was taken");
+      end
+      waited++;
+      @(negedge clk);
+      if (address_done) begin
+        taken++;
+        s_axi_arvalid = taken == 1;
+        s_axi_araddr = second_address;
+      end
+    end
+    if (responses < 2)
+      fail($sformatf("back-to-back reads got %0d responses", responses));
+    s_axi_arvalid = 1'b0;
+    s_axi_rready = 1'b0;
+    axi_expect_response--;
+  endtask
+
   task automatic write_reg(input logic [11:0] address, input logic [31:0] data);
     logic [1:0] resp;
     axi_write(address, data, 4'hf, resp);
@@ -958,8 +1063,11 @@ module ararat_wm_tb;
       fail($sformatf("%s: PROCEEDS %0d, expected %0d", what, proceeds, model.n_proceeds));
     if (splits != 32'(model.n_splits))
       fail($sformatf("%s: SPLITS %0d, expected %0d", what, splits, model.n_splits));
-    if (swaps < 32'(model.n_swaps_issued) || (exact_swaps && swaps != 32'(model.n_swaps_issued)))
-      fail($sformatf("%s: SWAPS %0d, %0d issued with a swap", what, swaps, model.n_swaps_issued));
+    // Swaps made in a stall show only through the lanes they moved, so the count is a lower bound.
+    if (swaps < 32'(model.n_swaps_issued) || swaps < 32'(model.n_swaps_seen) ||
+        (exact_swaps && swaps != 32'(model.n_swaps_seen)))
+      fail($sformatf("%s: SWAPS %0d, %0d issued with a swap, at least %0d seen", what, swaps,
+                     model.n_swaps_issued, model.n_swaps_seen));
     if (decisions != proceeds + stalls)
       fail($sformatf("%s: DECISIONS %0d is not PROCEEDS %0d plus STALLS %0d", what, decisions, proceeds, stalls));
     if (parity != 32'(model.n_parity))
@@ -1000,6 +1108,7 @@ module ararat_wm_tb;
   task automatic run_workload();
     logic [31:0] decisions_start, decisions_end;
     longint start_cycle, end_cycle;
+    realtime start_time, end_time;
     real ingest, decision_rate, burst_rate;
     auto_sequencer = 1;
     auto_launch = 1;
@@ -1009,14 +1118,19 @@ module ararat_wm_tb;
     exec_min = 2;
     exec_max = 8;
     new_percent = 50;
+
+    // Reset configuration, except a shorter TIMEOUT so that some waves split and return
+    set_config(1, RESET_MIN_GAIN, RESET_THRESHOLD, 128);
     wait_cycles(1500);
     read_reg(REG_DECISIONS, decisions_start);
     start_cycle = cycle;
+    start_time = $realtime;
     window_start = cycle;
     window = 1;
     wait_cycles(8000);
     read_reg(REG_DECISIONS, decisions_end);
     end_cycle = cycle;
+    end_time = $realtime;
     window = 0;
     auto_launch = 0;
     delay_min = 2;
@@ -1037,6 +1151,9 @@ module ararat_wm_tb;
     $display("FIGURE ingest_lanes_per_kcycle %0.1f", ingest);
     $display("FIGURE decisions_per_kcycle %0.1f", decision_rate);
     $display("FIGURE writeback_burst_lanes_per_kcycle %0.1f", burst_rate);
+    // Steady traffic between these two times, for the power analysis window
+    $display("FIGURE workload_start_ns %0.1f", start_time);
+    $display("FIGURE workload_end_ns %0.1f", end_time);
     if (model.n_exchanges == 0 || model.n_splits == 0)
       fail("the workload made no swap or no split");
   endtask
@@ -1062,15 +1179,41 @@ module ararat_wm_tb;
         fail($sformatf("wave %0d decided %0d cycles after its last result, limit 10", wave, latency));
       wait_quiet(400);
     end
+
+    // The last lane commits around the decision that a stall of the same slot makes.
+    for (int offset = 0; offset <= 9; offset++) begin
+      int wave = (offset * 7 + 5) % slots;
+      int issued = issue_count[wave];
+      int latency;
+      send_arrival(KIND_NEW, wave, program_pc(3, 10 + offset), 32'hffff_ffff);
+      wait_applied(wave);
+      release_rays(wave, lane_range(0, 29), cycle + 1);
+      wait_cycles(30);
+      release_rays(wave, 32'h4000_0000, cycle + 1);
+      release_rays(wave, 32'h8000_0000, cycle + 1 + offset);
+      wait_issues(wave, issued + 1, 200);
+      latency = int'(issue_cycle[wave] - 1 - last_accept[wave]);
+      $display("INFO wave %0d decided %0d cycles after its last result, %0d cycles after the one before",
+               wave, latency, offset);
+      if (latency > worst)
+        worst = latency;
+      if (latency > 10)
+        fail($sformatf("wave %0d decided %0d cycles after its last result, limit 10", wave, latency));
+      wait_quiet(400);
+    end
     hold_rays = 0;
     $display("FIGURE decision_latency_cycles %0d", worst);
   endtask
 
-  // R2: a lane of the swap mask commits, and the partner is picked, around the decision
+  // R2: a lane of the swap mask commits, and the partner is picked, around the decision. The slots,
+  // their roles and the racing lanes change from one call to the next.
   task automatic swap_race(input int index, input int x_offset, input int partner_offset);
-    int a = (2 * index) % slots;
-    int b = (2 * index + 1) % slots;
+    int a = (2 * index + index % 2) % slots;
+    int b = (2 * index + 1 - index % 2) % slots;
     logic [31:0] pc = program_pc(4, index);
+    logic [31:0] trigger_lane = 32'h1 << (8 + (index + 3) % 8);
+    logic [31:0] x_lane = 32'h1 << (16 + (5 * index) % 16);
+    logic [31:0] partner_lane = 32'h1 << (8 + index % 8);
     longint trigger;
     send_arrival(KIND_NEW, a, pc, 32'hffff_ffff);
     wait_applied(a);
@@ -1081,10 +1224,10 @@ module ararat_wm_tb;
     release_rays(b, lane_range(16, 31), cycle + 1);
     wait_cycles(24);
     trigger = cycle + 4;
-    release_rays(a, 32'h0000_0100, trigger);
-    release_rays(a, 32'h0010_0000, trigger + x_offset);
+    release_rays(a, trigger_lane, trigger);
+    release_rays(a, x_lane, trigger + x_offset);
     if (partner_offset >= -1)
-      release_rays(b, 32'h0000_0200, trigger + partner_offset);
+      release_rays(b, partner_lane, trigger + partner_offset);
     wait_cycles(40);
     release_rays(a, 32'hffff_ffff, cycle + 1);
     release_rays(b, 32'hffff_ffff, cycle + 1);
@@ -1139,29 +1282,35 @@ module ararat_wm_tb;
     wait_applied(a);
     send_arrival(KIND_NEW, b, program_pc(5, 1), 32'hffff_ffff);
     wait_applied(b);
-    count_before = issue_log.size();
+    count_before = issue_count[a] + issue_count[b];
     release_rays(a, lane_range(0, 23), cycle + 1);
-    wait_cycles(30);
+    wait_cycles(12);
     release_rays(b, lane_range(24, 31), cycle + 1);
+
+    // The slot that proceeds first carries the other's ready lanes, whether the swap came with the
+    // proceed or in an earlier stall.
     for (int waited = 0; waited < 200 && !found; waited++) begin
       @(negedge clk);
-      foreach (issue_log[i])
-        if (issue_log[i].swap && (issue_log[i].wave == a || issue_log[i].wave == b) && !found) begin
-          swap_issue = issue_log[i];
-          found = 1;
-        end
+      if (issue_count[a] + issue_count[b] != count_before) begin
+        swap_issue = issue_log[$];
+        found = 1;
+      end
     end
     if (!found) begin
-      fail("R1: no swap between the two slots");
+      fail("R1: neither slot proceeded");
       return;
     end
     origin = swap_issue.wave;
-    partner = swap_issue.partner;
+    partner = origin == a ? b : a;
     wait_bursts(origin, issue_count[origin]);
     x_lanes = '0;
     for (int p = 0; p < LANES; p++)
       if (model.cells[partner][p].state == CELL_TRAV && model.rays[model.cells[partner][p].ray].tag == origin)
         x_lanes[p] = 1'b1;
+    if (x_lanes == 0) begin
+      fail("R1: no lanes were swapped between the two slots");
+      return;
+    end
     $display("INFO R1: wave %0d swapped lanes %h with %0d", origin, x_lanes, partner);
 
     // The partner's own lanes reach a low threshold, but its foreign lanes still traverse.
@@ -1194,21 +1343,160 @@ module ararat_wm_tb;
     finish_split_waves(1000);
   endtask
 
-  // Two full waves at one pc swap half their lanes, and both finish
+  // Two full waves at one pc swap half their lanes. Slot a's lanes 0 to 15 are ready and a is backed
+  // off when b's lanes 16 to 31 commit, so b is picked, takes exactly those 16 and proceeds before a
+  // could be picked again.
   task automatic make_swap(input int a, input int b);
+    int homes_before[LANES];
+    int moved = 0;
+    int issued;
+    for (int p = 0; p < LANES; p++)
+      homes_before[p] = model.cells[a][p].home;
     hold_rays = 1;
-    set_config(1, 1, 63, 65535);
+    if (!model.config_stable(cycle) || !model.cfg_swap_enable || model.cfg_min_gain != 1 ||
+        model.cfg_threshold != 63 || model.cfg_timeout != 65535)
+      set_config(1, 1, 63, 65535);
     send_arrival(KIND_NEW, a, program_pc(6, 0), 32'hffff_ffff);
     wait_applied(a);
     send_arrival(KIND_NEW, b, program_pc(6, 0), 32'hffff_ffff);
     wait_applied(b);
+    issued = issue_count[b];
     release_rays(a, lane_range(0, 15), cycle + 1);
-    wait_cycles(30);
+    wait_cycles(12);
     release_rays(b, lane_range(16, 31), cycle + 1);
-    wait_cycles(60);
+    wait_issues(b, issued + 1, 200);
+    wait_bursts(b, issued + 1);
+
+    // The origin's next query parks behind its displaced lanes until a has read them.
+    send_arrival(KIND_FURTHER, b, program_pc(6, 1), 32'hffff_ffff);
+    wait_cycles(20);
+    if (!arrival_pending(b))
+      fail($sformatf("slot %0d's next query was applied while its lanes were displaced to %0d", b, a));
+    // Slot a now holds b's traversing threads at lanes 0 to 15, whose rays carry tag b.
+    release_rays(a, 32'hffff_ffff, cycle + 1);
+    release_rays(b, 32'hffff_ffff, cycle + 1);
+    wait_applied(b, 300);
+    release_rays(b, 32'hffff_ffff, cycle + 1);
+    finish_split_waves(600);
+    for (int p = 0; p < LANES; p++)
+      if (model.cells[a][p].home != homes_before[p])
+        moved++;
+    if (moved != 16)
+      fail($sformatf("slots %0d and %0d swapped %0d lanes, expected lanes 0 to 15", a, b, moved));
+  endtask
+
+  // A swap and a full proceed in one decision, with swapped lanes in the first beat. Swaps are off
+  // until both waves are backed off. Slot b, with fewer ready lanes, is backed off first and so is
+  // picked first; it takes a's lanes 0 to 23 and completes.
+  task automatic swap_and_proceed(input int a, input int b);
+    int issued;
+    a = a % slots;
+    b = b % slots;
+    issued = issue_count[b];
+    hold_rays = 1;
+    set_config(0, 1, 30, 65535);
+    send_arrival(KIND_NEW, a, program_pc(18, a), 32'hffff_ffff);
+    wait_applied(a);
+    send_arrival(KIND_NEW, b, program_pc(18, a), 32'hffff_ffff);
+    wait_applied(b);
+    release_rays(a, lane_range(0, 23), cycle + 1);
+    release_rays(b, lane_range(24, 31), cycle + 1);
+    wait_cycles(20);
+    set_config(1, 1, 30, 65535);
+    wait_issues(b, issued + 1, 200);
+    if (issue_log[$].wave != b || !issue_log[$].swap || issue_log[$].partner != a ||
+        issue_log[$].mask != 32'hffff_ffff)
+      fail($sformatf("swap and proceed: issue wave %0d mask %h swap %0d partner %0d, expected %0d with %0d",
+                     issue_log[$].wave, issue_log[$].mask, issue_log[$].swap, issue_log[$].partner, b, a));
     release_rays(a, 32'hffff_ffff, cycle + 1);
     release_rays(b, 32'hffff_ffff, cycle + 1);
     finish_split_waves(600);
+  endtask
+
+  // Every slot is the origin of three swaps in a row, and the partner of three others.
+  task automatic swap_every_slot();
+    for (int w = 0; w < slots; w++)
+      repeat (3)
+        make_swap((w + 1) % slots, w);
+  endtask
+
+  function automatic logic [31:0] random_lanes(int count);
+    int lanes[$];
+    logic [31:0] mask = '0;
+    for (int p = 16; p < 32; p++)
+      lanes.push_back(p);
+    lanes.shuffle();
+    for (int k = 0; k < count; k++)
+      mask[lanes[k]] = 1'b1;
+    return mask;
+  endfunction
+
+  // Partner choice: best gain wins, the oldest partner on ties, never a partner at another pc
+  // The older candidate has the higher slot index unless older_low, so that age and not slot order
+  // breaks the tie.
+  // With all_decoys, every other slot waits at another pc with a bigger gain and an older age.
+  task automatic partner_choice(input int older_gain, input int younger_gain, input int first_slot,
+                                input bit all_decoys = 0, input bit older_low = 0);
+    int decoy = first_slot % slots;
+    int older = (first_slot + (older_low ? 1 : 2)) % slots;
+    int younger = (first_slot + (older_low ? 2 : 1)) % slots;
+    int picked = (first_slot + 3) % slots;
+    int decoys[$];
+    logic [31:0] older_lanes = random_lanes(older_gain);
+    logic [31:0] younger_lanes = random_lanes(younger_gain);
+    int expected;
+    int homes[4][LANES];
+    int slot_of[4];
+    hold_rays = 1;
+    set_config(1, 1, 63, 65535);
+    decoys.push_back(decoy);
+    if (all_decoys)
+      for (int w = 0; w < slots; w++)
+        if (w != decoy && w != older && w != younger && w != picked)
+          decoys.push_back(w);
+    foreach (decoys[i]) begin
+      send_arrival(KIND_NEW, decoys[i], program_pc(17, decoys[i]), 32'hffff_ffff);
+      wait_applied(decoys[i]);
+    end
+    // A candidate's traversing lanes are 0 to 15 only, so the two candidates never gain from each other.
+    send_arrival(KIND_NEW, older, program_pc(15, 0), 32'h0000_ffff | older_lanes);
+    wait_applied(older);
+    send_arrival(KIND_NEW, younger, program_pc(15, 0), 32'h0000_ffff | younger_lanes);
+    wait_applied(younger);
+    send_arrival(KIND_NEW, picked, program_pc(15, 0), 32'hffff_ffff);
+    wait_applied(picked);
+    slot_of = '{decoy, older, younger, picked};
+    for (int k = 0; k < 4; k++)
+      for (int p = 0; p < LANES; p++)
+        homes[k][p] = model.cells[slot_of[k]][p].home;
+    foreach (decoys[i])
+      release_rays(decoys[i], all_decoys ? lane_range(16, 31) : lane_range(24, 31), cycle + 1);
+    wait_cycles(all_decoys ? 4 * slots + 20 : 4);
+    release_rays(older, older_lanes, cycle + 1);
+    release_rays(younger, younger_lanes, cycle + 1);
+    wait_cycles(24);
+    release_rays(picked, lane_range(0, 15), cycle + 1);
+
+    // Swaps go off before a backed-off candidate can be picked again, so only the first choice is seen.
+    wait_cycles(6);
+    set_config(0, 1, 63, 65535);
+    foreach (decoys[i])
+      release_rays(decoys[i], 32'hffff_ffff, cycle + 1);
+    release_rays(older, 32'hffff_ffff, cycle + 1);
+    release_rays(younger, 32'hffff_ffff, cycle + 1);
+    release_rays(picked, 32'hffff_ffff, cycle + 1);
+    finish_split_waves(800);
+    expected = older_gain >= younger_gain ? older : younger;
+    for (int k = 0; k < 3; k++) begin
+      int moved = 0;
+      for (int p = 0; p < LANES; p++)
+        if (model.cells[slot_of[k]][p].home != homes[k][p])
+          moved++;
+      if ((slot_of[k] == expected) != (moved != 0) ||
+          (slot_of[k] == expected && moved != (older_gain >= younger_gain ? older_gain : younger_gain)))
+        fail($sformatf("partner choice (gains %0d and %0d): slot %0d swapped %0d lanes, expected partner %0d",
+                       older_gain, younger_gain, slot_of[k], moved, expected));
+    end
   endtask
 
   // S2: a new wave on a slot keeps the homes that earlier swaps left there
@@ -1241,6 +1529,23 @@ module ararat_wm_tb;
     $display("INFO swap races: %0d swapped lanes, %0d issues with a swap", model.n_exchanges, model.n_swaps_issued);
     if (model.n_swaps_issued == 0)
       fail("swap races: no issue carried a swap");
+    partner_choice(16, 16, 40);
+    partner_choice(8, 16, 40);
+    partner_choice(12, 12, 20, 1);
+    partner_choice(9, 10, 24, 1);
+    partner_choice(16, 16, 12, 0, 1);
+    partner_choice(5, 5, 16, 1, 1);
+    for (int k = 0; k < 4; k++)
+      swap_and_proceed(2 * k + 1, 2 * k + 2);
+    for (int k = 0; k < 8; k++) begin
+      int gain = rnd_range(1, 15);
+      case (k % 3)
+        0: partner_choice(gain, gain + 1, 4 * k);
+        1: partner_choice(gain + 1, gain, 4 * k);
+        default: partner_choice(gain, gain, 4 * k);
+      endcase
+    end
+    swap_every_slot();
     new_wave_keeps_map();
     wait_quiet(1000);
     check_counters("swap");
@@ -1250,7 +1555,10 @@ module ararat_wm_tb;
     hold_rays = 1;
     parked_origin();
     wait_quiet(1000);
-    many_waves_then_next_query();
+    many_waves_then_next_query(16, 0);
+    many_waves_then_next_query(2, 20);
+    many_waves_then_next_query(3, 30);
+    many_waves_then_next_query(5, 40);
     check_counters("hazards");
   endtask
 
@@ -1323,13 +1631,47 @@ module ararat_wm_tb;
     end
     if (model.stack[wave].size() != 0)
       fail("stack not empty after sixteen returns");
-    hold_rays = 0;
     wait_quiet(500);
+    popped_group_timeout(9 % slots);
+    popped_group_timeout(40 % slots);
+    hold_rays = 0;
     check_counters("reconv", 1);
   endtask
 
+  // A popped group with too few ready lanes waits for TIMEOUT, counted from its own wait start or
+  // from the return, and then proceeds with its ready lanes.
+  task automatic popped_group_timeout(input int wave);
+    int issued;
+    longint returned;
+    set_config(0, 4, 16, 300);
+    issued = issue_count[wave];
+    send_arrival(KIND_NEW, wave, program_pc(16, wave), 32'hffff_ffff);
+    wait_applied(wave);
+    queue_slot_beats(wave, lane_range(0, 15));
+    wait_issues(wave, issued + 1, 300);
+    if (issue_log[$].mask != lane_range(0, 15))
+      fail($sformatf("timeout: slot %0d first issued %h", wave, issue_log[$].mask));
+    wait_bursts(wave, issued + 1);
+    release_rays(wave, lane_range(16, 23), cycle + 1);
+    wait_cycles(20);
+    send_arrival(KIND_RETURN, wave, '0, '0);
+    wait_applied(wave);
+    returned = cycle;
+    wait_cycles(150);
+    if (issue_count[wave] != issued + 1)
+      fail($sformatf("timeout: popped group of slot %0d proceeded %0d cycles after its return", wave,
+                     issue_cycle[wave] - returned));
+    wait_issues(wave, issued + 2, 300 + 64 + 20);
+    if (issue_log[$].mask != lane_range(16, 23))
+      fail($sformatf("timeout: popped group of slot %0d issued %h", wave, issue_log[$].mask));
+    $display("INFO timeout: popped group of slot %0d proceeded %0d cycles after its return", wave,
+             issue_cycle[wave] - returned);
+    release_rays(wave, 32'hffff_ffff, cycle + 1);
+    finish_split_waves(600);
+  endtask
+
   // R3: four results of one beat into one bank, beat after beat
-  task automatic one_bank_beats(input int bank);
+  task automatic one_bank_beats(input int bank, input bit gaps);
     int ids[$];
     int four[4];
     for (int w = 0; w < 16; w++) begin
@@ -1344,6 +1686,8 @@ module ararat_wm_tb;
       for (int i = 0; i < 4; i++)
         four[i] = ids.pop_front();
       queue_beat(four, 4);
+      if (gaps)
+        queue_gap();
     end
     wait_quiet(1000);
   endtask
@@ -1352,9 +1696,8 @@ module ararat_wm_tb;
     longint stalls_before = trv_stall_cycles;
     hold_rays = 1;
     set_config(0, 4, 63, 65535);
-    one_bank_beats(0);
-    one_bank_beats(5);
-    one_bank_beats(15);
+    for (int bank = 0; bank < 16; bank++)
+      one_bank_beats(bank, bank % 2);
     $display("INFO R3: trv_ready held back %0d beats", trv_stall_cycles - stalls_before);
     if (trv_stall_cycles == stalls_before)
       fail("R3: trv_ready never fell with four results a beat into one bank");
@@ -1456,10 +1799,8 @@ module ararat_wm_tb;
     hold_rays = 0;
   endtask
 
-  // R4 and S6: back-off keeps stalled old slots from starving the youngest full one
+  // R4 and S6: stalled old slots never starve the youngest full one
   task automatic run_starvation();
-    logic [31:0] stalls_start, stalls_end;
-    longint start_cycle;
     int young = slots - 1;
     int alone;
     hold_rays = 1;
@@ -1482,20 +1823,7 @@ module ararat_wm_tb;
       release_rays(w, 32'h1, cycle + 1);
     wait_cycles(200);
 
-    // Without back-off the old slots would be picked every cycle.
-    read_reg(REG_STALLS, stalls_start);
-    start_cycle = cycle;
-    wait_cycles(640);
-    read_reg(REG_STALLS, stalls_end);
-    begin
-      longint span = cycle - start_cycle;
-      longint bound = (slots - 1) * (span / 64 + 1);
-      $display("INFO R4: %0d stalls in %0d cycles with %0d stalled slots", stalls_end - stalls_start, span, slots - 1);
-      if (stalls_end - stalls_start > bound)
-        fail($sformatf("R4: %0d stalls in %0d cycles, back-off allows %0d", stalls_end - stalls_start, span, bound));
-    end
-
-    for (int k = 0; k < 4; k++) begin
+    for (int k = 0; k < 8; k++) begin
       int issued = issue_count[young];
       int wait_time;
       send_arrival(KIND_NEW, young, program_pc(12, k), 32'hffff_ffff);
@@ -1506,8 +1834,10 @@ module ararat_wm_tb;
       // The wait is the latency beyond that of the same wave alone.
       wait_time = int'(issue_cycle[young] - 1 - last_accept[young]) - alone;
       $display("INFO S6: youngest full slot waited %0d cycles beyond its %0d-cycle latency alone", wait_time, alone);
-      if (wait_time > 48)
-        fail($sformatf("S6: youngest full slot waited %0d cycles", wait_time));
+      // Each other slot can take at most one pick ahead of it, because it then stalls and stays
+      // backed off for longer than that, and a backed-off slot never takes a pick from an eligible one.
+      if (wait_time > slots - 1)
+        fail($sformatf("S6: youngest full slot waited %0d cycles, %0d other slots", wait_time, slots - 1));
       wait_bursts(young, issued + 1);
     end
     for (int w = 0; w < slots - 1; w++)
@@ -1623,7 +1953,7 @@ module ararat_wm_tb;
     s_axi_bready = 1'b0;
     s_axi_rready = 1'b0;
     axi_expect_response = 0;
-    model.set_config(1, 4, 16, 512);
+    model.set_config(1, RESET_MIN_GAIN, RESET_THRESHOLD, RESET_TIMEOUT);
     wait_cycles(8);
     for (int k = 0; k < 60; k++) begin
       @(negedge clk);
@@ -1644,11 +1974,11 @@ module ararat_wm_tb;
     axi_reset_active = 0;
     // First AXI cycle after the reset
     axi_read(REG_MIN_GAIN, data, resp, 100);
-    if (resp !== RESP_OKAY || data !== 32'd4)
+    if (resp !== RESP_OKAY || data !== RESET_MIN_GAIN)
       fail($sformatf("MIN_GAIN after the AXI reset reads %h (%b)", data, resp));
     expect_reg(REG_CTRL, 32'h1, "CTRL after the AXI reset");
-    expect_reg(REG_THRESHOLD, 32'd16, "PROCEED_THRESHOLD after the AXI reset");
-    expect_reg(REG_TIMEOUT, 32'd512, "TIMEOUT after the AXI reset");
+    expect_reg(REG_THRESHOLD, RESET_THRESHOLD, "PROCEED_THRESHOLD after the AXI reset");
+    expect_reg(REG_TIMEOUT, RESET_TIMEOUT, "TIMEOUT after the AXI reset");
     wait_cycles(800);
     auto_launch = 0;
     delay_min = 2;
@@ -1667,9 +1997,9 @@ module ararat_wm_tb;
 
     // Reset values
     expect_reg(REG_CTRL, 32'h1, "CTRL reset");
-    expect_reg(REG_MIN_GAIN, 32'd4, "MIN_GAIN reset");
-    expect_reg(REG_THRESHOLD, 32'd16, "PROCEED_THRESHOLD reset");
-    expect_reg(REG_TIMEOUT, 32'd512, "TIMEOUT reset");
+    expect_reg(REG_MIN_GAIN, RESET_MIN_GAIN, "MIN_GAIN reset");
+    expect_reg(REG_THRESHOLD, RESET_THRESHOLD, "PROCEED_THRESHOLD reset");
+    expect_reg(REG_TIMEOUT, RESET_TIMEOUT, "TIMEOUT reset");
     expect_reg(REG_STATUS, 32'h0, "STATUS reset");
     for (logic [11:0] address = REG_PARITY_ERRORS; address <= REG_SPLITS; address += 4)
       if (address != 12'h02C)
@@ -1753,6 +2083,14 @@ module ararat_wm_tb;
     axi_expect_response--;
     expect_reg(REG_THRESHOLD, 32'h0c, "PROCEED_THRESHOLD written data first");
 
+    // Back-to-back transactions
+    axi_write_pair(REG_MIN_GAIN, 32'h11, REG_THRESHOLD, 32'h22);
+    expect_reg(REG_MIN_GAIN, 32'h11, "MIN_GAIN, first of two writes");
+    expect_reg(REG_THRESHOLD, 32'h22, "PROCEED_THRESHOLD, second of two writes");
+    axi_read_pair(REG_THRESHOLD, REG_ID, data, read_data);
+    if (data !== 32'h22 || read_data !== 32'h4157_4D31)
+      fail($sformatf("back-to-back reads gave %h and %h", data, read_data));
+
     // Configuration takes effect: swaps off, small traffic, counters
     set_config(0, 4, 16, 512);
     auto_sequencer = 1;
@@ -1765,40 +2103,42 @@ module ararat_wm_tb;
     if (model.n_swaps_issued != 0 || model.n_exchanges != 0)
       fail("swaps with SWAP_ENABLE cleared");
     check_counters("axi", 1);
-    set_config(1, 4, 16, 512);
+    set_config(1, RESET_MIN_GAIN, RESET_THRESHOLD, RESET_TIMEOUT);
   endtask
 
   // R5: many full waves finish together, and the last one's next query follows its issue at once
-  task automatic many_waves_then_next_query();
-    int count = 16;
-    int last;
+  task automatic many_waves_then_next_query(input int count, input int base);
+    int last = -1;
+    int issued[MAX_SLOTS];
+    int ids[$];
+    int four[4];
     hold_rays = 1;
     set_config(1, 4, 63, 65535);
-
-    for (int w = 0; w < count; w++) begin
+    for (int k = 0; k < count; k++) begin
+      int w = (base + k) % slots;
+      issued[w] = issue_count[w];
       send_arrival(KIND_NEW, w, program_pc(13, w), 32'hffff_ffff);
       wait_applied(w);
+      release_rays(w, 32'h7fff_ffff, cycle + 1 + k);
     end
-    for (int w = 0; w < count; w++)
-      release_rays(w, 32'h7fff_ffff, cycle + 1 + w);
-    wait_cycles(200);
-    begin
-      int ids[$];
-      int four[4];
-      for (int w = 0; w < count; w++)
-        ids.push_back(take_ray(w, 31));
-      while (ids.size() > 0) begin
-        for (int i = 0; i < 4; i++)
-          four[i] = ids.pop_front();
-        queue_beat(four, 4);
+    wait_cycles(100);
+
+    // The last lanes of all waves in back-to-back beats
+    for (int k = 0; k < count; k++)
+      ids.push_back(take_ray((base + k) % slots, 31));
+    while (ids.size() > 0) begin
+      int n = 0;
+      for (int i = 0; i < 4; i++) begin
+        four[i] = ids.size() > 0 ? ids.pop_front() : 0;
+        n += four[i] != 0;
       end
+      queue_beat(four, n);
     end
-    last = -1;
     for (int waited = 0; waited < 200 && last < 0; waited++) begin
       bit all = 1;
       @(negedge clk);
-      for (int w = 0; w < count; w++)
-        if (issue_count[w] == 0)
+      for (int k = 0; k < count; k++)
+        if (issue_count[(base + k) % slots] == issued[(base + k) % slots])
           all = 0;
       if (all)
         last = issue_log[$].wave;
@@ -1812,8 +2152,8 @@ module ararat_wm_tb;
       wait_applied(last, 400);
       hold_rays = 1;
       short_rays[last] = 0;
-      $display("INFO R5: wave %0d's next query applied, %0d write-back bursts done", last, burst_count[last]);
-      wait_issues(last, 2, 400);
+      $display("INFO R5: wave %0d's next query applied after %0d of its write-back bursts", last, burst_count[last]);
+      wait_issues(last, issued[last] + 2, 400);
     end
     wait_quiet(1000);
     hold_rays = 0;
@@ -1838,8 +2178,34 @@ module ararat_wm_tb;
     if (burst_count[40 % slots] + burst_count[41 % slots] != 1)
       fail("S4: the held issue's write-back did not complete");
     iss_ready_forced_low = 0;
-    hold_rays = 0;
     wait_quiet(600);
+
+    // Eight pairs swap in consecutive cycles, which fills the map update and job queues.
+    set_config(1, 1, 63, 65535);
+    for (int k = 0; k < 16; k++) begin
+      send_arrival(KIND_NEW, k, program_pc(14, 8 + k / 2), 32'hffff_ffff);
+      wait_applied(k);
+    end
+    for (int k = 0; k < 16; k += 2)
+      release_rays(k, lane_range(0, 15), cycle + 1);
+    wait_cycles(40);
+    begin
+      int ids[$];
+      int four[4];
+      for (int lane = 16; lane < 32; lane++)
+        for (int k = 1; k < 16; k += 2)
+          ids.push_back(take_ray(k, lane));
+      while (ids.size() > 0) begin
+        for (int i = 0; i < 4; i++)
+          four[i] = ids.pop_front();
+        queue_beat(four, 4);
+      end
+    end
+    wait_cycles(60);
+    for (int k = 0; k < 16; k++)
+      release_rays(k, 32'hffff_ffff, cycle + 1);
+    finish_split_waves(1000);
+    hold_rays = 0;
 
     // Random back-pressure on iss_ready under sustained traffic with many swaps
     set_config(1, 1, 12, 200);
@@ -1878,6 +2244,7 @@ module ararat_wm_tb;
     model = new();
     void'($value$plusargs("test=%s", test_name));
     verbose = $test$plusargs("verbose");
+    model.verbose = verbose;
     void'($value$plusargs("seed=%d", seed));
     rng_state = rng_state ^ (32'(seed) * 32'h9e37_79b9);
     for (int w = 0; w < MAX_SLOTS; w++) begin

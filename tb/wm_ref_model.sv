@@ -8,6 +8,11 @@ package wm_ref_pkg;
   localparam int LANES = 32;
   localparam int STACK_DEPTH = 16;
 
+  // Configuration register reset values
+  localparam int RESET_MIN_GAIN = 4;
+  localparam int RESET_THRESHOLD = 32;
+  localparam int RESET_TIMEOUT = 512;
+
   localparam int KIND_NEW = 0;
   localparam int KIND_FURTHER = 1;
   localparam int KIND_RETURN = 2;
@@ -56,6 +61,12 @@ package wm_ref_pkg;
     int swapped_lanes;
   } decision_t;
 
+  // A query that took effect, with the lanes then left behind on the slot's stack
+  typedef struct {
+    longint cycle;
+    logic [31:0] pending;
+  } applied_t;
+
   typedef struct {
     bit is_accept;
     int id;
@@ -65,6 +76,7 @@ package wm_ref_pkg;
   class wm_ref_model;
 
     int slots = 48;
+    bit verbose = 0;
     int errors;
     int max_reports = 40;
     longint now;
@@ -87,7 +99,7 @@ package wm_ref_pkg;
     logic [31:0] group_pc[MAX_SLOTS];
     longint group_start[MAX_SLOTS];
     stack_entry_t stack[MAX_SLOTS][$];
-    longint applied_cycles[MAX_SLOTS][$];
+    applied_t applied_cycles[MAX_SLOTS][$];
 
     // Decisions waiting for their write-back burst
     decision_t decisions[$];
@@ -101,9 +113,9 @@ package wm_ref_pkg;
 
     // Configuration as the core sees it
     bit cfg_swap_enable = 1;
-    int cfg_min_gain = 4;
-    int cfg_threshold = 16;
-    int cfg_timeout = 512;
+    int cfg_min_gain = RESET_MIN_GAIN;
+    int cfg_threshold = RESET_THRESHOLD;
+    int cfg_timeout = RESET_TIMEOUT;
     longint cfg_changed = -1000000;
     bit cfg_writing = 0;
     longint swap_disabled_since = -1;
@@ -120,6 +132,7 @@ package wm_ref_pkg;
     longint n_splits;
     longint n_lanes_issued;
     longint n_exchanges;
+    longint n_swaps_seen;
     longint n_partial_checked;
 
     function new();
@@ -161,6 +174,7 @@ package wm_ref_pkg;
       n_protocol = 0;
       n_proceeds = 0;
       n_swaps_issued = 0;
+      n_swaps_seen = 0;
       n_splits = 0;
     endfunction
 
@@ -330,7 +344,14 @@ package wm_ref_pkg;
         group[wave] = mask;
         group_pc[wave] = pc;
         group_start[wave] = effect;
-        applied_cycles[wave].push_back(effect);
+        begin
+          applied_t record;
+          record.cycle = effect;
+          record.pending = '0;
+          foreach (stack[wave][i])
+            record.pending |= stack[wave][i].pending;
+          applied_cycles[wave].push_back(record);
+        end
         if (applied_cycles[wave].size() > 16)
           void'(applied_cycles[wave].pop_front());
       end
@@ -445,6 +466,8 @@ package wm_ref_pkg;
 
     function void exchange(int a, int b, int p);
       cell_t t = cells[a][p];
+      if (verbose)
+        $display("TRACE %0d swapped lane %0d between %0d and %0d", now, p, a, b);
       cells[a][p] = cells[b][p];
       cells[b][p] = t;
       location[cells[a][p].home][p] = a;
@@ -455,12 +478,22 @@ package wm_ref_pkg;
     function void finish_burst();
       decision_t d = decisions.pop_front();
       int from[LANES];
+      bit partner_seen[MAX_SLOTS];
       int a = d.wave;
       for (int p = 0; p < LANES; p++) begin
         from[p] = -1;
         if (d.mask[p])
           check_lane(d, p, from[p]);
       end
+
+      // Each slot that lanes came from stands for at least one swap.
+      for (int s = 0; s < MAX_SLOTS; s++)
+        partner_seen[s] = 0;
+      for (int p = 0; p < LANES; p++)
+        if (from[p] >= 0 && !partner_seen[from[p]]) begin
+          partner_seen[from[p]] = 1;
+          n_swaps_seen++;
+        end
       for (int p = 0; p < LANES; p++) begin
         if (!d.mask[p]) begin
           if (burst_data[p] != 0)
@@ -551,11 +584,12 @@ package wm_ref_pkg;
                        a, p, d.cycle, cells[a][p].accept_cycle));
       if (cells[a][p].pc != d.pc)
         fail($sformatf("wave %0d lane %0d issued at pc %h, its thread waits at %h", a, p, d.pc, cells[a][p].pc));
-      // A displaced thread holds its tag until it is decided elsewhere.
+      // A displaced thread holds its tag until it is decided elsewhere. A further query on a split
+      // slot is legal while the thread still waits there, left behind on the stack.
       if (r.tag != a)
         for (int i = 0; i < applied_cycles[r.tag].size(); i++) begin
-          longint c = applied_cycles[r.tag][i];
-          if (c > r.launch_cycle && c <= d.cycle - 1)
+          longint c = applied_cycles[r.tag][i].cycle;
+          if (c > r.launch_cycle && c <= d.cycle - 1 && !applied_cycles[r.tag][i].pending[p])
             fail($sformatf("query for slot %0d took effect at cycle %0d while its displaced ray %0d (lane %0d) was undecided",
                            r.tag, c, id, p));
         end
