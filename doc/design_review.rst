@@ -196,4 +196,4 @@ are runs of the testbench selected by ``+test=NAME``.
        stalling slot returns at *n* + 70 at the earliest, and even 64 slots
        cannot fill every pick.
      - ``starvation`` (every other slot stalled, the youngest fully ready),
-       bound of 48 cycles on its wait.
+       bound of ``WAVE_SLOTS`` cycles on its wait.

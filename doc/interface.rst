@@ -192,9 +192,10 @@ Hold and parking
 
 A NEW or FURTHER for slot *t* is held while *t*'s displaced mask is not empty,
 while *t* has a live incoming link (lanes that hold threads of another slot),
-or while a write-back job that is queued, running or just decided still has to
-read a record stored at tag *t*. A return is held only when its stack read
-cannot start, because a push takes the same macro in that cycle.
+while *t* has lent records to a partner that stalled after a swap and has not
+yet proceeded, or while a write-back job that is queued, running or just
+decided still has to read a record stored at tag *t*. A return is held only
+while an earlier return's stack read waits for its macro.
 
 A held arrival moves to a one-entry parking register and takes effect as soon
 as its hold ends. Meanwhile arrivals for other slots are still taken and take
@@ -239,8 +240,9 @@ The issue register has one entry, and ``iss_valid`` stays high until
 the start of its cycle and the write-back job queue has room. Otherwise the
 proceed is deferred, so the slot stays as it was and is decided again later.
 Entries leave in the order of their decisions, at most one every other cycle.
-A swap always comes with a proceed, so every swap shows as ``iss_swap`` on one
-entry. ``iss_valid`` only announces the decision. It does not mean that the
+A swap that comes with a stall shows on no entry. The lanes it brought proceed
+with the slot's next proceed, whose ``iss_swap`` is low, and the swap is
+counted in ``SWAPS``. ``iss_valid`` only announces the decision. It does not mean that the
 wave's registers are written.
 
 Write-back
@@ -300,10 +302,10 @@ register does not define read as zero and ignore writes.
 Address  Name                   Access  Domain  Reset           Fields
 =======  =====================  ======  ======  ==============  ========================================================
 0x000    ``ID``                 RO      AXI     0x41574D31
-0x004    ``PARAMS``             RO      AXI     0x10102030      [7:0] ``WAVE_SLOTS``, [15:8] lanes (32), [23:16] stack entries (16), [31:24] hit banks (16)
+0x004    ``PARAMS``             RO      AXI     0x10102021      [7:0] ``WAVE_SLOTS``, [15:8] lanes (32), [23:16] stack entries (16), [31:24] hit banks (16)
 0x010    ``CTRL``               RW      AXI     0x00000001      [0] ``SWAP_ENABLE``
 0x014    ``MIN_GAIN``           RW      AXI     4               [5:0] smallest gain of a swap, taken as at least 1
-0x018    ``PROCEED_THRESHOLD``  RW      AXI     16              [5:0] ready lanes for a partial proceed
+0x018    ``PROCEED_THRESHOLD``  RW      AXI     32              [5:0] ready lanes for a partial proceed
 0x01C    ``TIMEOUT``            RW      AXI     512             [15:0] core cycles after which a group with a ready lane proceeds
 0x020    ``STATUS``             W1C/RO  core    0               [0] parity error (W1C), [1] protocol error (W1C), [8] core in reset (RO)
 0x024    ``PARITY_ERRORS``      RO      core    0               [31:0] results dropped for parity
@@ -316,8 +318,9 @@ Address  Name                   Access  Domain  Reset           Fields
 0x044    ``SPLITS``             RO      core    0               [31:0] partial proceeds
 =======  =====================  ======  ======  ==============  ========================================================
 
-``PARAMS`` is shown at 48 slots. A ``PROCEED_THRESHOLD`` above 32 is never
-reached, so groups proceed partly only on timeout. A ``TIMEOUT`` of 0 lets a
+``PARAMS`` is shown at 33 slots. At a ``PROCEED_THRESHOLD`` of 32 or more (the
+reset value is 32) a group proceeds partly only on timeout, since a group with a
+traversing lane never has 32 ready ones. A ``TIMEOUT`` of 0 lets a
 group with any ready lane proceed at its first decision, unless its slot has
 foreign lanes still traversing.
 
@@ -350,7 +353,8 @@ run while they are asserted. Each is synchronized by two flops in its own
 domain. When the pin changes between two rising edges, as a synchronous driver
 makes it, the domain's flops hold their reset values from the third rising edge
 after the pin falls, and the third rising edge after the pin rises is the first
-at which they load anything else. No port accepts a transfer while the logic behind it is in reset.
+at which they load anything else. No port accepts a transfer while the logic
+behind it is in reset.
 
 =====================  ===============================================  ===============================================
 Port                   Core domain in reset                             AXI domain in reset
@@ -366,8 +370,9 @@ AXI channels           accesses to AXI-domain registers and to          every re
 Configuration          keeps its values                                 reset values, used by the core meanwhile
 =====================  ===============================================  ===============================================
 
-During a core reset ``STATUS`` reads as 0x100. A write to ``STATUS`` then gets
-OKAY and changes nothing. An access that waited completes after the core reset
+During a core reset ``STATUS`` reads as 0x100. Bit 8 falls one core cycle after
+the core domain leaves reset, and counter accesses wait until it has fallen. A
+write to ``STATUS`` during the reset gets OKAY and changes nothing. An access that waited completes after the core reset
 with the post-reset values (counters at 0), and an access that waits when the
 AXI reset asserts is lost.
 
@@ -403,7 +408,7 @@ Where requests meet
    * - A result for a displaced lane after the swap
      - It goes to the partner and makes the lane ready there.
    * - Partner picked between its match and the decision
-     - A slot that is picked in the cycle in which it is chosen as partner is in flight when it is read again in the cycle before the decision, and the swap is dropped. A slot picked earlier is not a candidate. It cannot be picked in the two cycles after it is chosen, while it is reserved.
+     - A slot that is picked as preferred in the cycle in which it is chosen as partner is in flight when it is read again in the cycle before the decision, and the swap is dropped. A slot picked as preferred earlier is not a candidate. A slot in flight from a fallback pick stays a candidate for slots picked after its flight began. It cannot be picked in the two cycles after it is chosen, while it is reserved.
    * - Partner wanted by two picked slots
      - A reserved slot is not a candidate for another match. A later match that still names it finds its incoming link at the re-read and drops the swap.
    * - Proceed while the issue register held an entry at the start of the decision cycle
@@ -412,8 +417,8 @@ Where requests meet
      - Deferred, with no change of state and no back-off.
    * - Swap while the map update queue has no room
      - The swap is dropped and the slot is decided without it.
-   * - NEW or FURTHER for a slot whose displaced mask is not empty, or that has an incoming link
-     - Parked until both are clear and no job still reads its tag, then it takes effect.
+   * - NEW or FURTHER for a slot whose displaced mask is not empty, that has an incoming link or that has lent records
+     - Parked until all are clear and no job still reads its tag, then it takes effect.
    * - Arrival for the slot in the parking register
      - Waits in the input register behind it, and ``seq_ready`` falls in the next cycle.
    * - Parked arrival and input arrival ready in one cycle
@@ -423,7 +428,7 @@ Where requests meet
    * - Arrival and a result for the same slot in one cycle
      - The result is checked against the slot's state before the arrival.
    * - Return while a decision pushes to the same reconvergence macro
-     - The push goes first, and the return waits in the parking register.
+     - The push goes first and the pop waits one cycle. A further return that comes meanwhile waits in the parking register.
    * - AXI read and write of one register in one cycle
      - The write goes first, and the read returns the new value.
    * - ``STATUS`` clear and a new error of its kind

@@ -24,20 +24,23 @@ Sizes
 ================================  ==========================================
 Item                              Value
 ================================  ==========================================
-Wave slots (``WAVE_SLOTS``)       48, accepted range 24 to 64
+Wave slots (``WAVE_SLOTS``)       33, accepted range 24 to 64
 Lanes per wave                    32
 Reconvergence entries per slot    16
 Program counter                   32 bits
 Wave ID on every port             6 bits, equal to the slot index
 Lane result                       76 bits, of which 64 are the hit record
 Hit-record banks                  16 ``fakeram7_128x64``
-Reconvergence macros              ceil(``WAVE_SLOTS`` / 16) ``fakeram_256x128``, 3 at 48 slots
+Reconvergence macros              ceil(``WAVE_SLOTS`` / 16) ``fakeram_256x128``, 3 at 33 slots
 Lane-map macros                   2 ``fakeram7_128x64``
 ================================  ==========================================
 
-``WAVE_SLOTS`` is the only sizing parameter. It stays at 48 until the first
-synthesis and is then set within its range to come nearest 80,000 cells. Every
-unit is present at every size, so the block is never built in a reduced form.
+``WAVE_SLOTS`` is the only sizing parameter, and it is set to come nearest
+80,000 cells. Synthesis at the slow corner gave 85,591 cells (19,436 of them
+flops) at 33 slots, 89,407 at 36 and 95,895 at 40, and 99,158 at 48 on an
+earlier RTL. Three ``fakeram_256x128``, and so the 21 macros of the
+requirements, need at least 33 slots, so 33 is the closest size (6.7% over). The third reconvergence macro then holds slot 32 alone. Every unit is
+present at every size, so the block is never built in a reduced form.
 
 Units
 =====
@@ -88,9 +91,10 @@ depth                 5       reconvergence stack depth, 0 to 16
 waiting               1       the current group has not yet proceeded
 popping               1       a return's stack read is in progress
 wait start            32      time stamp (free-running cycle count) at which the group started waiting
-age                   47      row of the age matrix, older than every later first query
+age                   32      order against every other slot (age matrix, upper half stored)
 in flight             1       picked and not yet decided
-reserved              1       chosen as partner, cycles 7 and 8
+borrowing             1       displaced lanes still hold ready threads of the partner
+lent                  1       a partner holds ready threads whose records are at this tag
 back-off              7       flag and the low 6 bits of the stall's time stamp
 ====================  ======  =========================================================
 
@@ -123,7 +127,7 @@ Cycle  Stage
 =====  ========================================================================
 
 The decision takes two cycles, because the gain popcount, the sum of gain and
-ready count against the threshold and the update fan-out to 48 slots do not fit
+ready count against the threshold and the update fan-out to every slot do not fit
 one cycle at 1.2 GHz. A slot is in flight from its pick to the end of cycle 8,
 and its partner is reserved in cycles 7 and 8.
 
@@ -145,13 +149,26 @@ margin left.
 Select loop
 -----------
 
-The eligibility update, the 48-way oldest-first pick and the in-flight
+The eligibility update, the 33-way oldest-first pick and the in-flight
 write-back close in one cycle, so a slot picked in cycle *n* is not eligible in
-cycle *n* + 1. A slot is eligible when it is waiting, its stack pop (if any) has
-completed, and it is not in flight, not reserved as a partner and not in
-back-off. The pick takes the oldest eligible slot by the age matrix. Age
-changes only at a first query, which makes the slot the youngest. Further
-queries and returns keep it, and after a reset a lower slot index is older.
+cycle *n* + 1. The pick has two kinds. A *preferred* pick takes the oldest
+slot that is waiting, has completed any stack pop, is not in flight from a
+preferred pick, not reserved as a partner, not in back-off and not in the cycle of its own fallback
+decision. Only in a cycle without such a slot does a *fallback* pick take the
+oldest waiting slot that has been in back-off for at least 16 cycles, is in no
+flight, is not reserved and is not at the PC that the matcher compared in the
+cycle before. The matcher's partner registers of cycles 7 and 8 are the
+reservation, and the pipeline carries the kind of each pick.
+
+A slot in flight from a fallback pick stays available. It can be chosen as a
+partner by a slot picked after its own flight began, so two fallback flights
+never choose each other, and a commit that ends its back-off lets it be picked again as
+preferred. Its fallback decision is then spoiled, because its picture is stale,
+and is made as a deferral (counted as a stall, with no change of state and no
+back-off). This keeps the latency of a slot that gets its last result during a
+fallback flight at the normal length. Age changes only at a first query, which
+makes the slot the youngest. Further queries and returns keep it, and after a
+reset a lower slot index is older.
 
 The picture is copied in cycle 4 and takes in the picked slot's commits of
 cycles 4 to 6. Every flag that the pick reads is a flop, so no combinational
@@ -164,11 +181,12 @@ For a picked slot A, let R be its ready lanes and T its traversing lanes, both
 taken within its current group. The decision goes as follows.
 
 1. Partner. The matcher chooses the slot B with the largest gain among the
-   slots at the same PC that are waiting, not in flight, not popping, not
-   split, have no live incoming link and were not picked. The gain mask is
-   X = T(A) & R(B), less any lane that holds a foreign thread in A or in B or
-   a displaced one in B, with each mask taken within its slot's current group.
-   The oldest partner wins ties. The matcher's count only chooses B.
+   slots at the same PC that are waiting, not in flight from a preferred
+   pick, not popping, not split, not reserved, have no live incoming link and
+   were not picked. The
+   gain mask is X = T(A) & R(B), less A's foreign lanes and B's displaced
+   lanes, with each mask taken within its slot's current group. The oldest
+   partner wins ties. The matcher's count only chooses B.
 2. Revalidation (cycle 7). B's ready lanes and flags are read again, and X and
    its gain are formed anew from them. Lanes of A that commit in cycle 7 are
    left out of X, and a commit in cycle 8 on a lane of X drops the swap. The
@@ -182,21 +200,26 @@ taken within its current group. The decision goes as follows.
    partly, and its timeout does not apply. A partial proceed with a full stack
    (depth 16) is not allowed either, so A stalls instead. The wait counts from
    the group's start (its arrival, or the popped entry's counter) to cycle 7.
-4. Swap. A swap is made only together with a proceed of A, and the same rules
-   are applied with X counted in (R | X ready, T without X). For the lanes in
-   X, B's ready threads move to A and proceed with it, and A's traversing
-   threads move to B (B.traversing gains X, B gets an incoming link from A, and
-   A.displaced gains X). The map words of A and B exchange the home waves of
-   the lanes in X. The swap is used whenever it is valid and A proceeds with it.
+4. Swap. A valid swap is always made, and the proceed rules of step 3 are
+   then applied with X counted in (R | X ready, T without X). For the lanes in
+   X, B's ready threads move to A, and A's traversing threads move to B
+   (B.traversing gains X, B gets an incoming link from A, and A.displaced
+   gains X). The map words of A and B exchange the home waves of the lanes in
+   X.
 5. Deferral. A proceed needs an empty issue register at the start of cycle 8
    and room in the write-back job queue. Otherwise it is deferred, which counts
-   as a stall but changes no state and starts no back-off. Decisions are made
-   every cycle regardless.
+   as a stall but changes no state and starts no back-off. A deferral drops the
+   swap as well, since it changes nothing. Decisions are made every cycle
+   regardless.
 
-A swap never comes with a stall, because B's former threads in A hold their
-records at B's tag, and B's next query could overwrite them while A kept
-waiting. Since A proceeds at once, its write-back job reads exactly the lanes
-of X at B's tag.
+When A proceeds with the swap, its write-back job reads the lanes of X at B's
+tag. When A stalls after the swap, the lanes of X in A hold B's former threads,
+which are ready and whose records stay at B's tag. A is then *borrowing* and B
+has *lent* those records until A's next proceed, which carries every borrowed
+lane and reads them at B's tag. Meanwhile a new query for B is held, because
+its results would overwrite the lent records. If B's own write-back releases
+A's displaced lanes first, they stay marked until A proceeds, so the borrowed
+lanes remain known.
 
 A proceed clears the ready bits of the proceeding lanes, loads the issue
 register and pushes one write-back job. A full proceed leaves the slot idle with
@@ -206,8 +229,8 @@ and ``iss_ready`` is not part of the decision, so proceeds come at most every
 other cycle. Write-back limits them to one per four cycles over time anyway.
 
 A stall starts the back-off, unless the slot had a commit in cycle 7 or 8. The
-slot is not eligible again until it gets an accepted commit, an arrival or a
-pop, or until 64 cycles have passed since the stall. The count is derived below.
+back-off ends when the slot gets an accepted commit, an arrival or a pop, or
+64 cycles after the stall. The count is derived below.
 
 The decision counts decisions, proceeds, swaps, stalls and splits (partial
 proceeds), and every decision is a proceed or a stall.
@@ -221,27 +244,32 @@ runs in the partner, so the commit translates the tag. A result for tag *t* and
 lane *p* goes to *t*'s partner when *p* is in *t*'s displaced mask.
 
 Write-back reads each lane's record at its thread's tag. That is the partner for
-the lanes of X, the source for the foreign lanes, and the slot itself for the
+the lanes of X (at the proceed that comes with the swap, or at the next one
+after a stall), the source for the foreign lanes, and the slot itself for the
 rest. The foreign lanes of a slot are exactly its source's displaced lanes, so
 the scoreboard keeps only an incoming flag and the source. All foreign lanes of
 a slot proceed in one job, because the slot never proceeds partly while one of
 them is traversing. When that job has read their records, a single release
-clears the slot's incoming link and the source's displaced bits. Every displaced
-mask therefore clears without help from the sequencer.
+clears the slot's incoming link and the source's displaced bits, unless the
+source is still borrowing, in which case they clear at the source's proceed.
+Every displaced mask therefore clears without help from the sequencer.
 
 Back-off
 --------
 
 A slot picked in cycle *n* is decided in cycle *n* + 5. If it stalls, the
-back-off keeps it out of the pick until cycle *n* + 70, unless it gets a commit,
-an arrival or a pop first. In any 70 consecutive picks a stalling slot
-therefore takes at most one. With 48 slots, at most 47 other slots can take
-picks in that window, so a younger slot that is fully ready is picked within 48
-cycles, and at least 22 picks in every window stay free. The bound holds up to
-64 slots, the top of the accepted range. A 16-cycle back-off would let a slot
-come back at *n* + 22, so 22 slots that kept stalling could take every pick. A
-commit ends the back-off early, but every commit is progress, and after at most
-32 commits the group has no traversing lane left and proceeds.
+back-off keeps it behind every slot that is not in back-off until cycle
+*n* + 70, unless it gets a commit, an arrival or a pop first. In any 70
+consecutive picks a stalling slot therefore takes at most one pick ahead of a
+ready slot. With 33 slots, at most 32 other slots can take picks ahead of it in
+that window, so a younger slot that is fully ready is picked within 33 cycles,
+and at least 38 picks in every window stay free for slots with something to
+decide. The bound holds up to 64 slots, the top of the accepted range. A
+16-cycle back-off would let a slot come back at *n* + 22, so 22 slots that kept
+stalling could take every pick. A commit ends the back-off early, but every
+commit is progress, and after at most 32 commits the group has no traversing
+lane left and proceeds. Fallback picks of slots in back-off only fill cycles in
+which nothing else could be picked, so they do not weaken the bound.
 
 Arrivals from the sequencer
 ===========================
@@ -263,10 +291,11 @@ the read of the top stack entry when it is checked, and the slot is marked
 popping until the entry is loaded.
 
 A first or further query is held while the slot's displaced mask is not empty,
-while the slot has a live incoming link, or while a write-back job still has to
-read a record at the slot's tag. Otherwise its results would be steered to the
-old partner, its new lanes would be taken for foreign lanes at the next
-proceed, or its results would overwrite records that have not been sent. The
+while the slot has a live incoming link, while it has lent records to a partner,
+or while a write-back job still has to read a record at the slot's tag.
+Otherwise its results would be steered to the old partner, its new lanes would
+be taken for foreign lanes at the next proceed, or its results would overwrite
+records that have not been sent. The
 held arrival waits in a one-entry parking register, so that arrivals for other
 slots still go on. This is what keeps a swap from deadlocking the sequencer
 port, because the partner's return that clears the hold is never stuck behind
@@ -319,12 +348,15 @@ until its traversing lanes are ready or the group can proceed fully. A return
 for a slot whose stack is empty is a protocol error.
 
 Entries of slot ``s`` live in macro ``s / 16`` at address
-``(s mod 16) x 16 + depth``. A push is written in the cycle after the
-decision and always gets its macro. A return whose handshake is in cycle *a*
-starts its read in cycle *a* + 1, unless a push takes the same macro, in which
-case the return waits in the parking register. The popped group is loaded at
-the end of cycle *a* + 4 and can be picked in cycle *a* + 5. The active mask at
-the split is kept with the entry but is not needed by the pop.
+``(s mod 16) x 16 + depth``. A push is registered in the stack unit and written
+two cycles after the decision. Pushes never come in consecutive cycles, because
+a proceed needs an empty issue register. A return whose handshake is in cycle
+*a* starts its read in cycle *a* + 1. When a push takes the same macro in that
+cycle the pop waits one cycle in a holding register, and a further return that
+comes meanwhile waits in the parking register. Without that wait the popped
+group is loaded at the end of cycle *a* + 4 and can be picked in cycle *a* + 5.
+The active mask at the split is kept with the entry but is not needed by the
+pop.
 
 Lane-to-home map
 ================
@@ -411,16 +443,16 @@ D     Accepted lanes per 1000 cycles (model)      Queue flops, 16 banks
 ====  ==========================================  =========================
 
 We take D = 4. It meets the worst beat in one cycle, and each step beyond it
-costs about 1,140 flops with their input multiplexers (about 2,500 cells) and
-widens every bank channel by about 6 um. An entry holds the record, the 6-bit
-tag and the lane's upper bit (71 bits), and the head entry drives the macro's
-write data directly. The RTL's fit test is more cautious than the model's,
-because it counts the room in a queue from the start of the cycle. A run of the
-ingest and the hit store alone, with full beats in random lanes, accepted 3.96
-results a cycle without write-back, 3.9 with every bank read every other cycle,
-and 3.6 with every bank read at random half the time. The workload run is the
-measure against the 4,000 lanes per 1000 cycles, and these rates are estimates
-until it reports.
+costs 1,136 flops with their input multiplexers. An
+entry holds the record, the 6-bit tag and the lane's upper bit (71 bits), and
+the head entry drives the macro's write data directly. The room that a queue
+reports to the ingest counts the head entry that is written in the same cycle,
+and it never exceeds what fits. In the sustained workload run ``trv_ready`` was
+low in none of 8,008 cycles for nine seeds of ten, and in one cycle for the
+tenth. With back-to-back write-back bursts on every bank (75% of lanes
+proceeding), the ingest and hit store alone stalled in 0.59% of cycles at
+D = 4, 0.12% at D = 5 and 0.012% at D = 6, so a fifth entry (about 5,500 cells)
+is not worth its area.
 
 Write-back
 ==========
@@ -440,19 +472,27 @@ Job queue depth
 ---------------
 
 A job keeps the write-back busy for four cycles, so write-back takes one
-proceed every four cycles. At the sustained four lanes a cycle, proceeds of at
-least 16 lanes (the reset ``PROCEED_THRESHOLD``) come at most once per four
-cycles on average, so the queue only absorbs bursts, as when several slots
-become ready together at a reconvergence point or after a burst of returns. The
-issue register lets a proceed through at most every other cycle, so in a burst
-the queue gains about one job per four cycles. The queue reports room only
-while two entries are free, because the decision pipeline has a job in flight,
-and so a queue of 8 takes a run of about 14 back-to-back proceeds before
-decisions are deferred. A deeper queue would lengthen the hold on a partner's
-next query, which waits for every job ahead of the one that reads its tag (up to
-8 x 4 = 32 cycles). We take a depth of 8 jobs. A job entry holds the slot, the
-proceeding lanes, the partner and its lanes, and the source and its lanes (114
-bits), so the queue has 912 flops.
+proceed every four cycles, whatever the number of lanes in it. At the sustained
+four lanes a cycle, whole waves proceed once every eight cycles and the
+write-back is busy half the time, so the queue only absorbs bursts, as when
+several slots become ready together at a reconvergence point or after a burst of
+returns. The issue register lets a proceed through at most every other cycle,
+so in a burst the queue gains about one job per four cycles. The queue reports
+room only while two entries are free, because the decision pipeline has a job
+in flight, and so a queue of 8 takes a run of about 14 back-to-back proceeds
+before decisions are deferred. A deeper queue would lengthen the hold on a
+partner's next query, which waits for every job ahead of the one that reads its
+tag (up to 8 x 4 = 32 cycles). We take a depth of 8 jobs. A job entry holds the
+slot, the proceeding lanes, the partner and its lanes, and the source and its
+lanes (114 bits), so the queue has 912 flops.
+
+Partial proceeds are what can overload the write-back, since each costs a whole
+job. With ``PROCEED_THRESHOLD`` at 16 nearly every wave split once, which takes
+8 beats per 32 lanes. The workload run at 33 slots then kept the write-back busy
+in 96% of cycles, deferred the proceeds that found the queue full, and accepted
+3,968 lanes per 1000 cycles. The threshold therefore resets to 32, so waves
+proceed whole unless they time out or software lowers it. A deeper job queue
+would not help, because the limit is the write-back's bandwidth.
 
 Clocks
 ======
@@ -497,7 +537,11 @@ Core reset alone
 Every slot becomes idle and every stack empty, the map's valid flops clear, the
 queues empty, the counters and sticky bits clear, and every valid and ready
 output of the core is low. The macros keep their contents, which are never read
-before they are written again. The configuration registers keep their values.
+before they are written again. Before the first reset edge the macro input flops
+hold their power-up values, so a macro can take one write of garbage at the
+first clock edge. That is harmless for the same reason, since a hit record is
+read only after its own commit and a map word's contents count only once its
+valid flop is set. The configuration registers keep their values.
 AXI accesses to core-domain registers other than ``STATUS`` wait for the end of
 the core reset, and ``STATUS`` reads with its reset flag set.
 
@@ -566,11 +610,14 @@ Core at 60%                              36,190 um2
 
 At 1.6:1 the core is sqrt(36,190 / 1.6) = 150.4 um high and 240.6 um wide,
 rounded to a grid of 2.16 um that fits both the row height and the macros' M4
-pin pitch. The die adds a margin of 2.16 um on every side for the pins. The
-cell area is an estimate made before synthesis, and the first synthesis replaces
-it. It is likely low. The hit store alone synthesizes to about 22,800 cells,
-5,776 of them flops, or about 3,800 um2, and at 14,000 um2 of cells the same
-rule gives a core of 256.7 by 160.4 um.
+pin pitch. The die adds a margin of 2.16 um on every side for the pins.
+
+That estimate was made before synthesis and proved low. The first synthesis at
+48 slots gave 20,883 um2 of cells with scan flops and a core of 282.96 by
+177.12 um, and a later RTL 18,295 um2 and 272.16 by 170.64 um (run records
+*First synthesis and placement at 48 wave slots* and *Wider hit-bank
+channels*). The outline is fixed by the same rule from the synthesis at 33
+slots when the RTL is frozen.
 
 Pins
 ----
@@ -610,52 +657,50 @@ macro keeps room for about five hold buffers per input pin on its pin side.
 Channel widths
 --------------
 
-A channel is as tall as its macros and its width follows from the cells it
-holds, at a local density of 70%. Flops are ``SDFHx1_ASAP7_75t_L`` (0.365 um2),
-hold buffers ``BUFx2_ASAP7_75t_L`` (0.073 um2), and the other cells are taken
-at about 0.1 um2 each. The counts come from the synthesis of ``wm_hit_store``
-alone (about 22,800 cells, 5,776 of them flops), an eighth of it per pair.
+A channel is as tall as its macros, and its width follows from the flops and
+hold buffers that it holds, at a local density of 60%. Scan flops are taken at
+the area of their ``SDFH`` cells and hold buffers are ``BUFx2_ASAP7_75t_L``
+(0.073 um2).
 
-========================================  ==========  ==============  ======================================
-Hit-bank channel (one pair, D = 4)        Count       Area (um2)      Note
-========================================  ==========  ==============  ======================================
-Flops                                     2 x 361     263             queue 284, address and control 13, read data 64
-Other cells                               2,128       213             queue input multiplexers, clock gates
-Hold buffers (five per input pin)         2 x 365     53              73 input pins a macro
-Total                                                 529
-Width at 70% and 21.6 um                              35 um
-Width with two 1.08 um macro halos                    37 um
-========================================  ==========  ==============  ======================================
+==========================================  ==========  ==========================================
+Hit-bank channel (one pair, D = 4)          Width (um)  Note
+==========================================  ==========  ==========================================
+Write queues and read registers             25.2        730 scan flops (266 um2) and about 60 um2
+                                                        of inverters and multiplexers, at 60%
+                                                        over 21.6 um
+Hold-buffer keep-outs, one per macro        4.3         73 inputs x 5 buffers at 60%, 2.16 um each
+Macro halos, one per macro                  2.2         1.08 um each
+Total, rounded to the placement step        32.4
+==========================================  ==========  ==========================================
 
-The channel therefore needs about 37 um, against the 23 um of the first
-estimate, which assumed far smaller queues. The bank region becomes
-2 x (2 x 16.72 + 37) = 141 um wide and 86.4 um high. These figures are
-estimates until the first placement, which may also show that part of the
-queue logic can sit outside the channel.
+The channel therefore needs 32.4 um, against the 23 um of the first estimate,
+which assumed far smaller queues. The bank region becomes
+2 x (2 x 16.72 + 32.4) = 131.7 um wide and 86.4 um high. Note that synthesis
+gives the hit store about 17,000 cells besides its flops, most of them the
+queues' input multiplexers, which the placer is free to put between the ingest
+and the channel. The first routed run shows whether the channel holds.
 
-A reconvergence macro has 10 address and control flops, 96 read-data flops
-(the pop does not need the active mask) and a share of the 128-bit write-data
-register that all three macros use, with 690 hold buffers, about 130 um2. Over
-its 84 um pin edge that needs a channel of about 3 um, and two macros facing
-each other share one of about 6 um. The shared write-data register keeps the
-three macros side by side. A map macro needs
-about 100 um2 over 21.6 um, a channel of about 7 um. These widths are estimates
-until the first placement.
+The reconvergence macros stand in facing pairs as the banks do, and a pair
+needs 5.9 um for its registers and 2.2 um for halos, 8.2 um in all. The third
+macro keeps a channel of its own on its west side. A map macro pair sits below
+the east column of banks with the same channel as the banks. The write-back and
+issue registers stand in a strip of 12 um along the east edge, beside their
+pins.
 
 M7 reservation
 --------------
 
 The compute unit's top level reserves a third of the M7 tracks over the block
-for its texture and write-back buses. M7 is vertical with a 64 nm pitch, so a
-240.6 um wide core has 3,759 tracks, of which 1,253 belong to the parent. The
-floorplan blocks them as evenly spaced vertical stripes, 3.584 um (56 tracks)
-wide every 10.752 um (168 tracks), over the full height of the die. The period
-is two pitches of the M5 straps, and each stripe sits in the middle of the gap
-between two M5 strap pairs, so the grid's via stacks from M5 to M8 never land
-inside a stripe. That makes about 22 stripes and 1,230 tracks across the core.
-The block's LEF obstructs M7 everywhere except in these stripes, so the
-parent's router finds them free. Signals use M2
-to M7, and M8 and M9 carry power only.
+for its texture and write-back buses. M7 is vertical with a 64 nm pitch. The
+floorplan blocks the parent's tracks as evenly spaced vertical stripes,
+3.584 um (56 tracks) wide every 10.752 um (168 tracks), over the full height of
+the die, so every period gives exactly a third of its tracks to the parent. The
+period is two pitches of the M5 straps, and each stripe sits in the middle of
+the gap between two M5 strap pairs, so the grid's via stacks from M5 to M8 never
+land inside a stripe. A core 240.6 um wide has 3,759 tracks and gets about 22
+stripes with 1,230 of them. The block's LEF obstructs M7 everywhere except in
+these stripes, so the parent's router finds them free. Signals use M2 to M7,
+and M8 and M9 carry power only.
 
 Power grid
 ----------
