@@ -274,13 +274,14 @@ written.
 Decision latency
 ================
 
-A result's beat transfers in cycle 0. Its decision latency is the number of the
-cycle in which the decision that the result completed is made, which is the
-cycle before ``iss_valid`` rises for it. For a result that leaves its slot's
-current group with no traversing lane, with nothing else in the block to
-contend with, it is 8, and the specification's limit is 10. For a lane left
-behind by a partial proceed it counts from the later of the result's transfer
-and the transfer of the slot's return.
+A result's beat transfers at a clock edge, and the cycle that follows is cycle
+0. The decision that the result completes is made in cycles 7 and 8, and the
+edge at the end of cycle 8 loads the issue register, so ``iss_valid`` is high
+from cycle 9. The testbench reports ``decision_latency_cycles`` as the number
+of edges from the result's transfer to the edge that loads the issue register,
+which is 9 without contention, and the specification's limit is 10. For a lane
+left behind by a partial proceed it counts from the later of the result's
+transfer and the transfer of the slot's return.
 
 AXI4-Lite registers
 ===================

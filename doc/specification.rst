@@ -135,16 +135,17 @@ Latency
 -------
 
 A result that leaves its group with no traversing lane reaches its decision in
-cycle 8, and the specification's limit is 10. The two spare cycles cover the
+cycles 7 and 8, and the edge after cycle 8, the ninth after the result's
+transfer, loads the issue register. The specification's limit is 10 edges. The two spare cycles cover the
 common kinds of contention. A bank write can wait one cycle behind a write-back
 read, because a bank is never read in two consecutive beats, and a pick can go
 to one older slot first. The limit applies to a slot that can be decided. For a
 lane left behind by a partial proceed it counts from the later of the lane's
 commit and the slot's return, since a slot runs one group at a time. A return
 starts its stack read in the cycle after its handshake, and the popped group can
-be picked in the fifth cycle after the handshake. Its decision then falls in
-cycle 10 after the return's handshake, exactly at the limit, so this path has no
-margin left.
+be picked in the fifth cycle after the handshake. The issue register is then
+loaded at the tenth edge after the return's handshake, exactly at the limit, so
+this path has no margin left (``+test=reconv`` measures 10 for every level).
 
 Select loop
 -----------

@@ -6,8 +6,12 @@ file named in the first column. Timing is setup at the slow corner
 (SS, 0.63 V, 100 C) at 1.15 GHz, with the SDC's derates and uncertainty and
 ideal clocks, since no clock tree is built yet. Hold, overflow and router
 DRC need the clock tree and routing, which these runs did not reach. The
-picture ``ararat_wm_place.png`` shows the placed database of run 004, with
+picture ``ararat_wm_place.png`` shows the placed database of run 005, with
 the M7 stripes in red and the M9 supply pins in olive.
+
+From run 005 on, rows that reach routing give setup and hold with the built
+clock trees and extracted wires, hold as the worst slack over both corners,
+and overflow as gcell edges over their full capacity at global routing.
 
 ========================  =============  ========  ========  =======  ========  =======  ===============
 Run                       Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow  DRC      Cell area (um2)
@@ -16,4 +20,6 @@ Run                       Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow  
 ``002-first-synthesis``   placement      -46.0     -941.6    not run  not run   not run  20,883
 ``003-hit-bank-channel``  placement      +27.7     0.0       not run  not run   not run  18,295
 ``004-placed-48-slots``   placement      +42.5     0.0       not run  not run   not run  19,657
+``005-placed-33-slots``   placement      +42.9     0.0       not run  not run   not run  15,694
+``005-first-route``       routing        +112.8    0.0       -62.7    0         28       16,963
 ========================  =============  ========  ========  =======  ========  =======  ===============
