@@ -22,7 +22,7 @@ export SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN_NAME).v
 FLOW_COMMON := flow/config.tcl flow/load.tcl $(SDC)
 
-.PHONY: all synth floorplan pdn place report picture check_floorplan early ci clean FORCE
+.PHONY: all synth floorplan pdn place report picture check_floorplan early ci ci-function ci-flow clean FORCE
 all: report
 
 # Content stamps
@@ -135,8 +135,14 @@ check_floorplan: $(BUILD)/place/$(DESIGN_NAME).odb
 early: $(BUILD)/place/$(DESIGN_NAME).odb
 	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --early $(BUILD)/place/$(DESIGN_NAME).def --out $(BUILD)/signoff/early
 
+# CI: the sign-off command's function checks run beside the flow
 ci:
-	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --only lock,design,bench --out $(BUILD)/signoff/ci
+	$(MAKE) -j 2 ci-function ci-flow
+
+ci-function:
+	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+
+ci-flow:
 	$(MAKE) report
 	$(MAKE) early
 	$(MAKE) equiv NETLIST=$(BUILD)/place/$(DESIGN_NAME).v
