@@ -59,8 +59,10 @@ are runs of the testbench selected by ``+test=NAME``.
        take every pick, so a younger slot with all 32 lanes ready waits for a
        timeout while the decision count still reads 1000 per 1000 cycles.
      - high
-     - A stalled slot is not eligible until one of its lanes commits or its
-       back-off ends (64 cycles, see S6).
+     - A stalled slot is backed off until one of its lanes commits or 64
+       cycles pass (see S6). A backed-off slot is picked only in a cycle in
+       which no other slot is eligible, so it never takes a pick from a
+       younger ready slot.
      - ``starvation``, and the ingest figure of ``workload``.
    * - R5
      - Slot 8 proceeds and its write-back job waits behind seven others. Its
@@ -110,8 +112,7 @@ are runs of the testbench selected by ``+test=NAME``.
        173 um tall against a 150 um core.
      - medium
      - Two columns of four facing pairs in the east half, with the channel
-       width derived from its flop and buffer count (about 37 um with
-       four-entry queues).
+       width derived from its flop and buffer count (32.4 um in the flow).
      - The floorplan check in CI and the placed layout picture.
    * - R11
      - A parity error in the tag or lane bits sends a hit record to another
@@ -194,6 +195,8 @@ are runs of the testbench selected by ``+test=NAME``.
      - high
      - The back-off is 64 cycles. With the decision in cycle *n* + 5, a
        stalling slot returns at *n* + 70 at the earliest, and even 64 slots
-       cannot fill every pick.
+       cannot fill every pick. Within its back-off a slot is picked only when
+       no other slot is eligible (a fallback pick), which keeps one decision
+       a cycle without taking picks from ready slots.
      - ``starvation`` (every other slot stalled, the youngest fully ready),
        bound of ``WAVE_SLOTS`` cycles on its wait.
