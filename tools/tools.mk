@@ -6,6 +6,7 @@ SYNTH_SCRIPT := tools/synth.tcl
 LAYOUT := laypnr -exit
 TOOL_VERSIONS := $(shell gatesyn --version 2>/dev/null) $(shell laypnr --version 2>/dev/null)
 
-# Simulation and equivalence targets
+# Simulation, equivalence and scan targets
 -include tools/sim.mk
 -include tools/equiv.mk
+-include tools/scan.mk
