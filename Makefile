@@ -147,6 +147,9 @@ ci-flow:
 	$(MAKE) early
 	$(MAKE) equiv NETLIST=$(BUILD)/place/$(DESIGN_NAME).v
 	$(MAKE) check_floorplan
+	$(MAKE) scan-flush NETLIST=$(BUILD)/place/$(DESIGN_NAME).v
+	$(MAKE) xcheck
+	$(MAKE) xcheck-netlist
 
 clean:
 	rm -rf $(BUILD)
