@@ -99,8 +99,8 @@ $(BUILD)/place/$(DESIGN_NAME).def: $(BUILD)/place/$(DESIGN_NAME).odb
 
 place: $(BUILD)/place/$(DESIGN_NAME).odb
 
-# Later stages (clock tree, routing, final views) follow the same pattern:
-# cts from place, route from cts, final from route.
+# Clock tree, routing, final database, GDS and hand-off views
+include flow/backend.mk
 
 # Placement report and picture
 $(BUILD)/report/inputs.sha256: $(BUILD)/place/$(DESIGN_NAME).odb FORCE

@@ -4,10 +4,10 @@
 FINAL ?= $(BUILD)/final
 VIEWS ?= $(BUILD)/views
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
-PYTHON ?= $(PYTHON_EXE)
+PYTHON ?= $(or $(PYTHON_EXE),python3)
 ROUTED_PICTURE_WIDTH ?= 480
 
-.PHONY: cts route final gds views
+.PHONY: cts route final gds routed_picture views check_backend
 
 # Clock trees and repair
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(DESIGN_NAME).odb FORCE
@@ -57,6 +57,9 @@ $(FINAL)/$(DESIGN_NAME).gds: $(FINAL)/gds.sha256
 
 gds: $(FINAL)/$(DESIGN_NAME).gds
 
+routed_picture: $(FINAL)/$(DESIGN_NAME).gds
+	cp $(FINAL)/$(DESIGN_NAME)_routed.png runs/$(DESIGN_NAME)_routed.png
+
 # Hand-off views
 # Each corner's Liberty comes from a session with that corner alone, since a
 # session with both gives the fast view the slow clock-to-output. The views
@@ -76,3 +79,18 @@ $(VIEWS)/$(DESIGN_NAME).lef: $(VIEWS)/inputs.sha256
 	@cp $< $<.built
 
 views: $(VIEWS)/$(DESIGN_NAME).lef
+
+# Checks of the routed block
+# The SLVT aim of 25 % holds for the 1.15 GHz database, which leaves the
+# timing ECO room under the cap of 35 %.
+check_backend: $(FINAL)/$(DESIGN_NAME).def
+	python3 scripts/check_vt.py --aim 25 $(FINAL)/$(DESIGN_NAME).v
+	env CHECK_DEF=$(FINAL)/$(DESIGN_NAME).def $(OPENROAD) -exit -no_init scripts/check_m7.tcl \
+	  > $(BUILD)/logs/check_m7.log 2>&1 || { grep "^MISS\|^overlap" $(BUILD)/logs/check_m7.log; exit 1; }
+	@grep "^ok" $(BUILD)/logs/check_m7.log
+	for corner in slow fast; do \
+	  env CHECK_DEF=$(FINAL)/$(DESIGN_NAME).def CHECK_SPEF=$(FINAL)/$(DESIGN_NAME).$$corner.spef CHECK_CORNER=$$corner \
+	    $(OPENROAD) -exit -no_init scripts/check_clock.tcl > $(BUILD)/logs/check_clock_$$corner.log 2>&1; \
+	  status=$$?; grep "^ok\|^MISS\|insertion" $(BUILD)/logs/check_clock_$$corner.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done

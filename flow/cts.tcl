@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 
 # Scan enable tree
 # The placement stage buffers scan_en after stitching. A bare scan_en here
-# would reach over 23,000 flops from one port driver.
+# would drive every scan flop from one port driver.
 set scan_sinks [llength [[[$block findBTerm scan_en] getNet] getITerms]]
 if {$scan_sinks > $scan_max_fanout} {
   error "CTS: scan_en drives $scan_sinks pins without a buffer tree"
@@ -183,7 +183,6 @@ detailed_placement
 # Port budgets after the tree
 # The SDC measures the mean register arrival once the tree stands, so it is
 # read again before any repair that looks at port paths.
-set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement

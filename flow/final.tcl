@@ -9,12 +9,16 @@ file mkdir $out
 
 # Fill
 # Decap cells take the larger gaps and fillers the rest, so that every row
-# is closed for the wells and rails.
+# is closed for the wells and rails. Each gap is filled in the flavour of its
+# neighbours, so every flavour in use needs its own set.
 set fillers {}
-foreach size {10 6 4 2 1} {
-  lappend fillers DECAPx${size}_ASAP7_75t_L
+foreach vt $vt_flavours {
+  set tag [dict get $vt_tags $vt]
+  foreach size {10 6 4 2 1} {
+    lappend fillers DECAPx${size}_ASAP7_75t_$tag
+  }
+  lappend fillers FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
 }
-lappend fillers FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
 filler_placement $fillers
 global_connect
 check_placement
@@ -56,4 +60,3 @@ foreach corner $corners {
 }
 close $report
 report_clock_min_period > $out/min_period.rpt
-puts [read [open $out/final.rpt]]

@@ -60,16 +60,21 @@ set pair_width [expr {0.432 * ceil((2 * $bank_width + $hit_bank_channel_um) / 0.
 # holds both write queues and the write-back mux of lane k. Two columns of
 # four pairs stand against the east strip.
 set bank_left [expr {0.432 * floor(($core_right - $east_strip_um - 2 * $pair_width) / 0.432)}]
+
+# The lowest SRAM pin sits 48 nm above the macro's bottom edge, so a bank
+# stacked right on another leaves no room to reach it on M4. Each bank of a
+# column stands one 2.16 um step of the pin grid below the one above it.
+set stack_gap 2.16
 for {set k 0} {$k < 8} {incr k} {
   set x [expr {$bank_left + ($k / 4) * $pair_width}]
-  set y [expr {$core_top - (($k % 4) + 1) * $bank_height}]
+  set y [expr {$core_top - (($k % 4) + 1) * $bank_height - ($k % 4) * $stack_gap}]
   place_macro [lindex $hit_banks $k] $x $y MY
   place_macro [lindex $hit_banks [expr {$k + 8}]] [expr {$x + $pair_width - $bank_width}] $y R0
 }
 
 # Lane map pair under the east column
 set x [expr {$bank_left + $pair_width}]
-set y [expr {$core_top - 5 * $bank_height}]
+set y [expr {$core_top - 5 * $bank_height - 4 * $stack_gap}]
 place_macro [lindex $lane_maps 0] $x $y MY
 place_macro [lindex $lane_maps 1] [expr {$x + $pair_width - $bank_width}] $y R0
 

@@ -9,9 +9,6 @@ set_propagated_clock [all_clocks]
 set_wire_rc -clock -layer M5
 set extraction_rules $platform_dir/rcx_patterns.rules
 set out $results/route
-# Hold repair may use the kit's hold buffers, as after the clock tree.
-set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
-set block [ord::get_db_block]
 
 proc report_stage {label} {
   foreach corner $::corners {
@@ -25,7 +22,7 @@ proc report_stage {label} {
 # Signals stay on M2 to M7 and M8 and M9 carry power alone. The reserved M7
 # stripes are obstructions from the floorplan, which both routers respect.
 set_routing_layers -signal $signal_layers -clock $clock_layers
-# M2 and M3 lose a share to the cell pins and rails, M7 to the stripes.
+# M2 and M3 give up more of their tracks to cell pins and rails.
 set_global_routing_layer_adjustment M2 0.40
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.15
@@ -34,10 +31,13 @@ set_global_routing_layer_adjustment M4-M7 0.15
 # An overflow stops the stage here, since detailed routing would not close.
 global_route -congestion_iterations 100 -congestion_report_file $out/congestion.rpt \
   -guide_file $out/route.guide
+puts "Route: global route without overflow"
 estimate_parasitics -global_routing
 report_stage "global route"
 
 # Repair on global routes
+# Hold repair may use the kit's hold buffers, as after the clock tree.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 global_route -start_incremental
 repair_design
 repair_timing -setup
@@ -50,12 +50,16 @@ estimate_parasitics -global_routing
 report_stage "global route repaired"
 
 # Gate for detailed routing
-# Detailed routing takes most of the run time and gains only a little setup,
-# so it starts only when global routing is close to closing.
-set setup_floor [expr {-0.02 * 869.5}]
+# Detailed routing takes most of the run time, so it starts only when setup
+# at global route is within reach. Global routes read setup 48 ps worse than
+# the extracted detailed routes on this block (-61.7 against -14.0 ps at the
+# slow corner), and the repair on extracted wires closed the rest.
+# ROUTE_ANYWAY in the environment routes past the gate for a look at the
+# detailed routes.
+set setup_floor [expr {-0.10 * [get_property [get_clocks clk] period]}]
 if {[sta::worst_slack -max -corner slow] < $setup_floor && ![info exists ::env(ROUTE_ANYWAY)]} {
   write_db $out/${design}_global.odb
-  error "Route: setup misses by more than 2 % of the period at global route"
+  error "Route: setup misses by more than a tenth of the period at global route"
 }
 
 # Antennas
@@ -96,20 +100,30 @@ proc route_detail {out} {
 route_detail $out
 
 # Repair on extracted wires
-# Changed cells get new routes from an incremental global and detailed
-# route, which leave the rest of the wiring in place.
-extract_parasitics -ext_model_file $extraction_rules
+# The timer takes the extracted wires through a SPEF file. Changed cells get
+# new routes from an incremental global and detailed route, which leave the
+# rest of the wiring in place.
+proc extract_for_timing {out} {
+  extract_parasitics -ext_model_file $::extraction_rules
+  write_spef $out/$::design.spef
+  read_spef $out/$::design.spef
+}
+extract_for_timing $out
 report_stage "detailed route"
-if {[sta::worst_slack -max] < 0 || [sta::worst_slack -min] < 0} {
+
+# Fill and a new extraction cost setup another 0.6 ps once, so the repair
+# keeps 5 ps in hand.
+set setup_margin 5.0
+if {[sta::worst_slack -max] < $setup_margin || [sta::worst_slack -min] < 0} {
   global_route -start_incremental
-  repair_timing -setup
+  repair_timing -setup -setup_margin $setup_margin
   unset_dont_use [get_lib_cells $hold_cells]
   repair_timing -hold
   set_dont_use $layout_dont_use
   detailed_placement
   global_route -end_incremental
   route_detail $out
-  extract_parasitics -ext_model_file $extraction_rules
+  extract_for_timing $out
   report_stage "repaired route"
 }
 

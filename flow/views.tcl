@@ -27,15 +27,15 @@ write_timing_model -corner $corner -library_name ${design}_$corner $views/${desi
 puts [format "Views: %s setup WNS %.1f ps, hold WNS %.1f ps" $corner \
   [sta::worst_slack -max] [sta::worst_slack -min]]
 if {$corner ne "slow"} {
-  return
+  exit
 }
 
 write_sdc -no_timestamp $views/$design.sdc
 
 # LEF abstract
-# Every layer that the block uses is closed, with two exceptions on M7. The
-# stripes reserved for the compute unit's buses stay open for the parent's
-# router, and the block's own M7 wiring lies between them.
+# Every layer that the block uses is closed, except the M7 stripes reserved
+# for the compute unit's buses, which stay open for the parent's router. The
+# block's own M7 wiring lies between them.
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 set die [$block getDieArea]
@@ -54,13 +54,13 @@ set x [$die xMin]
 foreach stripe [lsort -integer -index 0 $stripes] {
   lassign $stripe left right
   if {$left > $x} {
-    lappend open_rects [format "     RECT  %.4g %.4g %.4g %.4g ;" [expr {$x / double($dbu)}] \
+    lappend open_rects [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {$x / double($dbu)}] \
       [expr {[$die yMin] / double($dbu)}] [expr {$left / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
   }
   set x [expr {max($x, $right)}]
 }
 if {$x < [$die xMax]} {
-  lappend open_rects [format "     RECT  %.4g %.4g %.4g %.4g ;" [expr {$x / double($dbu)}] \
+  lappend open_rects [format "     RECT  %.3f %.3f %.3f %.3f ;" [expr {$x / double($dbu)}] \
     [expr {[$die yMin] / double($dbu)}] [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
 }
 
