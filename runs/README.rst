@@ -9,9 +9,12 @@ DRC need the clock tree and routing, which these runs did not reach. The
 picture ``ararat_wm_place.png`` shows the placed database of run 005, with
 the M7 stripes in red and the M9 supply pins in olive.
 
-From run 005 on, rows that reach routing give setup and hold with the built
-clock trees and extracted wires, hold as the worst slack over both corners,
-and overflow as gcell edges over their full capacity at global routing.
+From run 006 on, rows that reach routing give setup and hold with the built
+clock trees, on extracted wires where the run has them and else on the
+global routes, hold as the worst slack over both corners, and overflow as
+gcell edges over their full capacity at global routing. The picture
+``ararat_wm_routed.png`` shows the routed database of run 007 without its
+supply wires.
 
 ========================  =============  ========  ========  =======  ========  =======  ===============
 Run                       Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow  DRC      Cell area (um2)
@@ -21,5 +24,6 @@ Run                       Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow  
 ``003-hit-bank-channel``  placement      +27.7     0.0       not run  not run   not run  18,295
 ``004-placed-48-slots``   placement      +42.5     0.0       not run  not run   not run  19,657
 ``005-placed-33-slots``   placement      +42.9     0.0       not run  not run   not run  15,694
-``005-first-route``       routing        +112.8    0.0       -62.7    0         28       16,963
+``006-first-route``       routing        -54.1     -1,166.1  +0.4     0         28       16,963
+``007-sram-gap``          views          +2.6      0.0       +2.2     0         0        17,341
 ========================  =============  ========  ========  =======  ========  =======  ===============

@@ -1,9 +1,10 @@
 First routes: hold buffers and stacked SRAMs
 ============================================
 
-The back end (``make cts route``) was first run on the 48-slot placement and
-then on the first placement at ``WAVE_SLOTS = 33``, which has 100,583 placed
-cells in a core of 41,990 um2. Both routes stopped at the router check.
+The back end (``make cts route``) was first run on the 48-slot placement of
+run 004 and then on the 33-slot placement of run 005, which has 100,583
+placed cells in a core of 41,990 um2. Both routes stopped at the router
+check.
 
 Hold buffers
 ------------
@@ -60,25 +61,22 @@ inside the M4 pins did not help (54 markers at 48 slots, the 26 others from
 crowding). The floorplan must leave room between stacked SRAMs, and one
 2.16 um step of the pin grid is tried next.
 
-Timing after routing
---------------------
+Timing at global routing
+------------------------
 
-Read from the routed layout with its faults kept by the extraction, the
-33-slot block met setup with room and missed hold at scan inputs, which the
-repair after routing is there for. Global routing read setup 167 ps too
-pessimistic, so the gate ahead of detailed routing now stops a run only at a
-tenth of the period.
+Setup at global route missed by 54 ps at 33 slots, and the repair there
+gained only 4 ps. Hold met at both corners with the kit's hold buffers. A
+first reading of the routed layout was taken without its parasitics reaching
+the timer, so it is not given here. The repair after routing now reads the
+extracted wires back from a SPEF file.
 
-==========================  ==============  ===============  =================
-Slow corner                 After the tree  At global route  Routed, extracted
-==========================  ==============  ===============  =================
-Setup WNS                   +8.3 ps         -54.1 ps         +112.8 ps
-Setup TNS                   0.0 ps          -1,166.1 ps      0.0 ps
-Hold WNS (fast corner)      0.0 ps          +0.4 ps          -39.8 ps
-Hold WNS (slow corner)      +12.3 ps        +9.4 ps          -62.7 ps
-==========================  ==============  ===============  =================
+==========================  ==============  ===============
+33 slots                    After the tree  At global route
+==========================  ==============  ===============
+Setup WNS (slow corner)     +8.3 ps         -54.1 ps
+Setup TNS (slow corner)     0.0 ps          -1,166.1 ps
+Hold WNS (fast corner)      0.0 ps          +0.4 ps
+Hold WNS (slow corner)      +12.3 ps        +9.4 ps
+==========================  ==============  ===============
 
-The worst hold end after routing is ``u_axi_regs.s_axi_rdata[21]/SI``. The
-routed core tree reaches its registers by 190 ps at most, against 247 to
-274 ps estimated on M5 wires, and the scan neighbours moved apart with it. The two clocks' balance, fill,
-GDS and views were not reached.
+The two clocks' balance after routing, fill, GDS and views were not reached.
