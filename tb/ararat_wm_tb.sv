@@ -1180,17 +1180,21 @@ module ararat_wm_tb;
       wait_quiet(400);
     end
 
-    // The last lane commits around the decision that a stall of the same slot makes.
+    // The last lane commits around the decision that a stall of the same slot makes. The second
+    // sweep runs on the highest slot, with its last lanes in the middle of the wave.
+    for (int sweep = 0; sweep < 2; sweep++)
     for (int offset = 0; offset <= 9; offset++) begin
-      int wave = (offset * 7 + 5) % slots;
+      int wave = sweep == 0 ? (offset * 7 + 5) % slots : slots - 1;
       int issued = issue_count[wave];
       int latency;
+      logic [31:0] second_last = 32'h1 << (sweep == 0 ? 30 : 21);
+      logic [31:0] last_lane = 32'h1 << (sweep == 0 ? 31 : 20);
       send_arrival(KIND_NEW, wave, program_pc(3, 10 + offset), 32'hffff_ffff);
       wait_applied(wave);
-      release_rays(wave, lane_range(0, 29), cycle + 1);
+      release_rays(wave, ~(second_last | last_lane), cycle + 1);
       wait_cycles(30);
-      release_rays(wave, 32'h4000_0000, cycle + 1);
-      release_rays(wave, 32'h8000_0000, cycle + 1 + offset);
+      release_rays(wave, second_last, cycle + 1);
+      release_rays(wave, last_lane, cycle + 1 + offset);
       wait_issues(wave, issued + 1, 200);
       latency = int'(issue_cycle[wave] - 1 - last_accept[wave]);
       $display("INFO wave %0d decided %0d cycles after its last result, %0d cycles after the one before",
@@ -1499,6 +1503,49 @@ module ararat_wm_tb;
     end
   endtask
 
+  // Two candidates at one pc offer the same gain in different lanes, and only the older one may
+  // give its lanes. The candidates traverse lanes 0 to 3, which no slot holds ready, so the only
+  // swap is the picked slot's. The picked slot's first query comes once the candidates have stalled
+  // and before they can take fallback picks, so that both are candidates at its first match.
+  task automatic tied_partners(input int older, input int younger, input int picked, input int settle);
+    logic [31:0] pc = program_pc(19, picked);
+    int slot_of[3];
+    int homes[3][LANES];
+    int moved[3];
+    older = older % slots;
+    younger = younger % slots;
+    picked = picked % slots;
+    slot_of = '{older, younger, picked};
+    hold_rays = 1;
+    set_config(1, 1, 63, 65535);
+    send_arrival(KIND_NEW, older, pc, 32'h0000_000f | lane_range(16, 23));
+    wait_applied(older);
+    send_arrival(KIND_NEW, younger, pc, 32'h0000_000f | lane_range(24, 31));
+    wait_applied(younger);
+    for (int k = 0; k < 3; k++)
+      for (int p = 0; p < LANES; p++)
+        homes[k][p] = model.cells[slot_of[k]][p].home;
+    release_rays(older, lane_range(16, 23), cycle + 1);
+    release_rays(younger, lane_range(24, 31), cycle + 1);
+    wait_cycles(settle);
+    send_arrival(KIND_NEW, picked, pc, 32'hffff_fff0);
+    wait_applied(picked);
+    wait_cycles(40);
+    release_rays(older, 32'hffff_ffff, cycle + 1);
+    release_rays(younger, 32'hffff_ffff, cycle + 1);
+    release_rays(picked, 32'hffff_ffff, cycle + 1);
+    finish_split_waves(800);
+    for (int k = 0; k < 3; k++) begin
+      moved[k] = 0;
+      for (int p = 0; p < LANES; p++)
+        if (model.cells[slot_of[k]][p].home != homes[k][p])
+          moved[k]++;
+    end
+    if (moved[0] != 8 || moved[1] != 0)
+      fail($sformatf("tied partners: older slot %0d gave %0d lanes and younger slot %0d gave %0d, expected 8 and 0",
+                     older, moved[0], younger, moved[1]));
+  endtask
+
   // S2: a new wave on a slot keeps the homes that earlier swaps left there
   task automatic new_wave_keeps_map();
     int a = 20 % slots;
@@ -1545,6 +1592,8 @@ module ararat_wm_tb;
         default: partner_choice(gain, gain, 4 * k);
       endcase
     end
+    tied_partners(21, 16, 26, 14);
+    tied_partners(9, 8, 12, 16);
     swap_every_slot();
     new_wave_keeps_map();
     wait_quiet(1000);
@@ -1555,10 +1604,12 @@ module ararat_wm_tb;
     hold_rays = 1;
     parked_origin();
     wait_quiet(1000);
-    many_waves_then_next_query(16, 0);
+    many_waves_then_next_query(16, 0, 22);
     many_waves_then_next_query(2, 20);
     many_waves_then_next_query(3, 30);
     many_waves_then_next_query(5, 40);
+    many_waves_then_next_query(8, 22);
+    queued_job_hold(29, 0, 10);
     check_counters("hazards");
   endtask
 
@@ -2106,12 +2157,15 @@ module ararat_wm_tb;
     set_config(1, RESET_MIN_GAIN, RESET_THRESHOLD, RESET_TIMEOUT);
   endtask
 
-  // R5: many full waves finish together, and the last one's next query follows its issue at once
-  task automatic many_waves_then_next_query(input int count, input int base);
+  // R5: many full waves finish together, and the last one's next query follows its issue at once.
+  // A bystander slot that no job reads takes a first query during the proceeds, timed to be checked
+  // in the cycle after a job is queued, and must take effect without a hold.
+  task automatic many_waves_then_next_query(input int count, input int base, input int bystander = -1);
     int last = -1;
     int issued[MAX_SLOTS];
     int ids[$];
     int four[4];
+    bit bystander_sent = 0;
     hold_rays = 1;
     set_config(1, 4, 63, 65535);
     for (int k = 0; k < count; k++) begin
@@ -2136,12 +2190,29 @@ module ararat_wm_tb;
     end
     for (int waited = 0; waited < 200 && last < 0; waited++) begin
       bit all = 1;
+      int done = 0;
       @(negedge clk);
       for (int k = 0; k < count; k++)
         if (issue_count[(base + k) % slots] == issued[(base + k) % slots])
           all = 0;
+        else
+          done++;
       if (all)
         last = issue_log[$].wave;
+
+      // Proceeds come every other cycle here, so an arrival taken two edges after an issue is
+      // checked right after the next job is queued.
+      if (bystander >= 0 && !bystander_sent && done == 2) begin
+        send_arrival(KIND_NEW, bystander, program_pc(13, 50), 32'hffff_ffff);
+        bystander_sent = 1;
+      end
+    end
+    if (bystander >= 0) begin
+      wait_applied(bystander, 100);
+      if (applied_at[bystander] - arrival_taken_at[bystander] != 3)
+        fail($sformatf("R5: first query of idle slot %0d took effect %0d cycles after its handshake, expected 3",
+                       bystander, applied_at[bystander] - arrival_taken_at[bystander]));
+      release_rays(bystander, 32'hffff_ffff, cycle + 1);
     end
     if (last < 0) begin
       fail("R5: the waves did not all proceed");
@@ -2155,6 +2226,57 @@ module ararat_wm_tb;
       $display("INFO R5: wave %0d's next query applied after %0d of its write-back bursts", last, burst_count[last]);
       wait_issues(last, issued[last] + 2, 400);
     end
+    wait_quiet(1000);
+    hold_rays = 0;
+  endtask
+
+  // The next query of a wave whose job is queued behind several others is held until that job has
+  // read its records, wherever the job stands in the queue. The wave is the oldest and its last
+  // lane comes well after the others' last lanes, so that about six jobs are ahead of its own.
+  task automatic queued_job_hold(input int wave, input int base, input int count);
+    int issued;
+    int ids[$];
+    int four[4];
+    wave = wave % slots;
+    hold_rays = 1;
+    set_config(1, 4, 63, 65535);
+    issued = issue_count[wave];
+    send_arrival(KIND_NEW, wave, program_pc(20, 0), 32'hffff_ffff);
+    wait_applied(wave);
+    release_rays(wave, 32'h7fff_ffff, cycle + 1);
+    for (int k = 0; k < count; k++) begin
+      int w = (base + k) % slots;
+      send_arrival(KIND_NEW, w, program_pc(20, 1 + k), 32'hffff_ffff);
+      wait_applied(w);
+      release_rays(w, 32'h7fff_ffff, cycle + 1);
+    end
+    wait_cycles(100);
+
+    for (int k = 0; k < count; k++)
+      ids.push_back(take_ray((base + k) % slots, 31));
+    while (ids.size() > 0) begin
+      int n = 0;
+      for (int i = 0; i < 4; i++) begin
+        four[i] = ids.size() > 0 ? ids.pop_front() : 0;
+        n += four[i] != 0;
+      end
+      queue_beat(four, n);
+    end
+    repeat (16)
+      queue_gap();
+    four = '{take_ray(wave, 31), 0, 0, 0};
+    queue_beat(four, 1);
+    wait_issues(wave, issued + 1, 300);
+
+    short_rays[wave] = 1;
+    hold_rays = 0;
+    send_arrival(KIND_FURTHER, wave, program_pc(20, 40), 32'hffff_ffff);
+    wait_applied(wave, 400);
+    hold_rays = 1;
+    short_rays[wave] = 0;
+    $display("INFO queued job: wave %0d's next query applied %0d cycles after its issue", wave,
+             applied_at[wave] - issue_cycle[wave]);
+    wait_issues(wave, issued + 2, 400);
     wait_quiet(1000);
     hold_rays = 0;
   endtask
