@@ -22,7 +22,7 @@ export SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN_NAME).v
 FLOW_COMMON := flow/config.tcl flow/load.tcl $(SDC)
 
-.PHONY: all synth floorplan pdn place report picture check_floorplan early ci ci-function ci-flow clean FORCE
+.PHONY: all synth floorplan pdn place report picture check_floorplan early ci ci-function ci-flow signoff clean FORCE
 all: report
 
 # Content stamps
@@ -150,6 +150,15 @@ ci-flow:
 	$(MAKE) scan-flush NETLIST=$(BUILD)/place/$(DESIGN_NAME).v
 	$(MAKE) xcheck
 	$(MAKE) xcheck-netlist
+
+# Whole sign-off: every stage to GDS and views, the own checks, then the
+# sign-off command on the final database
+signoff: views
+	$(MAKE) check_backend
+	$(MAKE) scan-flush NETLIST=$(BUILD)/final/$(DESIGN_NAME).v
+	$(MAKE) xcheck
+	$(MAKE) xcheck-netlist
+	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS)
 
 clean:
 	rm -rf $(BUILD)

@@ -26,4 +26,5 @@ Run                       Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow  
 ``005-placed-33-slots``   placement      +42.9     0.0       not run  not run   not run  15,694
 ``006-first-route``       routing        -54.1     -1,166.1  +0.4     0         28       16,963
 ``007-sram-gap``          views          +2.6      0.0       +2.2     0         0        17,341
+``008-first-signoff``     sign-off       +2.6      0.0       +2.2     0         0        17,341
 ========================  =============  ========  ========  =======  ========  =======  ===============
