@@ -40,11 +40,13 @@ record was written:
    FAIL  ir           0 of 2 items passed
            fail drop/VDD: 6.009 % (at most 3), 42.1 mV at u_hit_store.g_bank[5].u_bank.u_macro
            fail drop/VSS: 5.9177 % (at most 3), 41.4 mV at u_hit_store.g_bank[6].u_bank.u_macro
+   PASS  routing      6 of 6 items passed
+   PASS  gatesim      24 of 24 items passed
 
 Setup and hold pass in both modes at the slow and fast corners with the
 command's own extraction, so the block meets 1.15 GHz as routed. The other
-checks (drc, gatesim, mutants, routing, clocks, sdc, constrained,
-exceptions, goals) had not reported yet, and their outcome is not claimed
+checks (drc, mutants, clocks, sdc, constrained, exceptions, goals) had not
+reported yet, and their outcome is not claimed
 here.
 
 Causes and fixes

@@ -40,6 +40,7 @@ specification's uncertainty, and hold also at the fast corner.
 | Static IR drop | at most 3% per rail | 6.0% VDD, 5.9% VSS (open) | runs/008 |
 | Router DRC | none | 0 markers | runs/007 |
 | LVS | clean | passes | runs/008 |
+| Gate simulation | every run on both netlists | passes (24 of 24) | runs/008 |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | CI |
 | Coverage | 90% of lines and branches | passes | runs/008 |
 
@@ -91,8 +92,8 @@ copied into the repository.
 
 - Static IR drop (6.0% against 3%), the slew of two pins after routing and
   the port buffers, from the first whole sign-off run (runs/008).
-- The rest of that run (drc, gatesim, routing, clocks and the constraint
-  checks) had not reported when runs/008 was written.
+- The rest of that run (drc, clocks and the constraint checks) had not
+  reported when runs/008 was written.
 - CI runs the flow through placement only; the back end is not yet in CI.
 - RTL freeze and the frozen outline.
 - The ingest figure of the sustained workload (3,942.3 against 4,000).
