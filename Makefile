@@ -22,7 +22,7 @@ export SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN_NAME).v
 FLOW_COMMON := flow/config.tcl flow/load.tcl $(SDC)
 
-.PHONY: all synth floorplan pdn place report picture check_floorplan early ci ci-function ci-flow signoff clean FORCE
+.PHONY: all synth floorplan pdn place report picture check_floorplan check_routed early ci ci-function ci-flow signoff clean FORCE
 all: report
 
 # Content stamps
@@ -135,29 +135,41 @@ check_floorplan: $(BUILD)/place/$(DESIGN_NAME).odb
 early: $(BUILD)/place/$(DESIGN_NAME).odb
 	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --early $(BUILD)/place/$(DESIGN_NAME).def --out $(BUILD)/signoff/early
 
-# CI: the sign-off command's function checks run beside the flow
+# CI: the sign-off command's function checks run beside the flow, which goes
+# through detailed routing and fill
 ci:
 	$(MAKE) -j 2 ci-function ci-flow
 
 ci-function:
-	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD)/signoff/ci
+	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants,coverage --out $(BUILD)/signoff/ci
 
 ci-flow:
 	$(MAKE) report
 	$(MAKE) early
-	$(MAKE) equiv NETLIST=$(BUILD)/place/$(DESIGN_NAME).v
 	$(MAKE) check_floorplan
-	$(MAKE) scan-flush NETLIST=$(BUILD)/place/$(DESIGN_NAME).v
+	$(MAKE) final
+	$(MAKE) check_routed
+	$(MAKE) equiv NETLIST=$(BUILD)/final/$(DESIGN_NAME).v
+	$(MAKE) scan-flush NETLIST=$(BUILD)/final/$(DESIGN_NAME).v
 	$(MAKE) xcheck
-	$(MAKE) xcheck-netlist
+	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(BUILD)/final/$(DESIGN_NAME).v
+
+# Routed database: wiring, supplies, macros, router markers and slack
+check_routed: $(BUILD)/final/$(DESIGN_NAME).def
+	env CHECK_DEF=$(BUILD)/final/$(DESIGN_NAME).def CHECK_DRC=$(BUILD)/repair/drc.rpt \
+	  $(OPENROAD) -exit -no_init scripts/check_routed.tcl > $(BUILD)/logs/check_routed.log 2>&1 \
+	  || { grep "^MISS" $(BUILD)/logs/check_routed.log; exit 1; }
+	@grep "^ok" $(BUILD)/logs/check_routed.log
+	python3 scripts/check_slack.py $(BUILD)/final/final.rpt
 
 # Whole sign-off: every stage to GDS and views, the own checks, then the
 # sign-off command on the final database
 signoff: views
 	$(MAKE) check_backend
+	$(MAKE) check_routed
 	$(MAKE) scan-flush NETLIST=$(BUILD)/final/$(DESIGN_NAME).v
 	$(MAKE) xcheck
-	$(MAKE) xcheck-netlist
+	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(BUILD)/final/$(DESIGN_NAME).v
 	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS)
 
 clean:

@@ -617,8 +617,20 @@ That estimate was made before synthesis and proved low. The first synthesis at
 48 slots gave 20,883 um2 of cells with scan flops and a core of 282.96 by
 177.12 um, and a later RTL 18,295 um2 and 272.16 by 170.64 um (run records
 *First synthesis and placement at 48 wave slots* and *Wider hit-bank
-channels*). The outline is fixed by the same rule from the synthesis at 33
-slots when the RTL is frozen.
+channels*). The outline was fixed by the same rule from the synthesis at 33
+slots when the RTL was frozen:
+
+=======================================  ===========================
+Item                                     Value
+=======================================  ===========================
+Standard cells with scan flops           14,516.3 um2
+Macros                                   10,714.2 um2
+Core at 60%, 1.6:1                       259.20 x 162.00 um (60.1%)
+Die, with 2.16 um margins                263.52 x 166.32 um
+=======================================  ===========================
+
+The flow now takes the core from ``frozen_core_um`` in its settings, so a
+later netlist can never move or grow it.
 
 Pins
 ----

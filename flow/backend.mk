@@ -7,7 +7,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 ROUTED_PICTURE_WIDTH ?= 480
 
-.PHONY: cts route final gds routed_picture views check_backend
+.PHONY: cts route repair final gds routed_picture views check_backend
 
 # Clock trees and repair
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(DESIGN_NAME).odb FORCE
@@ -31,9 +31,20 @@ $(BUILD)/route/$(DESIGN_NAME).odb: $(BUILD)/route/inputs.sha256
 
 route: $(BUILD)/route/$(DESIGN_NAME).odb
 
+# Timing repair on the routed database
+$(BUILD)/repair/inputs.sha256: $(BUILD)/route/$(DESIGN_NAME).odb FORCE
+	$(call stamp,$(BUILD)/route/$(DESIGN_NAME).odb $(FLOW_COMMON) flow/repair.tcl $(REPAIR_HOOK),$(TOOL_VERSIONS),$(BUILD)/repair/$(DESIGN_NAME).odb)
+
+$(BUILD)/repair/$(DESIGN_NAME).odb: $(BUILD)/repair/inputs.sha256
+	$(call run_stage,repair,$(if $(REPAIR_HOOK),env REPAIR_HOOK=$(REPAIR_HOOK)) $(LAYOUT) flow/repair.tcl)
+	@cp $< $<.built
+	@grep -h "^Repair:" $(BUILD)/logs/repair.log
+
+repair: $(BUILD)/repair/$(DESIGN_NAME).odb
+
 # Fill, final layout, netlist and parasitics
-$(FINAL)/inputs.sha256: $(BUILD)/route/$(DESIGN_NAME).odb FORCE
-	$(call stamp,$(BUILD)/route/$(DESIGN_NAME).odb $(FLOW_COMMON) flow/final.tcl,$(TOOL_VERSIONS),$(FINAL)/$(DESIGN_NAME).def)
+$(FINAL)/inputs.sha256: $(BUILD)/repair/$(DESIGN_NAME).odb FORCE
+	$(call stamp,$(BUILD)/repair/$(DESIGN_NAME).odb $(FLOW_COMMON) flow/final.tcl,$(TOOL_VERSIONS),$(FINAL)/$(DESIGN_NAME).def)
 
 $(FINAL)/$(DESIGN_NAME).def: $(FINAL)/inputs.sha256
 	$(call run_stage,final,env FINAL_DIR=$(FINAL) $(LAYOUT) flow/final.tcl)

@@ -56,10 +56,11 @@ set scan_buffer BUFx4_ASAP7_75t_L
 
 # Floorplan
 # The outline follows from the first synthesis at the target utilization and
-# is then frozen here, so that it never grows with later netlists.
+# is then frozen here, so that it never grows with later netlists. At RTL
+# freeze (WAVE_SLOTS = 33) the rule gave 259.20 x 162.00 um at 60.1 %.
 set target_utilization 0.60
 set aspect_ratio 1.6
-set frozen_core_um {}
+set frozen_core_um {259.20 162.00}
 set core_margin_um 2.16
 
 # Macros
@@ -98,13 +99,17 @@ set m7_stripe_pitch_um 10.752
 set m7_stripe_share 3
 
 # Power grid
-# Each M8 strap pair lies in the gap between two M6 pairs, so the via stacks
-# from M5 to M8 meet no M6 strap of the other net. Over a macro the M5 straps
-# keep clear of both edges, away from the M4 signal pins. Offsets are strap
-# centres from the core's lower left corner.
+# Every strap layer meets the next one up, so no via stack passes a layer
+# without a strap (a stack from M5 to M8 leaves an M6 pad 1.5 um tall, over
+# the M6 width limit). The M7 pairs sit in every second free band between the
+# reserved stripes, under the M9 pairs. The M8 pitch is half the M9 pitch,
+# because the hit-bank columns drew 6 % of drop at 21.6 um. Over a macro the
+# M5 straps keep clear of both edges, away from the M4 signal pins. Offsets
+# are strap centres from the core's lower left corner.
 set pdn_m5 {width 0.120 spacing 0.072 pitch 5.376 offset 0.300}
 set pdn_m6 {width 0.288 spacing 0.096 pitch 5.400 offset 0.513}
-set pdn_m8 {width 1.600 spacing 1.000 pitch 21.600 offset 2.100}
+set pdn_m7 {width 0.544 spacing 0.500 pitch 21.504}
+set pdn_m8 {width 1.600 spacing 1.000 pitch 10.800 offset 2.100}
 set pdn_m9 {width 1.600 spacing 1.000 pitch 21.504 offset 3.000}
 set pdn_macro_m5 {width 0.120 spacing 0.072 pitch 5.376 offset 1.500}
 set cut_pitch_v6 0.078

@@ -1,7 +1,7 @@
 # Fill, final database, netlist and parasitics
 
 set ::clock_tree_built 1
-set stage_input $::env(FLOW_RESULTS)/route/$::env(DESIGN_NAME).odb
+set stage_input $::env(FLOW_RESULTS)/repair/$::env(DESIGN_NAME).odb
 source flow/load.tcl
 set_propagated_clock [all_clocks]
 set out $::env(FINAL_DIR)

@@ -6,6 +6,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 
 detailed_placement
 estimate_parasitics -placement
+
+# Port buffers
+# Each switching port meets one buffer, so that the parent sees a known load
+# and drive at every pin. The clock ports are left to the tree.
+buffer_ports -inputs -outputs
 repair_design
 repair_timing -setup
 detailed_placement

@@ -27,6 +27,40 @@ set_global_routing_layer_adjustment M2 0.40
 set_global_routing_layer_adjustment M3 0.30
 set_global_routing_layer_adjustment M4-M7 0.15
 
+# Unread SRAM outputs
+# Read-data bits that no logic reads (32 of each reconvergence entry's 128,
+# 16 of each map word's 64) are nets of one macro pin. Their M4 pin squares
+# are 24 nm wide and break the M4 minimum width on their own, so each gets a
+# stub of the pin's height reaching out of the macro, placed before routing
+# so that the router keeps clear of it. With the pin the stub spans 96 nm,
+# over the M4 minimum area of 0.002 um2.
+set block [ord::get_db_block]
+set m4 [[ord::get_db_tech] findLayer M4]
+set stub_reach [ord::microns_to_dbu 0.072]
+set stubs 0
+foreach net [$block getNets] {
+  set iterms [$net getITerms]
+  if {[llength $iterms] != 1 || [llength [$net getBTerms]] != 0} {
+    continue
+  }
+  set inst [[lindex $iterms 0] getInst]
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set macro [$inst getBBox]
+  set pin [[lindex $iterms 0] getBBox]
+  set x0 [$pin xMin]
+  set x1 [$pin xMax]
+  if {$x0 - [$macro xMin] < [$macro xMax] - $x1} {
+    set x0 [expr {$x0 - $stub_reach}]
+  } else {
+    set x1 [expr {$x1 + $stub_reach}]
+  }
+  odb::dbSBox_create [odb::dbSWire_create $net ROUTED] $m4 $x0 [$pin yMin] $x1 [$pin yMax] NONE
+  incr stubs
+}
+puts "Route: $stubs stubs on unread SRAM outputs"
+
 # Global route
 # An overflow stops the stage here, since detailed routing would not close.
 global_route -congestion_iterations 100 -congestion_report_file $out/congestion.rpt \
@@ -38,8 +72,13 @@ report_stage "global route"
 # Repair on global routes
 # Hold repair may use the kit's hold buffers, as after the clock tree.
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# The functional constraints hold scan_en at 0, so the timer gives its tree
+# no slew. Sign-off judges slew in both modes, so the slew repair runs with
+# scan_en free.
 global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold
@@ -112,20 +151,25 @@ extract_for_timing $out
 report_stage "detailed route"
 
 # Fill and a new extraction cost setup another 0.6 ps once, so the repair
-# keeps 5 ps in hand.
+# keeps 5 ps in hand. Slew is repaired again on the extracted wires, with
+# 5 % in hand for the sign-off extraction.
 set setup_margin 5.0
+set slew_margin 5
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin $slew_margin -cap_margin $slew_margin
+set_case_analysis 0 [get_ports scan_en]
 if {[sta::worst_slack -max] < $setup_margin || [sta::worst_slack -min] < 0} {
-  global_route -start_incremental
   repair_timing -setup -setup_margin $setup_margin
   unset_dont_use [get_lib_cells $hold_cells]
   repair_timing -hold
   set_dont_use $layout_dont_use
-  detailed_placement
-  global_route -end_incremental
-  route_detail $out
-  extract_for_timing $out
-  report_stage "repaired route"
 }
+detailed_placement
+global_route -end_incremental
+route_detail $out
+extract_for_timing $out
+report_stage "repaired route"
 
 foreach corner $corners {
   report_checks -path_delay max -corner $corner -group_path_count 10 -fields {slew cap fanout} > $out/setup_$corner.rpt

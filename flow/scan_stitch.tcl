@@ -90,6 +90,7 @@ lappend chains [slab_order $axi_flops]
 # A synchronizer's first stage never ends a chain, since the scan output
 # would then carry an unsynchronized value, so it trades places with the flop
 # before it. SDFH has only QN, so each stage inverts.
+set scan_out_gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set flops [lindex $chains $chain]
   if {[lindex $flops end] in $sync_first} {
@@ -107,11 +108,22 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
 
-  # The RTL ties the scan output low; the tie goes once nothing else reads it.
+  # The scan output passes the chain's end only while scan_en is high, so it
+  # stays low in functional mode as in the RTL, where the end flop has no
+  # reset and would show an unknown value. The RTL ties the scan output low;
+  # the tie goes once nothing else reads it.
   set out_port [$block findBTerm "scan_out\[$chain\]"]
   set tied [$out_port getNet]
+  set gate [odb::dbInst_create $block $scan_out_gate_master "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect [[$block findBTerm scan_en] getNet]
+  set gated [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm Y] connect $gated
+  lassign [centre [lindex $flops end]] x y
+  $gate setLocation $x $y
+  $gate setPlacementStatus PLACED
   $out_port disconnect
-  $out_port connect $net
+  $out_port connect $gated
   if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
     set readers 0
     set tie {}

@@ -11,6 +11,9 @@ TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d+'[sS]?[bBoOdDhH][0-9a-fA-F
 SCAN_FLOP = re.compile(r"^SDF[HL]x\w*_ASAP7_75t_\w+$")
 BUFFER = re.compile(r"^(BUFx|HB\dx)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(INVx|CKINVDCx)\w*_ASAP7_75t_\w+$")
+# The layout's gates that hold each scan output low outside shift, chain end on A
+OUTPUT_GATE = re.compile(r"^AND2x\w*_ASAP7_75t_\w+$")
+OUTPUT_GATE_NAME = re.compile(r"^scan_out_gate_\d+$")
 
 
 class TraceError(Exception):
@@ -156,7 +159,8 @@ def next_stage(netlist, net):
             cell = netlist.cells[instance]
             if SCAN_FLOP.match(cell) and pin == "SI":
                 found.append(("flop", instance, inversions, path))
-            elif (BUFFER.match(cell) or INVERTER.match(cell)) and pin == "A":
+            elif (BUFFER.match(cell) or INVERTER.match(cell)
+                  or (OUTPUT_GATE.match(cell) and OUTPUT_GATE_NAME.match(instance))) and pin == "A":
                 output = netlist.pins[instance].get("Y")
                 if output and output not in seen:
                     seen.add(output)

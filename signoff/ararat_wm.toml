@@ -4,10 +4,14 @@ design = "design.json"
 # The compute unit divides clk by two for axi_clk with rising edges aligned.
 related_clocks = [["clk", "axi_clk"]]
 
+# The flow's build folder; another run's can be judged with -D flow=FOLDER.
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth/ararat_wm.v"
-def = "build/flow/final/ararat_wm.def"
-gds = "build/flow/final/ararat_wm.gds"
+synth = "$flow/synth/ararat_wm.v"
+def = "$flow/final/ararat_wm.def"
+gds = "$flow/final/ararat_wm.gds"
 
 [[mode]]
 name = "func"
