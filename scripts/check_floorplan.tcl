@@ -46,7 +46,12 @@ proc buffered_nets {net} {
   for {set i 0} {$i < [llength $found]} {incr i} {
     foreach iterm [[lindex $found $i] getITerms] {
       set master [[$iterm getInst] getMaster]
-      if {![$iterm isInputSignal] || ![regexp {^(BUF|INV|HB|CKINV|CKBUF)} [$master getName]]} {
+      set through [regexp {^(BUF|INV|HB|CKINV|CKBUF)} [$master getName]]
+      # The scan-output gates pass a chain's end on A while scan_en is high.
+      if {[string match scan_out_gate_* [[$iterm getInst] getName]] && [[$iterm getMTerm] getName] eq "A"} {
+        set through 1
+      }
+      if {![$iterm isInputSignal] || !$through} {
         continue
       }
       foreach output [[$iterm getInst] getITerms] {
