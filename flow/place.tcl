@@ -11,6 +11,14 @@ estimate_parasitics -placement
 # Each switching port meets one buffer, so that the parent sees a known load
 # and drive at every pin. The clock ports are left to the tree.
 buffer_ports -inputs -outputs
+
+# Each port net now holds the pin and its buffer alone, and repair must not
+# hang logic on it again. The clock ports stay free for the tree.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni {clk axi_clk}} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
 repair_design
 repair_timing -setup
 detailed_placement

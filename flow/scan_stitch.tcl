@@ -91,6 +91,7 @@ lappend chains [slab_order $axi_flops]
 # would then carry an unsynchronized value, so it trades places with the flop
 # before it. SDFH has only QN, so each stage inverts.
 set scan_out_gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_L]
+set scan_out_buffer_master [[ord::get_db] findMaster $scan_buffer]
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set flops [lindex $chains $chain]
   if {[lindex $flops end] in $sync_first} {
@@ -122,8 +123,17 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   lassign [centre [lindex $flops end]] x y
   $gate setLocation $x $y
   $gate setPlacementStatus PLACED
+
+  # The port gets a buffer of its own here, since the placement's port
+  # buffering passes over outputs that are constant in functional mode.
+  set buffer [odb::dbInst_create $block $scan_out_buffer_master "scan_out_buffer_$chain"]
+  [$buffer findITerm A] connect $gated
+  set driven [odb::dbNet_create $block "scan_out_buffered_$chain"]
+  [$buffer findITerm Y] connect $driven
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
   $out_port disconnect
-  $out_port connect $gated
+  $out_port connect $driven
   if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
     set readers 0
     set tie {}
@@ -194,4 +204,19 @@ while {[llength $sinks] > $scan_max_fanout} {
   set sinks $next
   incr level
 }
+
+# Root buffer at the port
+# The placement's port buffering passes over scan_en, which is constant in
+# functional mode, so the tree gets its own root next to the pin.
+set root [odb::dbInst_create $block $buffer_master "scan_en_root"]
+set root_net [odb::dbNet_create $block "scan_en_root_net"]
+foreach iterm $sinks {
+  $iterm disconnect
+  $iterm connect $root_net
+}
+[$root findITerm A] connect $scan_enable
+[$root findITerm Y] connect $root_net
+set pin_box [[lindex [[$block findBTerm scan_en] getBPins] 0] getBBox]
+$root setLocation [$pin_box xMin] [expr {[$pin_box yMax] + round(1.08 * $dbu)}]
+$root setPlacementStatus PLACED
 global_connect
