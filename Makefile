@@ -162,11 +162,11 @@ check_routed: $(BUILD)/final/$(DESIGN_NAME).def
 	@grep "^ok" $(BUILD)/logs/check_routed.log
 	python3 scripts/check_slack.py $(BUILD)/final/final.rpt
 
-# Rules of the kit's DRC deck over the whole die. It stands in for the
-# sign-off command's drc check on these rules, whose markers there lie on the
-# cut lines of its windows (runs/011).
+# Rules of the kit's DRC deck over the whole die, since the sign-off
+# command's drc check samples a fifth of the windows. The list holds the
+# rules that this block has broken in sampled windows (runs/011).
 DRC_RULES ?= ACTIVE.AUX.1 GCUT.AUX.1 M2.A.1 M2.S.2 M2.S.6 M2.W.1 M3.A.1 M3.W.1 \
-  M4.W.5 M5.W.5 V1.M2.EN.2 M6.W.2 V7.M7.EN.1
+  M4.S.2 M4.W.5 M5.W.5 V1.M2.EN.2 M6.W.2 V7.M7.EN.1
 drc_rules: $(BUILD)/final/$(DESIGN_NAME).gds
 	python3 scripts/drc_rules.py $(BUILD)/final/$(DESIGN_NAME).gds --out $(BUILD)/drc_rules --threads 4 --rules $(DRC_RULES)
 

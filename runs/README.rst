@@ -13,18 +13,21 @@ From run 006 on, rows that reach routing give setup and hold with the built
 clock trees, on extracted wires where the run has them and else on the
 global routes, hold as the worst slack over both corners, and overflow as
 gcell edges over their full capacity at global routing. The picture
-``ararat_wm_routed.png`` shows the routed database of run 007 without its
+``ararat_wm_routed.png`` shows the routed database of run 011 without its
 supply wires.
 
-========================  =============  ========  ========  =======  ========  =======  ===============
-Run                       Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow  DRC      Cell area (um2)
-========================  =============  ========  ========  =======  ========  =======  ===============
-``001-floorplan-grid``    power grid     n/a       n/a       not run  not run   not run  n/a
-``002-first-synthesis``   placement      -46.0     -941.6    not run  not run   not run  20,883
-``003-hit-bank-channel``  placement      +27.7     0.0       not run  not run   not run  18,295
-``004-placed-48-slots``   placement      +42.5     0.0       not run  not run   not run  19,657
-``005-placed-33-slots``   placement      +42.9     0.0       not run  not run   not run  15,694
-``006-first-route``       routing        -54.1     -1,166.1  +0.4     0         28       16,963
-``007-sram-gap``          views          +2.6      0.0       +2.2     0         0        17,341
-``008-first-signoff``     sign-off       +2.6      0.0       +2.2     0         0        17,341
-========================  =============  ========  ========  =======  ========  =======  ===============
+==========================  =============  ========  ========  =======  ========  =======  ===============
+Run                         Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow  DRC      Cell area (um2)
+==========================  =============  ========  ========  =======  ========  =======  ===============
+``001-floorplan-grid``      power grid     n/a       n/a       not run  not run   not run  n/a
+``002-first-synthesis``     placement      -46.0     -941.6    not run  not run   not run  20,883
+``003-hit-bank-channel``    placement      +27.7     0.0       not run  not run   not run  18,295
+``004-placed-48-slots``     placement      +42.5     0.0       not run  not run   not run  19,657
+``005-placed-33-slots``     placement      +42.9     0.0       not run  not run   not run  15,694
+``006-first-route``         routing        -54.1     -1,166.1  +0.4     0         28       16,963
+``007-sram-gap``            views          +2.6      0.0       +2.2     0         0        17,341
+``008-first-signoff``       sign-off       +2.6      0.0       +2.2     0         0        17,341
+``009-grid-ports-slew``     sign-off       -14.6     -148.4    +2.3     0         0        17,347
+``010-scan-outputs-stubs``  sign-off       +6.4      0.0       +2.9     0         0        17,478
+``011-port-buffers``        sign-off       +6.1      0.0       +4.6     0         0        17,838
+==========================  =============  ========  ========  =======  ========  =======  ===============
