@@ -120,5 +120,6 @@ markers).
 
 The timer's audit of the constraints (sdc, exceptions, constrained, clocks)
 did not finish within 60 minutes on the routed database. The same checks
-pass on the placed DEF in CI's early run in 12 minutes. They stand in
-``signoff/pending`` until a run with more time.
+pass on the placed DEF in CI's early run in 12 minutes. They are not in
+``signoff/pending``, since a pending row for a check that passes fails the
+early run, and they need a whole run with more time.

@@ -37,7 +37,7 @@ specification's uncertainty, and hold also at the fast corner.
 | Write-back burst | at least 8,000 lanes per 1,000 cycles | 8,000 | bench `workload` |
 | Decision latency | at most 10 cycles | 9 (10 after a return) | bench `latency`, `reconv` |
 | SLVT share | at most 35% (25% at 1.15 GHz) | 21.3% of cells | runs/011 |
-| Outline | about 1.6:1 from 60% utilization, frozen at RTL freeze | 259.20 x 162.00 um core, 60.1% at floorplan, 68.6% routed | runs/005, runs/011 |
+| Outline | about 1.6:1 from 60% utilization, frozen at RTL freeze | 259.20 x 162.00 um core, 60.1% at floorplan, 68.5% routed | runs/005, runs/011 |
 | Port registers | within 5% of the period of the mean insertion | 16.2 ps (SS), 14.5 ps (FF) from the mean | runs/011 |
 | M7 reservation | a third of the tracks | 24 stripes, no signal shape inside | runs/011 |
 | Static IR drop | at most 3% per rail | 2.24% VDD, 2.17% VSS | runs/011 |
@@ -115,10 +115,12 @@ reason from a report, a review or a failing test, recorded in `runs/`.
 
 - The whole sign-off run on run 011 still fails the kit DRC rule M4.S.2
   at the SRAM pin edges and three corner-spacing markers at the stubs on
-  unread SRAM pins. The audit of the constraints (sdc, exceptions,
-  constrained, clocks) did not finish within 60 minutes on the routed
-  database; it passes on the placed DEF. The new record check wants a
-  whole run with `--record`. All stand in `signoff/pending`.
+  unread SRAM pins, which stand in `signoff/pending`, and so does the new
+  record check, which wants a whole run with `--record`. The audit of the
+  constraints (sdc, exceptions, constrained, clocks) did not finish within
+  60 minutes on the routed database. It is not in `signoff/pending`,
+  because the same checks pass on the placed DEF in CI's early run, where a
+  pending row would then fail.
 - The matcher's path from the gain registers to the partner registers has
   26 logic levels and sets the clock: run 011 meets 1.15 GHz by 6.1 ps in
   the flow and 16.7 ps in sign-off, and runs 009 to 011 came out 20 ps apart on it from
