@@ -15,11 +15,10 @@ same routed database.
 The block is **not signed off yet**. The RTL is frozen, and the flow runs
 from it through routing, repair, fill, GDS and the hand-off views, the same
 result every time at four threads (CI from a clean checkout rebuilt runs
-010 and 011 to the same DEF). The
-routed database of run 011 meets setup and hold at 1.15 GHz in both modes at
-the slow and fast corners, and its static IR drop is under 3%. What the
-whole sign-off run still fails stands in `signoff/pending` with its cause
-(runs/011).
+010 and 011 to the same DEF). The routed database of run 011 meets setup
+and hold at 1.15 GHz in both modes at the slow and fast corners, and its
+static IR drop is under 3%. What its whole sign-off run still fails is
+listed under open items below and in `signoff/pending` (runs/011).
 
 ## Targets and results
 
