@@ -4,7 +4,7 @@
 kind = "block"
 kit = "asap7"
 
-# Ceiling: twice the planned 80,000 cells at 48 wave slots.
+# Ceiling: twice the specification's estimate of 80,000 cells.
 cells = 160000
 
 [limits]
@@ -113,3 +113,9 @@ min = 8000
 [[goal]]
 figure = "bench_decision_latency_cycles"
 max = 10
+
+# Outline, set at RTL freeze from 60% utilization at 1.6:1 (core 259.20 x 162.00 um,
+# die 263.52 x 166.32 um). It never grows.
+[[goal]]
+figure = "die_area_um2"
+max = 43829
