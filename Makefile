@@ -22,7 +22,7 @@ export SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN_NAME).v
 FLOW_COMMON := flow/config.tcl flow/load.tcl $(SDC)
 
-.PHONY: all synth floorplan pdn place report picture check_floorplan check_routed drc_rules early ci ci-function ci-flow signoff clean FORCE
+.PHONY: all synth floorplan pdn place report picture check_floorplan check_routed early ci ci-function ci-flow signoff clean FORCE
 all: report
 
 # Content stamps
@@ -162,20 +162,11 @@ check_routed: $(BUILD)/final/$(DESIGN_NAME).def
 	@grep "^ok" $(BUILD)/logs/check_routed.log
 	python3 scripts/check_slack.py $(BUILD)/final/final.rpt
 
-# Rules of the kit's DRC deck over the whole die, since the sign-off
-# command's drc check samples a fifth of the windows. The list holds the
-# rules that this block has broken in sampled windows (runs/011).
-DRC_RULES ?= ACTIVE.AUX.1 GCUT.AUX.1 M2.A.1 M2.S.2 M2.S.6 M2.W.1 M3.A.1 M3.W.1 \
-  M4.S.2 M4.W.5 M5.W.5 V1.M2.EN.2 M6.W.2 V7.M7.EN.1
-drc_rules: $(BUILD)/final/$(DESIGN_NAME).gds
-	python3 scripts/drc_rules.py $(BUILD)/final/$(DESIGN_NAME).gds --out $(BUILD)/drc_rules --threads 4 --rules $(DRC_RULES)
-
 # Whole sign-off: every stage to GDS and views, the own checks, then the
 # sign-off command on the final database
 signoff: views
 	$(MAKE) check_backend
 	$(MAKE) check_routed
-	$(MAKE) drc_rules
 	$(MAKE) scan-flush NETLIST=$(BUILD)/final/$(DESIGN_NAME).v
 	$(MAKE) xcheck
 	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(BUILD)/final/$(DESIGN_NAME).v

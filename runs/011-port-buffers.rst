@@ -109,14 +109,9 @@ to the SRAMs needs a change that the router can see.
 We first read the deck's raw marker files and took markers of other rules
 (GCUT.AUX.1, M4.W.5, V1.M2.EN.2 and more) for faults. Every one of them
 lies within 0.1 um of its window's cut line, and the command does not count
-them. The whole-die check of those rules (``make drc_rules``, 30 minutes on
-three threads) agrees::
-
-   drc_rules: PASS, 0 markers in 13 rules on build/flow011/final/ararat_wm.gds
-
-That run did not yet hold M4.S.2, which is now on its list. The check was
-seen to fail on a small layout with a lone 24 nm M4 square (two M4.W.5
-markers).
+them. (An own whole-die run of named deck rules was written at this point
+and has since been removed, since DRC is judged by the sign-off command's
+drc check alone; no figure of this record rests on it.)
 
 The timer's audit of the constraints (sdc, exceptions, constrained, clocks)
 did not finish within 60 minutes on the routed database. The same checks

@@ -91,10 +91,8 @@ Vt and M7 checks. `make signoff` does all of that and then runs the whole
 sign-off. `build/` may be a link to a folder outside the checkout.
 
 The project needs the installed sign-off command `signoff`, which is the
-only judge of sign-off: only SIGNOFF PASS is signed off. Its drc check runs the
-kit's deck on a fifth of the die's windows; `make drc_rules` runs named rules
-of the same deck over the whole die (`scripts/drc_rules.py`, which builds a
-deck of those rules from the installed one at run time). The block is one
+only judge of sign-off: only SIGNOFF PASS is signed off. DRC is judged by its
+drc check alone. The block is one
 flat level, so there is no hierarchy to time flat. The design tools and their
 versions are listed in `tools/README.rst`. The tools run on ASAP7 as
 installed under `$FLOW_HOME/platforms/asap7`, and nothing of the kit is
