@@ -24,6 +24,67 @@ path, so it should be held well below the hold figure.
 
 In shift mode both clocks run at 100 MHz in phase.
 
+Hold at the ports
+=================
+
+The port budgets in *Ararat-WM specification*, section "Port budgets", count
+every external delay from the mean clock arrival at the block's registers. For
+hold the external delay of every port is 0, and the 8 ps hold uncertainty
+comes on top. In the block's own timing an input may therefore change as soon
+as the clock edge reaches the block's registers on average, and the logic behind
+an output is assumed to need no hold time of its own. The table gives the hold
+slack that the block leaves beyond these budgets, which is the margin that the
+compute unit's flat timing will find on the boundary paths.
+
+The figures come from OpenROAD's timing of the routed layout of run 011 with
+the sign-off parasitics of the same run, the flow's Liberty and the
+functional-mode constraints, one corner per session as sign-off does. The
+reference register is the one nearest the mean arrival at that corner, and the
+first two rows give its clock arrival as the hold check sees it. Where the same
+paths appear in the sign-off hold reports of run 011 (``s_axi_wstrb[1]`` at
+both corners), the figures agree to 0.1 ps. Shift mode was not analysed.
+
+========================  =======  =======  ==========================================
+Run 011, functional mode  FF (ps)  SS (ps)  Worst port at FF (at SS where different)
+========================  =======  =======  ==========================================
+Reference arrival, clk    142.6    238.4    a hit-bank entry register
+Reference arrival, AXI    147.8    241.2    an AXI register
+All inputs                +4.8     +18.1    ``s_axi_wstrb[1]`` (``scan_in[8]``)
+All outputs               +44.2    +91.2    ``s_axi_rdata[12]``
+``trv_`` inputs           +8.4     +30.5    ``trv_result[235]``
+``trv_ready``             +87.1    +160.6   ``trv_ready``
+``seq_`` inputs           +6.7     +25.0    ``seq_wave[3]``
+``seq_`` outputs          +52.9    +111.5   ``seq_applied``
+``iss_ready``             +18.1    +47.8    ``iss_ready``
+``iss_`` outputs          +52.7    +113.6   ``iss_mask[5]`` (``iss_swap``)
+``wb_`` outputs           +50.1    +95.8    ``wb_home[4]``
+``s_axi_`` inputs         +4.8     +26.4    ``s_axi_wstrb[1]``
+``s_axi_`` outputs        +44.2    +91.2    ``s_axi_rdata[12]``
+``scan_in``               +12.6    +18.1    ``scan_in[0]`` (``scan_in[8]``)
+========================  =======  =======  ==========================================
+
+``scan_out`` has no hold path in functional mode, because ``scan_en`` = 0 holds
+its gates.
+
+The compute unit must keep two rules at both corners.
+
+* Inputs must not change before the block's reference arrival. The parent's
+  earliest change at an input pin (its launch clock arrival, clock-to-Q and
+  wire), counted from the same edge at the block's clock pin, must be at least
+  the reference arrival of the table, the block's own clock insertion delay at
+  that corner. The inputs leave only 4.8 ps beyond that on the AXI
+  port, 6.7 ps on ``seq_`` and 8.4 ps on ``trv_`` at FF. That is less than any
+  skew the parent's clock tree can be expected to hold to, so the parent should
+  meet the rule on its own side and count these slacks as margin only.
+* The logic behind an output may need some hold time, up to the output slack.
+  An output changes no earlier than the reference arrival plus 8 ps plus its
+  slack, so at FF at least 44.2 ps of slack are left on the AXI port and 50.1 ps
+  on ``wb_``. The parent's hold requirement at the flop that captures an
+  output, counted back to the block's pin (its hold time and the delay of its
+  clock behind the block's reference arrival, less its own minimum wire and
+  logic delay), must stay within that slack. The 8 ps of uncertainty are left
+  for the skew between the two levels.
+
 Resets
 ======
 
@@ -102,14 +163,19 @@ the slot itself, which is what the block's map reads after a reset.
 Routing over the block
 ======================
 
-The compute unit's top level routes its texture and write-back buses over the
-block on M7 and owns a third of the M7 tracks there. The block leaves free
-vertical M7 stripes, 3.584 um (56 tracks) wide every 10.752 um (168 tracks),
-over the full height of the block. Its LEF obstructs M7 everywhere except in
-these stripes and obstructs M1 to M6 over the whole block, so the parent's
-router uses only the stripes and the layers above. The stripes lie between the
-block's power via stacks, so the parent's wires there meet no via to M8.
-M8 and M9 carry the block's power.
+The block is 263.52 x 166.32 um, a core of 259.20 x 162.00 um inside a margin
+of 2.16 um. The compute unit's top level routes its texture and write-back
+buses over the block on M7 and owns a third of the M7 tracks there. The block
+leaves free 24 vertical M7 stripes, 3.584 um (56 tracks) wide every 10.752 um
+(168 tracks), over its full height. Measured from the block's west edge, the
+first stripe runs from 3.452 to 7.036 um and the last from 250.748 to
+254.332 um. Together they hold 1,344 of the 4,118 M7 tracks over the block's
+width (32.6%), as derived in *Ararat-WM specification*, section "M7
+reservation". The block's LEF obstructs M7 everywhere except in these stripes
+and obstructs M1 to M6 over the whole block, so the parent's router uses only
+the stripes and the layers above. The stripes lie between the block's power via
+stacks, so the parent's wires there meet no via to M8. M8 and M9 carry the
+block's power.
 
 Pins lie on the block's edges as the data flows. The traversal return is on the
 west edge, the sequencer, issue and write-back ports on the east edge, and the
@@ -119,8 +185,11 @@ Power
 =====
 
 The block's grid runs from M1 and M2 rails through M5 and M6 straps to M8 and
-M9 straps. The M9 straps, about 21.5 um apart, are its power pins, and the
-parent connects its grid to them along their whole length.
+M9 straps. Its power pins are 12 pairs of M9 straps over the full core height,
+1.6 um wide with 1.0 um between VDD and VSS, repeated every 21.504 um. The
+first VDD strap is centred 5.16 um and the last VSS strap 244.30 um from the
+block's west edge (run 011). The parent connects its grid to them along their
+whole length.
 
 The specification's static drop limit of 3% per rail covers the whole path from
 the supply to a cell, and the drops of the levels add. The block takes 1.5% of

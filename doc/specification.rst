@@ -599,35 +599,34 @@ from the synthesized area with scan flops and the macros at a utilization of
 60%. Utilization counts cells and macros over the core area, as sign-off does.
 The outline never grows afterwards.
 
-=======================================  ===========================
-Item                                     Area
-=======================================  ===========================
-18 ``fakeram7_128x64``, 16.72 x 21.6 um  18 x 361.2 = 6,500.7 um2
-3 ``fakeram_256x128``, 16.72 x 84.0 um   3 x 1,404.5 = 4,213.4 um2
-Standard cells (estimate)                11,000 um2
-Total                                    21,714 um2
-Core at 60%                              36,190 um2
-=======================================  ===========================
+The core width is the square root of the core area times 1.6, rounded to a grid
+of 2.16 um that fits both the row height (eight rows) and the macros' M4 pin
+pitch, and the height is the width over 1.6 on the same grid. The die adds a
+margin of 2.16 um on every side for the pins. With the synthesis at 33 slots,
+whose areas the floorplan log of run 011 repeats, this gives the frozen outline:
 
-At 1.6:1 the core is sqrt(36,190 / 1.6) = 150.4 um high and 240.6 um wide,
-rounded to a grid of 2.16 um that fits both the row height and the macros' M4
-pin pitch. The die adds a margin of 2.16 um on every side for the pins.
+=========================================  ======================================
+Item                                       Value
+=========================================  ======================================
+18 ``fakeram7_128x64``, 16.72 x 21.6 um    18 x 361.2 = 6,500.7 um2
+3 ``fakeram_256x128``, 16.72 x 84.0 um     3 x 1,404.5 = 4,213.4 um2
+Standard cells with scan flops             14,516.3 um2
+Core area at 60%                           (14,516.3 + 10,714.2) / 0.60 = 42,050.8 um2
+Core width                                 sqrt(42,050.8 x 1.6) = 259.39, so 120 x 2.16 = 259.20 um
+Core height                                259.20 / 1.6 = 162.00 um (75 x 2.16)
+Utilization                                25,230.5 / 41,990.4 um2 = 60.1%
+Die, with 2.16 um margins                  263.52 x 166.32 um
+=========================================  ======================================
 
-That estimate was made before synthesis and proved low. The first synthesis at
-48 slots gave 20,883 um2 of cells with scan flops and a core of 282.96 by
-177.12 um, and a later RTL 18,295 um2 and 272.16 by 170.64 um (run records
-*First synthesis and placement at 48 wave slots* and *Wider hit-bank
-channels*). The outline was fixed by the same rule from the synthesis at 33
-slots when the RTL was frozen:
+The core holds 600 rows of 4,800 sites (0.27 x 0.054 um each), as the floorplan
+log of run 011 reports.
 
-=======================================  ===========================
-Item                                     Value
-=======================================  ===========================
-Standard cells with scan flops           14,516.3 um2
-Macros                                   10,714.2 um2
-Core at 60%, 1.6:1                       259.20 x 162.00 um (60.1%)
-Die, with 2.16 um margins                263.52 x 166.32 um
-=======================================  ===========================
+Earlier outlines came from the same rule with other areas. The estimate before
+synthesis (11,000 um2 of cells) gave a core of only 240.6 x 150.4 um. The first
+synthesis at 48 slots (20,883 um2) gave 282.96 x 177.12 um and a later RTL
+(18,295 um2) 272.16 x 170.64 um (run records *First synthesis and placement at
+48 wave slots* and *Wider hit-bank channels*). Every size below is derived from
+the frozen outline.
 
 The flow now takes the core from ``frozen_core_um`` in its settings, so a
 later netlist can never move or grow it.
@@ -644,8 +643,13 @@ South    AXI4-Lite (``s_axi_``), ``clk``, ``axi_clk``, ``rst_n``, ``axi_rst_n``,
 =======  ==========================================================================
 
 The west edge carries 310 pins and the east edge 737, on the horizontal layers
-M4 and M6. The 143 south pins are on M5. At 150 um of height the east pins need
-a pitch of 0.2 um, which M4 and M6 together provide with room to spare.
+M4 and M6. The 143 south pins are on M5. The east edge is the die height,
+166.32 um, and the pin placer keeps 4 um clear at each corner, which leaves
+158.32 um. The 737 east pins therefore need a mean pitch of 158.32 / 737 =
+0.215 um. Neighbouring pins stay two tracks apart, so M4 (0.048 um pitch) offers
+a slot every 0.096 um and M6 (0.064 um) every 0.128 um, 1,649 + 1,236 = 2,885
+slots along the edge. The east pins take a quarter of them. The same count over
+all four edges gives the 11,092 slots that the floorplan log of run 011 reports.
 
 Placement
 ---------
@@ -687,8 +691,14 @@ Total, rounded to the placement step        32.4
 ==========================================  ==========  ==========================================
 
 The channel therefore needs 32.4 um, against the 23 um of the first estimate,
-which assumed far smaller queues. The bank region becomes
-2 x (2 x 16.72 + 32.4) = 131.7 um wide and 86.4 um high. Note that synthesis
+which assumed far smaller queues. A pair, 2 x 16.72 + 32.4 = 65.84 um, is
+rounded up to the 0.432 um placement step, 153 x 0.432 = 66.096 um, so the two
+columns take 2 x 66.096 = 132.19 um of width. Each bank of a column stands one
+2.16 um step of the pin grid below the one above it, so that the router can
+reach its lowest pins, and a column of four is 4 x 21.6 + 3 x 2.16 = 92.88 um
+tall. The column ends against the 12 um east strip at 261.36 - 12 = 249.36 um,
+and in run 011 the banks span x = 117.07 to 249.14 um and y = 71.28 to
+164.16 um, with the map pair below them from y = 47.52 um. Note that synthesis
 gives the hit store about 17,000 cells besides its flops, most of them the
 queues' input multiplexers, which the placer is free to put between the ingest
 and the channel. The first routed run shows whether the channel holds.
@@ -710,17 +720,30 @@ floorplan blocks the parent's tracks as evenly spaced vertical stripes,
 the die, so every period gives exactly a third of its tracks to the parent. The
 period is two pitches of the M5 straps, and each stripe sits in the middle of
 the gap between two M5 strap pairs, so the grid's via stacks from M5 to M8 never
-land inside a stripe. A core 240.6 um wide has 3,759 tracks and gets about 22
-stripes with 1,230 of them. The block's LEF obstructs M7 everywhere except in
-these stripes, so the parent's router finds them free. Signals use M2 to M7,
-and M8 and M9 carry power only.
+land inside a stripe.
+
+The first M5 pair starts at 2.16 + 0.300 - 0.060 = 2.400 um and is
+2 x 0.120 + 0.072 = 0.312 um wide, so the first gap is centred at
+2.400 + 0.312 + (5.376 - 0.312) / 2 = 5.244 um and the first stripe runs from
+3.452 to 7.036 um. Stripes repeat as long as they end inside the die. After
+the first, (263.52 - 3.452 - 3.584) / 10.752 = 23.85 periods fit, so there are
+1 + 23 = 24 stripes, the last from 250.748 to 254.332 um. The die is 263.52 um wide and has 4,118 M7 tracks, of which the
+stripes hold 24 x 56 = 1,344, or 32.6%. The share falls just short of a third
+because the die is 24.5 periods wide and the half period at its edges carries
+no stripe. Run 011 has exactly these 24 stripes as M7 routing blockages in its
+DEF, with no signal shape inside them.
+
+The block's LEF obstructs M7 everywhere except in these stripes, so the parent's
+router finds them free. Signals use M2 to M7, and M8 and M9 carry power only.
 
 Power grid
 ----------
 
 The standard-cell rows get M1 and M2 follow-pin rails, tied to M5 and M6
-straps at a pitch of about 5.4 um, which in turn connect to M8 and M9 straps at
-about 21.6 um. The M9 straps are the block's power pins for the parent. Every
+straps at a pitch of about 5.4 um. These connect through M7 strap pairs, which
+sit in every second free band between the reserved stripes, to M8 straps every
+10.8 um and M9 straps every 21.504 um. Over the 259.20 um core that gives 12
+pairs of M9 straps, which are the block's power pins for the parent. Every
 macro is connected through its M4 supply rails to M5 straps that cross it. The
 exact widths and pitches stand in the flow's settings and are checked against
 the IR budget below.
@@ -811,7 +834,6 @@ Estimates
 
 Several figures above rest on estimates and are replaced as data comes in.
 
-* The cell area and the outline, until the first synthesis of the whole block.
 * The channel widths, until the first placement.
 * The accepted rates of the bank queues, until the workload run reports.
 * Every macro timing figure, because the macro model is typical only.
