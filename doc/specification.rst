@@ -474,8 +474,8 @@ Job queue depth
 
 A job keeps the write-back busy for four cycles, so write-back takes one
 proceed every four cycles, whatever the number of lanes in it. At the sustained
-four lanes a cycle, whole waves proceed once every eight cycles and the
-write-back is busy half the time, so the queue only absorbs bursts, as when
+four lanes a cycle, waves that proceed whole do so once every eight cycles and
+keep the write-back busy half the time, so the queue only absorbs bursts, as when
 several slots become ready together at a reconvergence point or after a burst of
 returns. The issue register lets a proceed through at most every other cycle,
 so in a burst the queue gains about one job per four cycles. The queue reports
@@ -494,6 +494,22 @@ in 96% of cycles, deferred the proceeds that found the queue full, and accepted
 3,968 lanes per 1000 cycles. The threshold therefore resets to 32, so waves
 proceed whole unless they time out or software lowers it. A deeper job queue
 would not help, because the limit is the write-back's bandwidth.
+
+The sustained workload does not proceed whole waves even so. Its jobs carry
+16.55 lanes on average (31,553 lanes in 1,907 jobs), because a fifth of its
+new waves and some further queries have partial masks, returns proceed only
+the lanes left behind, and groups that time out proceed in two jobs. At four
+beats a job the write-back then carries at most 250 x 16.55 = 4,137 lanes per
+1000 cycles, only 3.4% above the ingest goal of 4,000, and it would have to be
+busy in 4,000 / 4,137 = 96.7% of cycles for the block to accept 4,000. In the
+workload run it was busy in 7,630 of 8,008 cycles (95.3%), and the ingest
+accepted 3,942.3 lanes per 1000 cycles while ``trv_ready`` stayed high in every
+cycle of the window (run 013). The lanes are lost in the 162 cycles in which
+most waves wait for their write-back jobs and the traversal unit has fewer than
+four results to return. The workload's figure is therefore set by the
+write-back rate at its job size, not by the ingest. Only skipping the beats
+that carry no lanes (17.9% of the run's beats) would give the write-back room,
+and the interface's rule of four beats per job does not allow it.
 
 Clocks
 ======

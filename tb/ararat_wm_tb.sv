@@ -158,6 +158,9 @@ module ararat_wm_tb;
   longint watchdog_limit = 60000;
 
   // Random numbers, the same in every simulator
+  // The queue shuffles below draw on the simulator's own generator, so a run
+  // repeats exactly only with the same simulator seed (sign-off passes
+  // +verilator+seed+1).
 
   int unsigned rng_state = 32'h2545_f491;
 

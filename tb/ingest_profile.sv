@@ -1,0 +1,397 @@
+// Ingest profile of the workload window, bound into the bench, whose state it only reads
+
+module ingest_profile;
+
+  localparam int BANKS = 16;
+  localparam int SLOTS = 33;
+
+  // Slot states, one per slot and cycle
+  localparam int S_FREE = 0;
+  localparam int S_ARRIVING = 1;
+  localparam int S_PARKED = 2;
+  localparam int S_TRAVERSING = 3;
+  localparam int S_DECIDING = 4;
+  localparam int S_JOB_QUEUED = 5;
+  localparam int S_BURST = 6;
+  localparam int S_PROCEEDED = 7;
+  localparam int S_EXECUTING = 8;
+  localparam int S_STATES = 9;
+
+  // Sequencer states of the bench
+  localparam int SQ_FREE = 0;
+  localparam int SQ_ARRIVING = 1;
+  localparam int SQ_WAITING = 2;
+  localparam int SQ_RUNNING = 3;
+  localparam int SQ_EXECUTING = 4;
+
+  string state_name[S_STATES] = '{"no wave", "arrival on its way", "query held in the parking register",
+                                  "group with lanes still out", "group complete, not yet proceeded",
+                                  "proceeded, job queued", "proceeded, job in its burst",
+                                  "proceeded, burst done", "executing"};
+
+  wire clk = ararat_wm_tb.clk;
+
+  // Hit-store banks
+  logic [BANKS-1:0][2:0] bank_count;
+  logic [BANKS-1:0] bank_write;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    assign bank_count[b] = ararat_wm_tb.dut.u_hit_store.g_bank[b].count;
+    assign bank_write[b] = ararat_wm_tb.dut.u_hit_store.g_bank[b].op_we;
+  end
+
+  // Traversal side, taken at the falling edge after the bench has built the
+  // beat that it offers at the next rising edge
+  int snap_due;
+  int snap_out;
+  int snap_offered;
+  int snap_state[SLOTS];
+  longint snap_job_lanes;
+
+  always @(negedge clk) begin
+    snap_due = 0;
+    snap_out = 0;
+    foreach (ararat_wm_tb.pool[i]) begin
+      if (ararat_wm_tb.pool[i].due <= ararat_wm_tb.cycle)
+        snap_due++;
+      else
+        snap_out++;
+    end
+    snap_offered = ararat_wm_tb.drv_trv_valid ? $countones(ararat_wm_tb.drv_lane_valid) : 0;
+    for (int w = 0; w < SLOTS; w++)
+      snap_state[w] = slot_state(w);
+    snap_job_lanes = 0;
+    for (int position = 0; position < 8; position++)
+      if (position < int'(ararat_wm_tb.dut.u_writeback.count))
+        snap_job_lanes += $countones(ararat_wm_tb.dut.u_writeback.entry[position][95:64]);
+  end
+
+  function automatic bit job_of(int w, bit started);
+    for (int position = 0; position < 8; position++)
+      if (position < int'(ararat_wm_tb.dut.u_writeback.count) &&
+          int'(ararat_wm_tb.dut.u_writeback.entry[position][113:108]) == w &&
+          ((position == 0 && ararat_wm_tb.dut.u_writeback.active) == started))
+        return 1;
+    return 0;
+  endfunction
+
+  function automatic int slot_state(int w);
+    case (ararat_wm_tb.sq_state[w])
+      SQ_FREE: return S_FREE;
+      SQ_ARRIVING:
+        return ararat_wm_tb.dut.u_arrival.parked_valid && int'(ararat_wm_tb.dut.u_arrival.parked.wave) == w ?
+               S_PARKED : S_ARRIVING;
+      SQ_WAITING:
+        return (ararat_wm_tb.dut.slot_traversing[w] & ararat_wm_tb.dut.slot_group[w]) != 0 ?
+               S_TRAVERSING : S_DECIDING;
+      SQ_RUNNING: begin
+        if (job_of(w, 1))
+          return S_BURST;
+        if (job_of(w, 0) || (ararat_wm_tb.dut.job_valid && int'(ararat_wm_tb.dut.job_slot) == w))
+          return S_JOB_QUEUED;
+        return S_PROCEEDED;
+      end
+      default: return S_EXECUTING;
+    endcase
+  endfunction
+
+  // Window counts
+  bit seen_window = 0;
+  bit reported = 0;
+  bit was_window = 0;
+  longint cycles = 0;
+  longint lanes = 0;
+  longint offered_lanes = 0;
+  longint offer_hist[5];
+  longint ready_low = 0;
+  longint ready_low_read = 0;
+  longint ready_low_full = 0;
+  longint ready_low_other = 0;
+  longint waits_full_beat = 0;
+  longint waits_ready_low = 0;
+  longint waited_results = 0;
+  longint short_offers = 0;
+  longint short_missing = 0;
+  longint short_due_hist[4];
+  longint short_out = 0;
+  longint out_sum = 0;
+  longint due_sum = 0;
+  longint head_held = 0;
+  longint head_held_read = 0;
+  longint head_held_full = 0;
+  longint skid_cycles = 0;
+  longint bank_read_delays = 0;
+  longint bank_depth_hist[5];
+  longint state_sum[S_STATES];
+  longint state_short[S_STATES];
+  longint wb_active = 0;
+  longint wb_valid_cycles = 0;
+  longint wb_empty_beats = 0;
+  longint jobs_pushed = 0;
+  longint job_lanes_pushed = 0;
+  longint jobs_started = 0;
+  longint job_wait_sum = 0;
+  longint job_queue_sum = 0;
+  longint job_lanes_queued = 0;
+  longint job_queue_hist[9];
+  longint job_size_hist[5];
+  longint splits = 0;
+  longint job_full = 0;
+  longint short_job_full = 0;
+  longint short_job_queue = 0;
+  longint short_wb_active = 0;
+  longint decisions = 0;
+  longint proceeds = 0;
+  longint deferred = 0;
+  longint deferred_job = 0;
+  longint deferred_issue = 0;
+  longint deferred_other = 0;
+  longint arrivals_held = 0;
+  longint mismatches = 0;
+  longint push_cycle[$];
+  logic [BANKS-1:0] blocked_banks = '0;
+  logic [BANKS-1:0] blocked_read = '0;
+
+  // Banks that held back a head lane in this cycle, and which of them lost
+  // their port to a write-back read
+  function automatic logic [BANKS-1:0] blocking_banks();
+    logic [BANKS-1:0] banks = '0;
+    for (int lane = 0; lane < 4; lane++)
+      if (ararat_wm_tb.dut.u_ingest.head_pending[lane] && !ararat_wm_tb.dut.u_ingest.finished[lane])
+        banks[ararat_wm_tb.dut.u_ingest.bank[lane]] = 1'b1;
+    return banks;
+  endfunction
+
+  function automatic logic [BANKS-1:0] read_banks();
+    logic [BANKS-1:0] banks = '0;
+    for (int b = 0; b < BANKS; b++)
+      banks[b] = bank_count[b] != 0 && !bank_write[b];
+    return banks;
+  endfunction
+
+  always @(posedge clk) begin
+    logic [BANKS-1:0] blocked;
+    logic [BANKS-1:0] reads;
+    int offered;
+    blocked = blocking_banks();
+    reads = read_banks();
+
+    if (ararat_wm_tb.window) begin
+      seen_window = 1;
+      cycles++;
+      offered = ararat_wm_tb.trv_valid ? $countones(ararat_wm_tb.trv_lane_valid) : 0;
+      if (offered != snap_offered)
+        mismatches++;
+      offered_lanes += offered;
+      offer_hist[offered]++;
+      if (ararat_wm_tb.trv_valid && ararat_wm_tb.trv_ready)
+        lanes += offered;
+      out_sum += snap_out;
+      due_sum += snap_due;
+
+      // Block side: trv_ready low, by what filled the head and skid registers
+      // in the cycle before
+      if (!ararat_wm_tb.trv_ready) begin
+        ready_low++;
+        if ((blocked_banks & blocked_read) != 0)
+          ready_low_read++;
+        else if (blocked_banks != 0)
+          ready_low_full++;
+        else
+          ready_low_other++;
+      end
+
+      // Results that the traversal side had but did not pass
+      if (snap_due > 0) begin
+        waited_results += snap_due;
+        if (!ararat_wm_tb.trv_ready)
+          waits_ready_low++;
+        else
+          waits_full_beat++;
+      end
+
+      // Traversal side: a beat with fewer than four lanes
+      if (!(ararat_wm_tb.trv_valid && ararat_wm_tb.trv_lane_valid == 4'hf)) begin
+        short_offers++;
+        short_missing += 4 - offered;
+        short_due_hist[offered]++;
+        short_out += snap_out;
+        short_job_queue += ararat_wm_tb.dut.u_writeback.count;
+        if (ararat_wm_tb.dut.u_writeback.active)
+          short_wb_active++;
+        if (!ararat_wm_tb.dut.u_decide.job_space)
+          short_job_full++;
+        for (int w = 0; w < SLOTS; w++)
+          state_short[snap_state[w]]++;
+      end
+      for (int w = 0; w < SLOTS; w++)
+        state_sum[snap_state[w]]++;
+
+      // Inside the ingest and the hit store
+      if (blocked != 0) begin
+        head_held++;
+        if ((blocked & reads) != 0)
+          head_held_read++;
+        else
+          head_held_full++;
+      end
+      if (ararat_wm_tb.dut.u_ingest.skid_valid)
+        skid_cycles++;
+      for (int b = 0; b < BANKS; b++) begin
+        bank_depth_hist[bank_count[b]]++;
+        if (reads[b])
+          bank_read_delays++;
+      end
+
+      // Write-back
+      if (ararat_wm_tb.dut.u_writeback.active)
+        wb_active++;
+      if (ararat_wm_tb.wb_valid) begin
+        wb_valid_cycles++;
+        if (ararat_wm_tb.wb_lane_mask == 8'h00)
+          wb_empty_beats++;
+      end
+      job_queue_sum += ararat_wm_tb.dut.u_writeback.count;
+      job_queue_hist[ararat_wm_tb.dut.u_writeback.count]++;
+      job_lanes_queued += snap_job_lanes;
+      if (ararat_wm_tb.dut.u_decide.second_valid)
+        decisions++;
+      if (ararat_wm_tb.dut.u_decide.take)
+        proceeds++;
+      if (ararat_wm_tb.dut.u_decide.push_valid)
+        splits++;
+      if (!ararat_wm_tb.dut.u_decide.job_space)
+        job_full++;
+      if (ararat_wm_tb.dut.u_decide.deferred) begin
+        deferred++;
+        if (!ararat_wm_tb.dut.u_decide.job_space)
+          deferred_job++;
+        else if (!ararat_wm_tb.dut.u_decide.issue_space)
+          deferred_issue++;
+        else
+          deferred_other++;
+      end
+      if (ararat_wm_tb.dut.u_arrival.parked_valid)
+        arrivals_held++;
+    end
+
+    // Job waits, from the job register to the first beat's reads. Jobs are
+    // followed outside the window too, so that the queue stays in order.
+    if (ararat_wm_tb.dut.job_valid) begin
+      push_cycle.push_back(ararat_wm_tb.cycle);
+      if (ararat_wm_tb.window) begin
+        int size;
+        size = $countones(ararat_wm_tb.dut.job_mask);
+        jobs_pushed++;
+        job_lanes_pushed += size;
+        job_size_hist[size == 32 ? 4 : (size - 1) / 8]++;
+      end
+    end
+    if (ararat_wm_tb.dut.u_writeback.active && ararat_wm_tb.dut.u_writeback.beat == 2'd0) begin
+      longint pushed;
+      pushed = push_cycle.size() > 0 ? push_cycle.pop_front() : ararat_wm_tb.cycle;
+      if (ararat_wm_tb.window) begin
+        jobs_started++;
+        job_wait_sum += ararat_wm_tb.cycle - pushed;
+      end
+    end
+
+    blocked_banks = blocked;
+    blocked_read = blocked & reads;
+
+    if (was_window && !ararat_wm_tb.window && !reported)
+      report();
+    was_window = ararat_wm_tb.window;
+  end
+
+  function automatic real per_kcycle(longint count);
+    return cycles == 0 ? 0.0 : 1000.0 * count / cycles;
+  endfunction
+
+  function automatic real share(longint count, longint total);
+    return total == 0 ? 0.0 : 100.0 * count / total;
+  endfunction
+
+  function automatic void report();
+    int problems = 0;
+    longint state_total = 0;
+    longint short_total = 0;
+    reported = 1;
+
+    $display("PROFILE window: %0d cycles, %0d lanes accepted (%0.1f per kcycle), %0d offered", cycles, lanes,
+             per_kcycle(lanes), offered_lanes);
+    $display("PROFILE offer: beats of 0/1/2/3/4 lanes in %0d/%0d/%0d/%0d/%0d cycles", offer_hist[0], offer_hist[1],
+             offer_hist[2], offer_hist[3], offer_hist[4]);
+    $display("PROFILE stall: trv_ready low %0d (bank port taken by a write-back read %0d, bank queue full %0d, other %0d)",
+             ready_low, ready_low_read, ready_low_full, ready_low_other);
+    $display("PROFILE wait: results left in the traversal pool in %0d cycles (%0d with a full beat taken, %0d behind trv_ready low), %0d result-cycles",
+             waits_full_beat + waits_ready_low, waits_full_beat, waits_ready_low, waited_results);
+    $display("PROFILE short: %0d cycles with fewer than 4 lanes offered, %0d lanes missing, due results 0/1/2/3 in %0d/%0d/%0d/%0d",
+             short_offers, short_missing, short_due_hist[0], short_due_hist[1], short_due_hist[2],
+             short_due_hist[3]);
+    $display("PROFILE pool: %0.1f rays out and %0.2f results due on average, %0.1f rays out in the short cycles",
+             1.0 * out_sum / cycles, 1.0 * due_sum / cycles, short_offers == 0 ? 0.0 : 1.0 * short_out / short_offers);
+    $display("PROFILE ingest: head held lanes in %0d cycles (bank read by write-back %0d, bank queue full %0d), skid used in %0d",
+             head_held, head_held_read, head_held_full, skid_cycles);
+    $display("PROFILE banks: %0d bank-cycles with a queued write behind a write-back read; queue depth 0/1/2/3/4 in %0d/%0d/%0d/%0d/%0d bank-cycles",
+             bank_read_delays, bank_depth_hist[0], bank_depth_hist[1], bank_depth_hist[2], bank_depth_hist[3],
+             bank_depth_hist[4]);
+    $display("PROFILE writeback: burst active %0d cycles (%0.1f%%), wb_valid %0d (%0d beats without lanes), %0d jobs pushed with %0d lanes (%0.2f a job), %0d started",
+             wb_active, share(wb_active, cycles), wb_valid_cycles, wb_empty_beats, jobs_pushed, job_lanes_pushed,
+             jobs_pushed == 0 ? 0.0 : 1.0 * job_lanes_pushed / jobs_pushed, jobs_started);
+    $display("PROFILE jobs: %0.2f cycles from job register to first read on average, %0.2f jobs and %0.1f lanes queued on average",
+             jobs_started == 0 ? 0.0 : 1.0 * job_wait_sum / jobs_started, 1.0 * job_queue_sum / cycles,
+             1.0 * job_lanes_queued / cycles);
+    $display("PROFILE jobs: queue of 0/1/2/3/4/5/6/7/8 in %0d/%0d/%0d/%0d/%0d/%0d/%0d/%0d/%0d cycles", job_queue_hist[0],
+             job_queue_hist[1], job_queue_hist[2], job_queue_hist[3], job_queue_hist[4], job_queue_hist[5],
+             job_queue_hist[6], job_queue_hist[7], job_queue_hist[8]);
+    $display("PROFILE jobs: of 1-8/9-16/17-24/25-31/32 lanes %0d/%0d/%0d/%0d/%0d", job_size_hist[0], job_size_hist[1],
+             job_size_hist[2], job_size_hist[3], job_size_hist[4]);
+    $display("PROFILE jobs: queue without room in %0d cycles; in the short cycles burst active in %0d, no room in %0d, %0.2f jobs queued",
+             job_full, short_wb_active, short_job_full, short_offers == 0 ? 0.0 : 1.0 * short_job_queue / short_offers);
+    $display("PROFILE decide: %0d decisions, %0d proceeds (%0d partial), %0d deferred (job queue %0d, issue register %0d, other %0d)",
+             decisions, proceeds, splits, deferred, deferred_job, deferred_issue, deferred_other);
+    $display("PROFILE arrival: parking register full in %0d cycles", arrivals_held);
+    for (int s = 0; s < S_STATES; s++) begin
+      state_total += state_sum[s];
+      short_total += state_short[s];
+      $display("PROFILE slots: %-36s %6.2f on average, %6.2f in the short cycles", state_name[s],
+               1.0 * state_sum[s] / cycles, short_offers == 0 ? 0.0 : 1.0 * state_short[s] / short_offers);
+    end
+
+    // Agreement with the bench's own window
+    if (cycles == 0) begin
+      $display("PROFILE FAIL: the window was empty");
+      problems++;
+    end
+    if (ararat_wm_tb.slots != SLOTS) begin
+      $display("PROFILE FAIL: the block has %0d slots, the profile follows %0d", ararat_wm_tb.slots, SLOTS);
+      problems++;
+    end
+    if (cycles != ararat_wm_tb.window_cycles || lanes != ararat_wm_tb.window_lanes ||
+        short_offers != ararat_wm_tb.window_short_offers) begin
+      $display("PROFILE FAIL: the bench counted %0d cycles, %0d lanes and %0d short offers", ararat_wm_tb.window_cycles,
+               ararat_wm_tb.window_lanes, ararat_wm_tb.window_short_offers);
+      problems++;
+    end
+    if (mismatches != 0) begin
+      $display("PROFILE FAIL: in %0d cycles the port showed another beat than the bench had built", mismatches);
+      problems++;
+    end
+    if (offered_lanes + short_missing != 4 * cycles ||
+        ready_low != ready_low_read + ready_low_full + ready_low_other ||
+        state_total != longint'(SLOTS) * cycles || short_total != longint'(SLOTS) * short_offers) begin
+      $display("PROFILE FAIL: the classes do not add up");
+      problems++;
+    end
+    if (problems == 0)
+      $display("PROFILE PASS");
+  endfunction
+
+  final
+    if (!reported)
+      $display("PROFILE FAIL: no workload window %s", seen_window ? "ended" : "was seen");
+
+endmodule
+
+bind ararat_wm_tb ingest_profile u_ingest_profile();
