@@ -13,16 +13,23 @@ CELL_TARGET ?= 80000
 SIGNOFF_JOBS ?= 4
 
 include tools/tools.mk
+-include tb/profile.mk
 
 export DESIGN_NAME WAVE_SLOTS RTL_FILES
 export FLOW_RESULTS := $(BUILD)
 export FLOW_SDC := $(SDC)
 export SYNTH_DIR := $(BUILD)/synth
 
-SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN_NAME).v
-FLOW_COMMON := flow/config.tcl flow/load.tcl $(SDC)
+# SRAM views
+# Copies of the kit's SRAM LEFs, read by every stage; they are never committed.
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+MACRO_MASTERS := fakeram7_128x64 fakeram_256x128
+MACRO_VIEWS := $(MACRO_MASTERS:%=$(BUILD)/macros/%.lef)
 
-.PHONY: all synth floorplan pdn place report picture check_floorplan check_routed early ci ci-function ci-flow signoff clean FORCE
+SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN_NAME).v
+FLOW_COMMON := flow/config.tcl flow/load.tcl $(SDC) $(MACRO_VIEWS)
+
+.PHONY: all macros synth floorplan pdn place report picture layout_picture check_floorplan check_routed early ci ci-function ci-flow signoff clean FORCE
 all: report
 
 # Content stamps
@@ -45,9 +52,21 @@ define run_stage
 	@$(2) > $(BUILD)/logs/$(1).log 2>&1 || { tail -40 $(BUILD)/logs/$(1).log; exit 1; }
 endef
 
+# SRAM views, copied from the kit's
+$(BUILD)/macros/inputs.sha256: FORCE
+	$(call stamp,flow/macro_views.py $(MACRO_MASTERS:%=$(PLATFORM_DIR)/lef/%.lef),,$(firstword $(MACRO_VIEWS)))
+
+$(MACRO_VIEWS) &: $(BUILD)/macros/inputs.sha256
+	$(call run_stage,macros,python3 flow/macro_views.py --lef-dir $(PLATFORM_DIR)/lef --out $(BUILD)/macros $(MACRO_MASTERS))
+	@touch $(MACRO_VIEWS)
+	@cp $< $<.built
+	@cat $(BUILD)/logs/macros.log
+
+macros: $(MACRO_VIEWS)
+
 # Synthesis
-$(BUILD)/synth/inputs.sha256: FORCE
-	$(call stamp,design.json $(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) flow/config.tcl,WAVE_SLOTS=$(WAVE_SLOTS) $(TOOL_VERSIONS),$(SYNTH_NETLIST))
+$(BUILD)/synth/inputs.sha256: $(MACRO_VIEWS) FORCE
+	$(call stamp,design.json $(RTL_FILES) $(SDC) $(SYNTH_SCRIPT) flow/config.tcl $(MACRO_VIEWS),WAVE_SLOTS=$(WAVE_SLOTS) $(TOOL_VERSIONS),$(SYNTH_NETLIST))
 
 $(SYNTH_NETLIST): $(BUILD)/synth/inputs.sha256
 	$(call run_stage,synth,$(SYNTHESIZE) $(SYNTH_SCRIPT))
@@ -121,6 +140,11 @@ report: $(BUILD)/report/place.rpt
 picture: $(BUILD)/report/place.rpt
 	cp $(BUILD)/report/$(DESIGN_NAME)_place.png runs/$(DESIGN_NAME)_place.png
 
+# Floorplan view of the final layout for the README: macros by group, cells
+# shaded by unit, the M7 stripes and the pins by edge
+layout_picture: $(FINAL)/$(DESIGN_NAME).def $(MACRO_VIEWS)
+	python3 scripts/layout_picture.py --def $(FINAL)/$(DESIGN_NAME).def $(MACRO_VIEWS:%=--lef %) --out runs/$(DESIGN_NAME)_layout.png
+
 # Checks
 check_floorplan: $(BUILD)/place/$(DESIGN_NAME).odb
 	env CHECK_STAGE=floorplan CHECK_DEF=$(BUILD)/floorplan/$(DESIGN_NAME).def \
@@ -170,7 +194,7 @@ signoff: views
 	$(MAKE) scan-flush NETLIST=$(BUILD)/final/$(DESIGN_NAME).v
 	$(MAKE) xcheck
 	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(BUILD)/final/$(DESIGN_NAME).v
-	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS)
+	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --record
 
 clean:
 	rm -rf $(BUILD)

@@ -55,10 +55,10 @@ final: $(FINAL)/$(DESIGN_NAME).def
 
 # GDS merge and the routed picture
 $(FINAL)/gds.sha256: $(FINAL)/$(DESIGN_NAME).def FORCE
-	$(call stamp,$(FINAL)/$(DESIGN_NAME).def flow/gds.py flow/picture.tcl,$(PLATFORM_DIR),$(FINAL)/$(DESIGN_NAME).gds)
+	$(call stamp,$(FINAL)/$(DESIGN_NAME).def flow/gds.py flow/picture.tcl $(MACRO_VIEWS),$(PLATFORM_DIR),$(FINAL)/$(DESIGN_NAME).gds)
 
 $(FINAL)/$(DESIGN_NAME).gds: $(FINAL)/gds.sha256
-	$(call run_stage,gds,$(PYTHON) flow/gds.py --platform $(PLATFORM_DIR) \
+	$(call run_stage,gds,$(PYTHON) flow/gds.py --platform $(PLATFORM_DIR) --macro-lefs $(MACRO_VIEWS) \
 	  --def $(FINAL)/$(DESIGN_NAME).def --out $@)
 	$(call run_stage,picture_routed,env QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL)/$(DESIGN_NAME).def \
 	  PICTURE_PNG=$(FINAL)/$(DESIGN_NAME)_routed_full.png PICTURE_WIDTH=$$(($(ROUTED_PICTURE_WIDTH) * 3)) \

@@ -18,11 +18,13 @@ foreach vt $vt_flavours {
   lappend cell_lefs $lef_dir/asap7sc7p5t_28_[dict get $vt_tags $vt]_1x_220121a.lef
 }
 
+# The SRAM views are the run's own copies (flow/macro_views.py), whose supply
+# stripes keep the deck's M4 spacing to the signal pins.
 set macro_masters {fakeram7_128x64 fakeram_256x128}
 set macro_lefs {}
 set macro_libs {}
 foreach macro $macro_masters {
-  lappend macro_lefs $lef_dir/$macro.lef
+  lappend macro_lefs $::env(FLOW_RESULTS)/macros/$macro.lef
   lappend macro_libs $lib_dir/$macro.lib
 }
 

@@ -15,6 +15,7 @@ def main():
     parser.add_argument("--platform", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--macro-lefs", nargs="+", required=True, help="the SRAM views that the layout was made with")
     parser.add_argument("--allow-empty", default=r"fakeram.*",
                         help="cells that may stay without a layout (the kit ships none for its SRAMs)")
     args = parser.parse_args()
@@ -30,7 +31,7 @@ def main():
     # to a folder that differs from ours.
     lefdef.lef_files = [os.path.join(lef_dir, "asap7_tech_1x_201209.lef")] + \
         sorted(glob.glob(os.path.join(lef_dir, "asap7sc7p5t_28_*_1x_220121a.lef"))) + \
-        sorted(glob.glob(os.path.join(lef_dir, "fakeram*.lef")))
+        [os.path.abspath(path) for path in args.macro_lefs]
     lefdef.macro_resolution_mode = 1
     options.lefdef_config = lefdef
 

@@ -38,6 +38,10 @@ set block [ord::get_db_block]
 set m4 [[ord::get_db_tech] findLayer M4]
 set stub_reach [ord::microns_to_dbu 0.072]
 set stubs 0
+
+set track_width [ord::microns_to_dbu 0.024]
+set keep_beyond [ord::microns_to_dbu 0.048]
+set keepouts {}
 foreach net [$block getNets] {
   set iterms [$net getITerms]
   if {[llength $iterms] != 1 || [llength [$net getBTerms]] != 0} {
@@ -53,11 +57,19 @@ foreach net [$block getNets] {
   set x1 [$pin xMax]
   if {$x0 - [$macro xMin] < [$macro xMax] - $x1} {
     set x0 [expr {$x0 - $stub_reach}]
+    set keep_x0 [expr {$x0 - $keep_beyond}]
+    set keep_x1 [expr {$x0 + $track_width}]
   } else {
     set x1 [expr {$x1 + $stub_reach}]
+    set keep_x0 [expr {$x1 - $track_width}]
+    set keep_x1 [expr {$x1 + $keep_beyond}]
   }
   odb::dbSBox_create [odb::dbSWire_create $net ROUTED] $m4 $x0 [$pin yMin] $x1 [$pin yMax] NONE
   incr stubs
+  foreach track {-2 2} {
+    set y0 [expr {[$pin yMin] + $track * $track_width}]
+    lappend keepouts [list $keep_x0 $y0 $keep_x1 [expr {$y0 + $track_width}]]
+  }
 }
 puts "Route: $stubs stubs on unread SRAM outputs"
 
@@ -112,9 +124,25 @@ if {$antennas > 0} {
 # Vias into the SRAM pins stay inside the pin shapes on M4. The lowest pins
 # sit 48 nm above the macro edge, and an access via that reaches past it
 # meets the obstruction of a bank stacked below.
+#
+# The router keeps its wires clear of a stub's sides but not of its corners
+# (three corner-spacing misses on run 011), so a short blockage on each
+# neighbouring track keeps wire ends 40 nm or more beyond the stub's tip. The
+# blockages overlap the stub's last 24 nm, so that they meet it side by side
+# and not corner to corner. They stand only while the detailed router runs,
+# since global routing takes each one as a whole track lost in its gcell (run
+# 012 lost 32 ps of setup so).
 proc route_detail {out} {
+  set blockages {}
+  foreach box $::keepouts {
+    lappend blockages [odb::dbObstruction_create $::block $::m4 {*}$box]
+  }
   detailed_route -output_drc $out/drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
     -via_in_pin_bottom_layer M4 -via_in_pin_top_layer M4 -verbose 1
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+  puts "Route: [llength $blockages] blockages beside the stub tips while routing"
   set violations 0
   set drc [open $out/drc.rpt]
   while {[gets $drc line] >= 0} {

@@ -1,6 +1,11 @@
 include = "signoff/ararat_wm.limits.toml"
 design = "design.json"
 
+# The constraint audit walks every port and register of the routed database on
+# one thread; it had not finished within the default time-out on run 011.
+# See runs/012 for the timing that sets this figure.
+patience = 8
+
 # The compute unit divides clk by two for axi_clk with rising edges aligned.
 related_clocks = [["clk", "axi_clk"]]
 
@@ -23,10 +28,14 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "fakeram7_128x64"
+# The layout was made with the run's copy of the kit's view (flow/macro_views.py).
+lef = "$flow/macros/fakeram7_128x64.lef"
 model = ["tb/models/fakeram7_128x64.sv"]
 
 [[macro]]
 name = "fakeram_256x128"
+# The layout was made with the run's copy of the kit's view (flow/macro_views.py).
+lef = "$flow/macros/fakeram_256x128.lef"
 model = ["tb/models/fakeram_256x128.sv"]
 
 [[inserted]]
