@@ -121,6 +121,9 @@ place: $(BUILD)/place/$(DESIGN_NAME).odb
 # Clock tree, routing, final database, GDS and hand-off views
 include flow/backend.mk
 
+# Timing ECO to 1.2 GHz on the routed database
+include eco/eco.mk
+
 # Placement report and picture
 $(BUILD)/report/inputs.sha256: $(BUILD)/place/$(DESIGN_NAME).odb FORCE
 	$(call stamp,$(BUILD)/place/$(DESIGN_NAME).odb $(FLOW_COMMON) flow/report.tcl flow/picture.tcl,$(TOOL_VERSIONS),$(BUILD)/report/place.rpt)
