@@ -101,4 +101,24 @@ Sign-off
            pending row ararat_wm:routing:rules/Corner_Spacing/M4: remove the row
 
 The routing check finds no marker, so its pending row goes. ``macros`` and
-``lvs`` pass on the copied views.
+``lvs`` pass on the copied views. The drc check of the same run, on the same
+92 windows as run 011's (the default draw)::
+
+   FAIL  drc          3 of 4 items passed, 3895 s
+           fail pending/rule/M4.S.2: nothing fails under the pending row
+           ararat_wm:drc:rule/M4.S.2: remove the row
+           note: the deck ran on 92 of the die's 459 windows; --seed draws others
+           note: 80331 markers lie in 13 rules that stock blocks break too,
+           and are not judged
+
+The windows that held all 118 markers of run 011 now hold none, and no
+judged rule fails, so the pending row goes too. The check samples windows,
+so the die-wide count is not measured; the fix is the same at every one of
+the 3,285 SRAM pin squares, since it changes the views and not the routing.
+The sampled stock-class count is 80,331 against 80,318.
+
+``--only size,placement`` on the same database: 123,749 placed cells,
+17,838.7 um2 of cells, 68.5 % utilization, die 43,828.6 um2.
+
+CI (``.ci/run`` from a clean clone of this commit, with an empty HOME)
+passed in 35.8 minutes, and its final DEF is byte-identical to run 012's.

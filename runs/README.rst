@@ -14,7 +14,13 @@ clock trees, on extracted wires where the run has them and else on the
 global routes, hold as the worst slack over both corners, and overflow as
 gcell edges over their full capacity at global routing. The picture
 ``ararat_wm_routed.png`` shows the routed database of run 011 without its
-supply wires.
+supply wires, and ``ararat_wm_layout.png`` (``make layout_picture``) a
+floorplan view of the final layout: macros by group, cells shaded by unit,
+the M7 stripes and the pins by edge.
+
+Run 013 profiles the bench's workload run and has no layout. Run 014 times
+run 011's database at the ECO's 833.3 ps and tries a first ECO round on it;
+its setup figures are in the record, since they are at another period.
 
 ==========================  =============  ========  ========  =======  ========  =======  ===============
 Run                         Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow  DRC      Cell area (um2)
@@ -30,4 +36,7 @@ Run                         Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow
 ``009-grid-ports-slew``     sign-off       -14.6     -148.4    +2.3     0         0        17,347
 ``010-scan-outputs-stubs``  sign-off       +6.4      0.0       +2.9     0         0        17,478
 ``011-port-buffers``        sign-off       +6.1      0.0       +4.6     0         0        17,838
+``012-sram-pin-access``     sign-off       +5.6      0.0       +4.6     0         0        17,839
+``013-ingest-stalls``       bench          n/a       n/a       n/a      n/a       n/a      n/a
+``014-eco-trial``           ECO trial      see run   see run   +3.9     n/a       0        n/a
 ==========================  =============  ========  ========  =======  ========  =======  ===============
