@@ -109,11 +109,13 @@ are runs of the testbench selected by ``+test=NAME``.
    * - R10
      - The hit banks and their channels do not fit the east third. Two columns
        of four facing pairs need about 113 um of width, and a single column is
-       173 um tall against a 150 um core.
+       173 um tall against the plan's 150 um core (the frozen core is
+       162.00 um tall).
      - medium
      - Two columns of four facing pairs in the east half, with the channel
        width derived from its flop and buffer count (32.4 um in the flow).
-     - The floorplan check in CI and the placed layout picture.
+     - The floorplan check in CI, and the floorplan picture of run 012
+       (``runs/ararat_wm_layout.png``).
    * - R11
      - A parity error in the tag or lane bits sends a hit record to another
        wave.

@@ -36,32 +36,36 @@ an output is assumed to need no hold time of its own. The table gives the hold
 slack that the block leaves beyond these budgets, which is the margin that the
 compute unit's flat timing will find on the boundary paths.
 
-The figures come from OpenROAD's timing of the routed layout of run 011 with
-the sign-off parasitics of the same run, the flow's Liberty and the
-functional-mode constraints, one corner per session as sign-off does. The
+The figures come from OpenROAD's timing of the routed layout of run 012 with
+the sign-off command's parasitics of the same layout, the flow's Liberty and
+the functional-mode constraints, one corner per session as sign-off does. The
 reference register is the one nearest the mean arrival at that corner, and the
-first two rows give its clock arrival as the hold check sees it. Where the same
-paths appear in the sign-off hold reports of run 011 (``s_axi_wstrb[1]`` at
-both corners), the figures agree to 0.1 ps. Shift mode was not analysed.
+first two rows give its clock arrival as the hold check sees it. The clock
+trees of runs 011 and 012 are the same, and on run 011 the same method agreed
+with the sign-off hold reports to 0.1 ps where both list a path
+(``s_axi_wstrb[1]`` at both corners). Shift mode was not analysed.
 
 ========================  =======  =======  ==========================================
-Run 011, functional mode  FF (ps)  SS (ps)  Worst port at FF (at SS where different)
+Run 012, functional mode  FF (ps)  SS (ps)  Worst port at FF (at SS where different)
 ========================  =======  =======  ==========================================
 Reference arrival, clk    142.6    238.4    a hit-bank entry register
 Reference arrival, AXI    147.8    241.2    an AXI register
-All inputs                +4.8     +18.1    ``s_axi_wstrb[1]`` (``scan_in[8]``)
+All inputs                +4.8     +17.1    ``s_axi_wstrb[1]`` (``scan_in[8]``)
 All outputs               +44.2    +91.2    ``s_axi_rdata[12]``
-``trv_`` inputs           +8.4     +30.5    ``trv_result[235]``
-``trv_ready``             +87.1    +160.6   ``trv_ready``
-``seq_`` inputs           +6.7     +25.0    ``seq_wave[3]``
-``seq_`` outputs          +52.9    +111.5   ``seq_applied``
-``iss_ready``             +18.1    +47.8    ``iss_ready``
-``iss_`` outputs          +52.7    +113.6   ``iss_mask[5]`` (``iss_swap``)
-``wb_`` outputs           +50.1    +95.8    ``wb_home[4]``
+``trv_`` inputs           +8.5     +29.6    ``trv_result[235]``
+``trv_ready``             +89.4    +164.2   ``trv_ready``
+``seq_`` inputs           +6.7     +24.1    ``seq_wave[3]``
+``seq_`` outputs          +52.9    +112.4   ``seq_applied``
+``iss_ready``             +18.2    +46.9    ``iss_ready``
+``iss_`` outputs          +52.6    +114.4   ``iss_mask[5]`` (``iss_swap``)
+``wb_`` outputs           +50.1    +96.6    ``wb_home[4]``
 ``s_axi_`` inputs         +4.8     +26.4    ``s_axi_wstrb[1]``
 ``s_axi_`` outputs        +44.2    +91.2    ``s_axi_rdata[12]``
-``scan_in``               +12.6    +18.1    ``scan_in[0]`` (``scan_in[8]``)
+``scan_in``               +12.6    +17.1    ``scan_in[0]`` (``scan_in[8]``)
 ========================  =======  =======  ==========================================
+
+The reference arrivals are those of run 011, whose clock trees run 012
+repeats exactly.
 
 ``scan_out`` has no hold path in functional mode, because ``scan_en`` = 0 holds
 its gates.
@@ -73,7 +77,7 @@ The compute unit must keep two rules at both corners.
   wire), counted from the same edge at the block's clock pin, must be at least
   the reference arrival of the table, the block's own clock insertion delay at
   that corner. The inputs leave only 4.8 ps beyond that on the AXI
-  port, 6.7 ps on ``seq_`` and 8.4 ps on ``trv_`` at FF. That is less than any
+  port, 6.7 ps on ``seq_`` and 8.5 ps on ``trv_`` at FF. That is less than any
   skew the parent's clock tree can be expected to hold to, so the parent should
   meet the rule on its own side and count these slacks as margin only.
 * The logic behind an output may need some hold time, up to the output slack.
