@@ -104,9 +104,16 @@ of these launched from the hit banks. On the worst one (into
 through a heavily loaded AO331 gate. Sign-off read none worse, so the
 margin is left for the new wires.
 
-Rounds 2 and 3 exist only if the whole sign-off run of the round before
-leaves misses. They use the same steps on the previous round's database and
-the sign-off command's extraction of it.
+Round 2 is planned from round 1's result on the sign-off command's
+extraction of it. On run 012 round 1 left 18 ends short, all through cells
+that are SLVT already, so round 2 first swaps the registers at the ends of
+every path under its margin (``eco/swaps.tcl``), which round 1 kept from
+repair with the clock tree. A register's swap keeps its footprint, its pins
+and its clock pin, so no wire moves, and a swapped register that starts a
+hold miss at either corner goes back to LVT. Round 2 then sizes and buffers
+as round 1 does, with a margin of 8 ps for the cost of new wires, which was
+7 to 11 ps in round 1. A third round is written only where a report shows
+what it could gain (runs/015).
 
 Counting the limits
 ===================
@@ -114,8 +121,8 @@ Counting the limits
 At most 5 % of the start's instances may be touched over all rounds
 together. The count is of logic cells. Fill, decap and tap cells are
 removed and placed again in every round, so they are not counted. The
-denominator is ``placed_cells`` of the start's whole sign-off run, which is
-123,731 for run 011. The numerator is the sum of the ``frozen`` check's
+denominator is ``placed_cells`` of the start's sign-off run, which is
+123,749 for run 012 (123,731 for run 011). The numerator is the sum of the ``frozen`` check's
 figures ``cells_added``, ``cells_removed``, ``cells_resized`` and
 ``cells_moved``. Since the frozen start is always the 1.15 GHz database,
 these figures already cover all rounds, and a cell that is both resized and
@@ -133,7 +140,7 @@ moved, 0.38 % of 123,731.
 The SLVT share may not exceed 35 % of the cells after any round.
 ``scripts/check_vt.py`` counts it on the round's netlist, with fill, decap
 and tap cells left out, and the make include runs it after every round.
-Run 011 starts at 21.3 %.
+Runs 011 and 012 start at 21.3 %.
 
 Running it
 ==========
@@ -145,12 +152,12 @@ after each round. ``make eco-equiv`` proves each round's netlist equal to
 the RTL, and ``make eco-views`` writes the last round's GDS, LEF with the
 24 M7 stripes open, Liberty for each corner in a session of its own,
 netlist, SPEF for each corner and SDC for each mode. The results lie in
-``build/eco/roundN``, and ``ECO_START`` names another start DEF where the
-flow's final one is not meant.
+``build/flow/eco/roundN`` (``$(BUILD)/eco``), and ``ECO_START`` names another
+start DEF where the flow's final one is not meant.
 
 A round is signed off with a whole run on its folder::
 
-   signoff run signoff/ararat_wm_eco.toml -D eco=build/eco/round1
+   signoff run signoff/ararat_wm_eco.toml -D eco=build/flow/eco/round1
 
 The tool-specific repair of a round is in ``tools/`` (see the tools
 README). Where the make include does not name it, the rounds use plain

@@ -13,6 +13,8 @@ ECO_START ?= $(FINAL)/$(DESIGN_NAME).def
 ECO_ROUNDS := $(patsubst eco/round%.tcl,%,$(sort $(wildcard eco/round[1-3].tcl)))
 ECO_LAST := $(ECO)/round$(lastword $(ECO_ROUNDS))
 ECO_SCRIPTS := eco/load.tcl eco/steps.tcl
+# Further scripts that a round sources
+ECO_SCRIPTS_2 := eco/swaps.tcl
 ECO_ENV := CORE_PERIOD_PS=$(ECO_PERIOD_PS) $(if $(ECO_HOOK),ECO_HOOK=$(ECO_HOOK))
 ECO_VIEWS ?= $(ECO)/views
 
@@ -60,7 +62,7 @@ eco-round0: $(ECO)/round0/paths.rpt
 # against the start, and the markers and counts it reports.
 define eco_round
 $(ECO)/round$(1)/inputs.sha256: $(2) $(3)/SS.spef FORCE
-	$$(call stamp,$(2) $(FLOW_COMMON) $(ECO_SCRIPTS) eco/round$(1).tcl $(ECO_HOOK),CORE_PERIOD_PS=$(ECO_PERIOD_PS) $(TOOL_VERSIONS),$(ECO)/round$(1)/$(DESIGN_NAME).def)
+	$$(call stamp,$(2) $(FLOW_COMMON) $(ECO_SCRIPTS) $(ECO_SCRIPTS_$(1)) eco/round$(1).tcl $(ECO_HOOK),CORE_PERIOD_PS=$(ECO_PERIOD_PS) $(TOOL_VERSIONS),$(ECO)/round$(1)/$(DESIGN_NAME).def)
 
 $(ECO)/round$(1)/$(DESIGN_NAME).def: $(ECO)/round$(1)/inputs.sha256
 	$$(call eco_stage,eco_round$(1),env ECO_INPUT=$(2:.def=.odb) ECO_PARASITICS=$(3) \

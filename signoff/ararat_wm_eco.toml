@@ -4,18 +4,18 @@
 include = ["signoff/ararat_wm.limits.toml"]
 design = "design.json"
 
-# The constraint audit walks every port and register of the routed database on
-# one thread; it had not finished within the default time-out on run 011.
-patience = 8
+# The constraint audit walks every port of the routed database twice on one
+# thread: 3 h 12 min on run 011 (runs/016), against the default hour.
+patience = 6
 
 # The compute unit divides clk by two for axi_clk with rising edges aligned.
 related_clocks = [["clk", "axi_clk"]]
 
 # flow is the build folder of the 1.15 GHz database, eco the folder of the
-# round under judgement: -D eco=build/eco/round2 for the second round.
+# round under judgement: -D eco=build/flow/eco/round1 for the first round.
 [vars]
 flow = "build/flow"
-eco = "build/eco/round1"
+eco = "build/flow/eco/round2"
 
 [files]
 synth = "$flow/synth/ararat_wm.v"
@@ -60,12 +60,12 @@ max = 0.8333
 figure = "period_axi_clk_ns"
 max = 1.6666
 
-# Cells touched over all rounds, in percent of the start's 123,731 placed cells
-# (placed_cells of the start's sign-off run, runs/011). A cell that is both
+# Cells touched over all rounds, in percent of the start's 123,749 placed cells
+# (placed_cells of the start's sign-off checks, runs/012). A cell that is both
 # resized and moved counts twice.
 [[goal]]
 figure = "eco_touched_pct"
-value = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / 123731"
+value = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / 123749"
 max = 5
 
 [[macro]]
