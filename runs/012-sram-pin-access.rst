@@ -112,10 +112,18 @@ The routing check finds no marker, so its pending row goes. ``macros`` and
            and are not judged
 
 The windows that held all 118 markers of run 011 now hold none, and no
-judged rule fails, so the pending row goes too. The check samples windows,
-so the die-wide count is not measured; the fix is the same at every one of
-the 3,285 SRAM pin squares, since it changes the views and not the routing.
-The sampled stock-class count is 80,331 against 80,318.
+judged rule fails, so the pending row goes too. The sampled stock-class
+count is 80,331 against 80,318. A second draw of 92 windows
+(``--only drc --seed 2``) also passes::
+
+   PASS  drc          3 of 3 items passed, 2673 s
+           note: the deck ran on 92 of the die's 459 windows; --seed draws others
+           note: 81959 markers lie in 14 rules that stock blocks break too,
+           and are not judged
+
+The check samples windows, so the die-wide count is not measured; the fix
+is the same at every one of the 3,285 SRAM pin squares, since it changes
+the views and not the routing.
 
 ``--only size,placement`` on the same database: 123,749 placed cells,
 17,838.7 um2 of cells, 68.5 % utilization, die 43,828.6 um2.

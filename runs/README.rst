@@ -18,9 +18,11 @@ supply wires, and ``ararat_wm_layout.png`` (``make layout_picture``) a
 floorplan view of the final layout: macros by group, cells shaded by unit,
 the M7 stripes and the pins by edge.
 
-Run 013 profiles the bench's workload run and has no layout. Run 014 times
-run 011's database at the ECO's 833.3 ps and tries a first ECO round on it;
-its setup figures are in the record, since they are at another period.
+Run 013 profiles the bench's workload run and has no layout. Runs 014 and
+015 time run 011's and run 012's databases at the ECO's 833.3 ps and run ECO
+rounds on them; their setup figures are in the records, since they are at
+another period. Run 016 times the constraint audit of sign-off on run 011's
+routed database.
 
 ==========================  =============  ========  ========  =======  ========  =======  ===============
 Run                         Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow  DRC      Cell area (um2)
@@ -39,4 +41,6 @@ Run                         Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow
 ``012-sram-pin-access``     sign-off       +5.6      0.0       +4.6     0         0        17,839
 ``013-ingest-stalls``       bench          n/a       n/a       n/a      n/a       n/a      n/a
 ``014-eco-trial``           ECO trial      see run   see run   +3.9     n/a       0        n/a
+``015-eco-run012``          ECO round 2    see run   see run   +3.9     n/a       0        n/a
+``016-constraint-audit``    sign-off       n/a       n/a       n/a      n/a       n/a      n/a
 ==========================  =============  ========  ========  =======  ========  =======  ===============

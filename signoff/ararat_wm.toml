@@ -1,10 +1,9 @@
 include = "signoff/ararat_wm.limits.toml"
 design = "design.json"
 
-# The constraint audit walks every port and register of the routed database on
-# one thread; it had not finished within the default time-out on run 011.
-# See runs/012 for the timing that sets this figure.
-patience = 8
+# The constraint audit walks every port of the routed database twice on one
+# thread: 3 h 12 min on run 011 (runs/016), against the default hour.
+patience = 6
 
 # The compute unit divides clk by two for axi_clk with rising edges aligned.
 related_clocks = [["clk", "axi_clk"]]
