@@ -125,6 +125,16 @@ The check samples windows, so the die-wide count is not measured; the fix
 is the same at every one of the 3,285 SRAM pin squares, since it changes
 the views and not the routing.
 
+``--only slack,electrical`` on the same database::
+
+   PASS  electrical   13 of 13 items passed, 2200 s
+   PASS  slack        36 of 36 items passed, 2204 s
+   figures: period_ns=0.8695 setup_slack_ns=0.015503 hold_slack_ns=0.003969
+
+Setup is +15.5 ps at the slow corner and hold +4.0 ps at the fast one (run
+011: +16.7 and +3.1 ps), so sign-off's hold stays positive with the flow's
++4.6 ps.
+
 ``--only size,placement`` on the same database: 123,749 placed cells,
 17,838.7 um2 of cells, 68.5 % utilization, die 43,828.6 um2.
 
