@@ -156,5 +156,10 @@ for round 1 and for round 2), and the macro and Vt checks pass after each
 round. The sdc check's items on the 1.2 GHz bars have not been read yet:
 the constraint audit was not part of this run (runs/016).
 
-Not run on the rounds: a whole sign-off run, the ``sdc`` check, DRC and LVS
-on their GDS, and the hand-off views (``make eco-views``).
+``make BUILD=build/flow012 eco-views`` then wrote round 2's GDS, LEF,
+Liberty for each corner (each in a session of its own), netlist, SPEF for
+each corner and the SDC of both modes; the functional SDC creates ``clk`` at
+833.3 ps and ``axi_clk`` at 1666.6 ps. The views were not checked further.
+
+Not run on the rounds: a whole sign-off run, the ``sdc`` check, and DRC and
+LVS on their GDS.

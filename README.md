@@ -150,9 +150,9 @@ reason from a report, a review or a failing test, recorded in `runs/`.
   back-off register. The repair finds no size or buffer that gains, and
   what would close them (a shorter partner selection, or a later clock at
   those registers) is frozen. The rounds are a trial until the start has
-  its whole sign-off run, and neither round has had one. The hand-off views
-  of the ECO database, the integration notes for both steppings and release
-  1.0 are not done.
+  its whole sign-off run, and neither round has had one. `make eco-views`
+  writes the ECO database's views, which are not checked further yet. The
+  integration notes for both steppings and release 1.0 are not done.
 - Mutants 23 and 24 touch write-back queue position 7, which the job-room
   rule never fills, and mutant 11 only delays a map update, for which the
   specification gives no cycle count. The bench's earlier partner-tie cases
