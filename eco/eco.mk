@@ -5,6 +5,8 @@
 #   make eco           every round in eco/, in order
 #   make eco-equiv     each round's netlist against the RTL
 #   make eco-views     GDS, LEF, Liberty, netlist, SPEF and SDC of the last round
+#   make eco-probe     what register sizes, cell moves and wider wires would
+#                      gain on the last round (eco/probe.tcl), a report only
 
 ECO ?= $(BUILD)/eco
 ECO_PERIOD_PS := 833.3
@@ -18,7 +20,7 @@ ECO_SCRIPTS_2 := eco/swaps.tcl
 ECO_ENV := CORE_PERIOD_PS=$(ECO_PERIOD_PS) $(if $(ECO_HOOK),ECO_HOOK=$(ECO_HOOK))
 ECO_VIEWS ?= $(ECO)/views
 
-.PHONY: eco eco-round0 eco-equiv eco-views
+.PHONY: eco eco-round0 eco-equiv eco-views eco-probe
 
 # Stage runner with the ECO's own log folder: $(1) log name, $(2) command
 define eco_stage
@@ -83,6 +85,18 @@ ECO_PREVIOUS_PARASITICS = $(ECO)/round$(shell expr $(1) - 1)/signoff/parasitics
 $(foreach round,$(ECO_ROUNDS),$(eval $(call eco_round,$(round),$(call ECO_PREVIOUS,$(round)),$(call ECO_PREVIOUS_PARASITICS,$(round)))))
 
 eco: $(ECO)/round0/paths.rpt $(ECO_LAST)/$(DESIGN_NAME).def
+
+# Probe for a further round on the last one; it writes only its own folder.
+$(ECO)/probe/inputs.sha256: $(ECO_LAST)/$(DESIGN_NAME).def $(ECO_LAST)/signoff/parasitics/SS.spef FORCE
+	$(call stamp,$(ECO_LAST)/$(DESIGN_NAME).def $(ECO_LAST)/signoff/parasitics/SS.spef $(FLOW_COMMON) $(ECO_SCRIPTS) eco/probe.tcl,CORE_PERIOD_PS=$(ECO_PERIOD_PS) $(TOOL_VERSIONS),$(ECO)/probe/probe.rpt)
+
+$(ECO)/probe/probe.rpt: $(ECO)/probe/inputs.sha256
+	$(call eco_stage,eco_probe,env ECO_INPUT=$(ECO_LAST)/$(DESIGN_NAME).odb ECO_PARASITICS=$(ECO_LAST)/signoff/parasitics \
+	  ECO_OUT=$(ECO)/probe $(ECO_ENV) $(LAYOUT) eco/probe.tcl)
+	@cp $< $<.built
+	@cat $@
+
+eco-probe: $(ECO)/probe/probe.rpt
 
 # Equivalence of each round with the RTL
 eco-equiv: eco
