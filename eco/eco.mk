@@ -5,6 +5,7 @@
 #   make eco           every round in eco/, in order
 #   make eco-equiv     each round's netlist against the RTL
 #   make eco-views     GDS, LEF, Liberty, netlist, SPEF and SDC of the last round
+#   make eco-port-hold hold left at the ports of the last round
 #   make eco-probe     what register sizes, cell moves and wider wires would
 #                      gain on the last round (eco/probe.tcl), a report only
 
@@ -20,7 +21,7 @@ ECO_SCRIPTS_2 := eco/swaps.tcl
 ECO_ENV := CORE_PERIOD_PS=$(ECO_PERIOD_PS) $(if $(ECO_HOOK),ECO_HOOK=$(ECO_HOOK))
 ECO_VIEWS ?= $(ECO)/views
 
-.PHONY: eco eco-round0 eco-equiv eco-views eco-probe
+.PHONY: eco eco-round0 eco-equiv eco-views eco-probe eco-port-hold
 
 # Stage runner with the ECO's own log folder: $(1) log name, $(2) command
 define eco_stage
@@ -97,6 +98,16 @@ $(ECO)/probe/probe.rpt: $(ECO)/probe/inputs.sha256
 	@cat $@
 
 eco-probe: $(ECO)/probe/probe.rpt
+
+# Hold left at the ports of the last round, on its sign-off parasitics
+eco-port-hold: $(ECO_LAST)/$(DESIGN_NAME).def
+	@mkdir -p $(ECO)/port_hold
+	for corner in fast slow; do \
+	  env HOLD_CORNER=$$corner HOLD_DEF=$(ECO_LAST)/$(DESIGN_NAME).def HOLD_PARASITICS=$(ECO_LAST)/signoff/parasitics \
+	    HOLD_SDC=$(SDC) HOLD_OUT=$(ECO)/port_hold $(ECO_ENV) $(OPENROAD) -exit -no_init scripts/port_hold.tcl \
+	    > $(ECO)/logs/port_hold_$$corner.log 2>&1 || { tail -20 $(ECO)/logs/port_hold_$$corner.log; exit 1; }; \
+	done
+	cat $(ECO)/port_hold/fast.rpt $(ECO)/port_hold/slow.rpt
 
 # Equivalence of each round with the RTL
 eco-equiv: eco

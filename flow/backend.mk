@@ -7,7 +7,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 PYTHON ?= $(or $(PYTHON_EXE),python3)
 ROUTED_PICTURE_WIDTH ?= 480
 
-.PHONY: cts route repair final gds routed_picture views check_backend
+.PHONY: cts route repair final gds routed_picture views check_backend port-hold
 
 # Clock trees and repair
 $(BUILD)/cts/inputs.sha256: $(BUILD)/place/$(DESIGN_NAME).odb FORCE
@@ -90,6 +90,19 @@ $(VIEWS)/$(DESIGN_NAME).lef: $(VIEWS)/inputs.sha256
 	@cp $< $<.built
 
 views: $(VIEWS)/$(DESIGN_NAME).lef
+
+# Hold left at the ports for the parent's flat timing, on the sign-off
+# command's parasitics of the database, which a whole sign-off run writes
+PORT_HOLD_PARASITICS ?= build/signoff/$(DESIGN_NAME)/parasitics
+
+port-hold: $(FINAL)/$(DESIGN_NAME).def
+	@mkdir -p $(BUILD)/port_hold
+	for corner in fast slow; do \
+	  env HOLD_CORNER=$$corner HOLD_DEF=$(FINAL)/$(DESIGN_NAME).def HOLD_PARASITICS=$(PORT_HOLD_PARASITICS) \
+	    HOLD_SDC=$(SDC) HOLD_OUT=$(BUILD)/port_hold $(OPENROAD) -exit -no_init scripts/port_hold.tcl \
+	    > $(BUILD)/logs/port_hold_$$corner.log 2>&1 || { tail -20 $(BUILD)/logs/port_hold_$$corner.log; exit 1; }; \
+	done
+	cat $(BUILD)/port_hold/fast.rpt $(BUILD)/port_hold/slow.rpt
 
 # Checks of the routed block
 # The SLVT aim of 25 % holds for the 1.15 GHz database, which leaves the
