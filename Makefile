@@ -29,7 +29,7 @@ MACRO_VIEWS := $(MACRO_MASTERS:%=$(BUILD)/macros/%.lef)
 SYNTH_NETLIST := $(BUILD)/synth/$(DESIGN_NAME).v
 FLOW_COMMON := flow/config.tcl flow/load.tcl $(SDC) $(MACRO_VIEWS)
 
-.PHONY: all macros synth floorplan pdn place report picture layout_picture check_floorplan check_routed early ci ci-function ci-flow signoff clean FORCE
+.PHONY: all macros synth floorplan pdn place report picture layout_picture check_floorplan check_routed early ci ci-function ci-flow signoff signoff-first signoff-second release clean FORCE
 all: report
 
 # Content stamps
@@ -189,15 +189,38 @@ check_routed: $(BUILD)/final/$(DESIGN_NAME).def
 	@grep "^ok" $(BUILD)/logs/check_routed.log
 	python3 scripts/check_slack.py $(BUILD)/final/final.rpt
 
-# Whole sign-off: every stage to GDS and views, the own checks, then the
-# sign-off command on the final database
+# Whole sign-off of both steppings
+# The 1.15 GHz database is built to GDS and views, checked by the own scripts
+# and judged by the sign-off command. The ECO rounds start from it beside
+# that run and the 1.2 GHz database is judged when they end. The ECO branch
+# waits for the first run's parasitics, so that the two runs' extraction and
+# timing sessions do not meet in memory. Both runs record their figures.
+SIGNOFF_FIRST := build/signoff/$(DESIGN_NAME)
+
 signoff: views
+	rm -rf $(SIGNOFF_FIRST)
+	$(MAKE) -j 2 signoff-first signoff-second
+
+signoff-first: views
 	$(MAKE) check_backend
 	$(MAKE) check_routed
 	$(MAKE) scan-flush NETLIST=$(BUILD)/final/$(DESIGN_NAME).v
 	$(MAKE) xcheck
 	$(MAKE) xcheck-netlist XCHECK_NETLIST=$(BUILD)/final/$(DESIGN_NAME).v
-	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --record
+	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_FIRST)
+
+signoff-second: views
+	for minute in $$(seq 240); do [ -s $(SIGNOFF_FIRST)/parasitics/FF.spef ] && break; sleep 60; done
+	test -s $(SIGNOFF_FIRST)/parasitics/FF.spef || { echo "no parasitics from the first run after four hours"; exit 1; }
+	$(MAKE) eco eco-equiv eco-views
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record -D flow=$(BUILD) -D eco=$(ECO_LAST)
+
+# Release: both configurations against the release bars, under which no
+# item may stay open
+release:
+	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --release --out build/signoff/release
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --release -D flow=$(BUILD) -D eco=$(ECO_LAST) \
+	  --out build/signoff/release_eco
 
 clean:
 	rm -rf $(BUILD)
