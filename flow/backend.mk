@@ -85,6 +85,13 @@ $(VIEWS)/$(DESIGN_NAME).lef: $(VIEWS)/inputs.sha256
 	grep -v "^ *set_driving_cell" $(SDC) > $(VIEWS)/$(DESIGN_NAME)_views.sdc
 	$(call run_stage,views_slow,$(VIEWS_ENV) VIEW_CORNER=slow $(LAYOUT) flow/views.tcl)
 	$(call run_stage,views_fast,$(VIEWS_ENV) VIEW_CORNER=fast $(LAYOUT) flow/views.tcl)
+	@# views.tcl writes the SDC of the mode it reads, so a third session in a
+	@# scratch folder gives the shift mode's.
+	@mkdir -p $(VIEWS)/shift
+	grep -v "^ *set_driving_cell" constraints/shift.sdc > $(VIEWS)/shift/$(DESIGN_NAME)_views.sdc
+	$(call run_stage,views_shift,$(VIEWS_ENV) VIEWS_DIR=$(VIEWS)/shift \
+	  VIEW_SDC=$(VIEWS)/shift/$(DESIGN_NAME)_views.sdc VIEW_CORNER=slow $(LAYOUT) flow/views.tcl)
+	cp $(VIEWS)/shift/$(DESIGN_NAME).sdc $(VIEWS)/$(DESIGN_NAME)_shift.sdc
 	cp $(FINAL)/$(DESIGN_NAME).v $(FINAL)/$(DESIGN_NAME).gds $(VIEWS)/
 	cp $(FINAL)/$(DESIGN_NAME).slow.spef $(FINAL)/$(DESIGN_NAME).fast.spef $(VIEWS)/
 	@cp $< $<.built
