@@ -115,6 +115,40 @@ as round 1 does, with a margin of 8 ps for the cost of new wires, which was
 7 to 11 ps in round 1. A third round is written only where a report shows
 what it could gain (runs/015).
 
+After round 2 the repair finds nothing more, so ``eco/probe.tcl`` (``make
+eco-probe``) tries on the last round, in memory, the three kinds of change
+that the frozen design still allows and the rounds have not made: other drive
+strengths of the registers at the ends of the short paths, cell moves of 2 to
+10 um along them, and a wide-wire rule on their long nets. On run 012's round
+2 none of them gains (runs/018), so there is no round 3.
+
+Results
+=======
+
+The rounds ran on run 012's routed database, which is the first stepping's
+database of record. Setup and hold are read on the sign-off command's
+parasitics of each round, at the slow corner unless named.
+
+==============================  ============  ============  ============  ============
+Figure                          Round 0       Round 1       Round 2       Probe
+==============================  ============  ============  ============  ============
+Setup WNS                       -26.1 ps      -5.7 ps       -3.7 ps       no gain
+Setup TNS                       -724.9 ps     -56.5 ps      -18.4 ps      no gain
+Ends short                      about 100     18            14            14
+Hold WNS, fast / slow           +3.9 / +11.7  +3.9 / +11.7  +3.9 / +9.9   n/a
+Cells changed in the round      0             433           155           0
+Touched over all rounds         0             433 (0.35%)   605 (0.49%)   605 (0.49%)
+SLVT share                      21.3%         21.6%         21.7%         21.7%
+Router markers                  0             0             0             n/a
+Run                             runs/015      runs/015      runs/015      runs/018
+==============================  ============  ============  ============  ============
+
+Round 2 is the 1.2 GHz database. It is 3.7 ps short on 13 paths from the
+matcher's ``partner[0]`` register into the other partner registers and one
+from a hit-bank record into a back-off register, and that miss stands in
+``signoff/pending``. What would close it is a shorter partner selection in the
+RTL, or a later clock at the partner registers, and the ECO freezes both.
+
 Counting the limits
 ===================
 

@@ -8,6 +8,18 @@ unit's AXI4-Lite fabric, clocks and scan on its south edge. These notes give
 what the compute unit must provide and what it may rely on. The port behaviour
 itself is in *Ararat-WM interface*.
 
+Two steppings
+=============
+
+The block comes in two steppings built from the same RTL. The first runs at
+1.15 GHz and is the database that the flow builds (``make``). The second runs
+at 1.2 GHz and is made from the first one's routed database by the timing ECO
+described in *Ararat-WM 1.2 GHz timing ECO*. The ECO keeps the outline, the
+pins, the macros, the clock tree and the M7 reservation exactly as they are,
+so one floorplan and one set of pins serve both. What the parent sees change
+is the periods, the port budgets, the timing views and the hold left at the
+ports, which the sections below give for each.
+
 Clocks
 ======
 
@@ -15,6 +27,17 @@ Clocks
 ``axi_clk`` is ``clk`` divided by two in that generator, with its rising edges
 aligned to rising edges of ``clk``. The block times every path between the two
 as a synchronous single-core-cycle path, so no synchronizer stands between them.
+
+=============  =============  =============
+Clock          1.15 GHz (ps)  1.2 GHz (ps)
+=============  =============  =============
+``clk``        869.5          833.3
+``axi_clk``    1739.0         1666.6
+Shift, both    10,000         10,000
+=============  =============  =============
+
+``axi_clk`` is exactly twice ``clk`` in both steppings, never rounded, so a
+path between the two keeps one core cycle.
 
 Inside the block both trees are balanced to one insertion delay, which the
 timing views give at the clock pins. The parent must deliver the two clocks so
@@ -24,48 +47,110 @@ path, so it should be held well below the hold figure.
 
 In shift mode both clocks run at 100 MHz in phase.
 
+Pins
+====
+
+Pins lie on the block's edges as the data flows. The traversal return is on the
+west edge, the sequencer, issue and write-back ports on the east edge, and the
+AXI4-Lite port, clocks, resets and scan on the south edge. The north edge has no
+pins. Pins on the east and west edges alternate between M4 and M6, those on the
+south edge are on M5. Positions are measured along the edge from the block's
+south-west corner. The table is the output of ``scripts/pin_table.py`` on the
+final DEF of run 012, and holds for both steppings, since the ECO freezes the
+pins.
+
+=============  =====  =====  ====  =========  =======
+Ports          Edge   Layer  Pins  From (um)  To (um)
+=============  =====  =====  ====  =========  =======
+``seq_*``      east   M6     29    11.79      160.78
+``seq_*``      east   M4     52    11.82      160.91
+``wb_*``       east   M4     338   13.74      162.25
+``iss_*``      east   M6     35    20.88      159.76
+``iss_*``      east   M4     44    20.94      50.32
+``wb_*``       east   M6     239   30.35      162.19
+``s_axi_*``    south  M5     106   4.04       219.47
+``scan_*``     south  M5     33    6.16       259.40
+``axi_clk``    south  M5     1     38.03      38.03
+``axi_rst_n``  south  M5     1     41.87      41.87
+``clk``        south  M5     1     150.16     150.16
+``rst_n``      south  M5     1     221.39     221.39
+``trv_*``      west   M4     179   4.04       162.25
+``trv_*``      west   M6     131   4.11       162.19
+All                          1190
+=============  =====  =====  ====  =========  =======
+
+Port budgets
+============
+
+Every port's external delay is a share of its own clock's period, counted from
+the mean clock arrival at the block's registers, as derived in *Ararat-WM
+specification*, section "Port budgets". The parent must deliver each input and
+take each output within these delays at the slow corner.
+
+==============================  =======  ==============  =============
+Ports                           Share    1.15 GHz (ps)   1.2 GHz (ps)
+==============================  =======  ==============  =============
+``trv_*``                       40%      347.8           333.3
+``seq_*``                       45%      391.3           375.0
+``iss_*``                       45%      391.3           375.0
+``wb_*``                        55%      478.2           458.3
+``s_axi_*`` (on ``axi_clk``)    50%      869.5           833.3
+``scan_*``, functional mode     50%      434.8           416.7
+``rst_n``, ``axi_rst_n``        bound    869.5           833.3
+Every port, shift mode          50%      5,000           5,000
+==============================  =======  ==============  =============
+
+The resets are bounded by a maximum delay of one core period to their first
+synchronizer flop. Every input is timed with a ``BUFx4_ASAP7_75t_L`` driver and
+every output with a 5 fF load.
+
 Hold at the ports
 =================
 
-The port budgets in *Ararat-WM specification*, section "Port budgets", count
-every external delay from the mean clock arrival at the block's registers. For
-hold the external delay of every port is 0, and the 8 ps hold uncertainty
-comes on top. In the block's own timing an input may therefore change as soon
-as the clock edge reaches the block's registers on average, and the logic behind
-an output is assumed to need no hold time of its own. The table gives the hold
-slack that the block leaves beyond these budgets, which is the margin that the
-compute unit's flat timing will find on the boundary paths.
+The port budgets count every external delay from the mean clock arrival at
+the block's registers. For hold the external delay of every port is 0, and the
+8 ps hold uncertainty comes on top. In the block's own timing an input may
+therefore change as soon as the clock edge reaches the block's registers on
+average, and the logic behind an output is assumed to need no hold time of its
+own. The table gives the hold slack that the block leaves beyond these
+budgets, which is the margin that the compute unit's flat timing will find on
+the boundary paths.
 
-The figures come from OpenROAD's timing of the routed layout of run 012 with
-the sign-off command's parasitics of the same layout, the flow's Liberty and
-the functional-mode constraints, one corner per session as sign-off does. The
-reference register is the one nearest the mean arrival at that corner, and the
-first two rows give its clock arrival as the hold check sees it. The clock
-trees of runs 011 and 012 are the same, and on run 011 the same method agreed
-with the sign-off hold reports to 0.1 ps where both list a path
-(``s_axi_wstrb[1]`` at both corners). Shift mode was not analysed.
+``make port-hold`` and ``make eco-port-hold`` write these figures
+(``scripts/port_hold.tcl``). They time the routed layout in OpenROAD with the
+sign-off command's parasitics of the same layout, the flow's Liberty and the
+functional-mode constraints, one corner per session as sign-off does. The
+1.15 GHz columns are run 012's final database, the 1.2 GHz columns its ECO
+round 2 (runs/015). The reference register is the one nearest the mean arrival
+at that corner, and the first two rows give its clock arrival as the hold
+check sees it. On run 011 the same method agreed with the sign-off hold
+reports to 0.1 ps where both list a path (``s_axi_wstrb[1]`` at both corners).
+Shift mode was not analysed.
 
-========================  =======  =======  ==========================================
-Run 012, functional mode  FF (ps)  SS (ps)  Worst port at FF (at SS where different)
-========================  =======  =======  ==========================================
-Reference arrival, clk    142.6    238.4    a hit-bank entry register
-Reference arrival, AXI    147.8    241.2    an AXI register
-All inputs                +4.8     +17.1    ``s_axi_wstrb[1]`` (``scan_in[8]``)
-All outputs               +44.2    +91.2    ``s_axi_rdata[12]``
-``trv_`` inputs           +8.5     +29.6    ``trv_result[235]``
-``trv_ready``             +89.4    +164.2   ``trv_ready``
-``seq_`` inputs           +6.7     +24.1    ``seq_wave[3]``
-``seq_`` outputs          +52.9    +112.4   ``seq_applied``
-``iss_ready``             +18.2    +46.9    ``iss_ready``
-``iss_`` outputs          +52.6    +114.4   ``iss_mask[5]`` (``iss_swap``)
-``wb_`` outputs           +50.1    +96.6    ``wb_home[4]``
-``s_axi_`` inputs         +4.8     +26.4    ``s_axi_wstrb[1]``
-``s_axi_`` outputs        +44.2    +91.2    ``s_axi_rdata[12]``
-``scan_in``               +12.6    +17.1    ``scan_in[0]`` (``scan_in[8]``)
-========================  =======  =======  ==========================================
+==========================  =======  =======  =======  =======  ==========================
+Functional mode (ps)        1.15 FF  1.15 SS  1.2 FF   1.2 SS   Worst port at 1.15 GHz, FF
+==========================  =======  =======  =======  =======  ==========================
+Reference arrival, clk      142.7    237.7    143.1    237.2    a register of the hit store
+Reference arrival, AXI      147.8    241.2    147.8    241.2    an AXI register
+All inputs                  +4.8     +17.1    +4.8     +16.5    ``s_axi_wstrb[1]``
+All outputs                 +44.2    +91.2    +44.2    +91.2    ``s_axi_rdata[12]``
+``trv_`` inputs             +8.5     +29.6    +8.9     +29.1    ``trv_result[235]``
+``trv_ready``               +89.4    +164.2   +89.0    +164.7   ``trv_ready``
+``seq_`` inputs             +6.7     +24.1    +7.1     +23.5    ``seq_wave[3]``
+``seq_`` outputs            +52.9    +112.4   +52.5    +112.9   ``seq_applied``
+``iss_ready``               +18.2    +46.9    +18.5    +46.4    ``iss_ready``
+``iss_`` outputs            +52.6    +114.4   +52.2    +114.9   ``iss_mask[5]``
+``wb_`` outputs             +50.1    +96.6    +49.7    +97.2    ``wb_home[4]``
+``s_axi_`` inputs           +4.8     +26.4    +4.8     +26.4    ``s_axi_wstrb[1]``
+``s_axi_`` outputs          +44.2    +91.2    +44.2    +91.2    ``s_axi_rdata[12]``
+``scan_in``                 +12.6    +17.1    +13.0    +16.5    ``scan_in[0]``
+==========================  =======  =======  =======  =======  ==========================
 
-The reference arrivals are those of run 011, whose clock trees run 012
-repeats exactly.
+At SS the worst input is ``scan_in[8]`` and the worst ``iss_`` output is
+``iss_swap``. The ECO keeps the clock tree, and the hold at the ports differs
+between the two databases by at most 0.6 ps. The reference register of ``clk``
+at FF is a hit-store register at 1.15 GHz and a scoreboard register at
+1.2 GHz, 0.4 ps later.
 
 ``scan_out`` has no hold path in functional mode, because ``scan_en`` = 0 holds
 its gates.
@@ -181,10 +266,6 @@ the stripes and the layers above. The stripes lie between the block's power via
 stacks, so the parent's wires there meet no via to M8. M8 and M9 carry the
 block's power.
 
-Pins lie on the block's edges as the data flows. The traversal return is on the
-west edge, the sequencer, issue and write-back ports on the east edge, and the
-AXI4-Lite port, clocks, resets and scan on the south edge.
-
 Power
 =====
 
@@ -218,20 +299,39 @@ clock. The chain lengths are given in the layout run record.
 Views
 =====
 
-The Makefile builds the hand-off views from the signed-off database, for the
-1.15 GHz database and again for the 1.2 GHz database after the ECO.
+The Makefile builds the hand-off views of both databases. None of them is
+committed, and each is rebuilt from the committed files.
 
 ================  ======================================================================
 View              Content
 ================  ======================================================================
 GDS               full layout with the standard cells and the macros merged
-LEF               abstract with the pins, the M7 stripes left free and the power pins
+LEF               abstract with the pins, the 24 M7 stripes left open and the power pins
 Liberty           timing model of the ports, one per corner (slow SS 0.63 V 100 C, fast FF)
-Netlist           Verilog netlist after scan stitching and the last ECO
-SPEF              extracted parasitics of the routed database
+Netlist           Verilog netlist after scan stitching, and after the ECO for 1.2 GHz
+SPEF              extracted parasitics of the routed database, one per corner
 SDC               constraints of both modes (func and shift) as signed off
 ================  ======================================================================
 
 The Liberty views are made with the block's own constraints, without the
-driving cells of the slow library, and each corner in a run of its own so that
-the fast view keeps the fast delays.
+input driving cell, and each corner in a session of its own so that the fast
+view keeps the fast delays.
+
+===================================  ==========================  ==========================
+Step                                 1.15 GHz                    1.2 GHz
+===================================  ==========================  ==========================
+Database (routed, filled, GDS)       ``make final gds``          ``make eco``
+Views                                ``make views``              ``make eco-views``
+Equivalence with the RTL             ``make equiv``              ``make eco-equiv``
+Hold left at the ports               ``make port-hold``          ``make eco-port-hold``
+Results                              ``build/flow/final``,       ``build/flow/eco/round2``,
+                                     ``build/flow/views``        ``build/flow/eco/views``
+Sign-off configuration               ``signoff/ararat_wm.toml``  ``signoff/ararat_wm_eco.toml``
+===================================  ==========================  ==========================
+
+``make eco`` starts from the 1.15 GHz database in ``build/flow/final`` and
+builds it first where it is missing. ``make signoff`` builds both databases
+and their views and runs the sign-off command on both. ``make port-hold``
+reads the parasitics that a whole sign-off run of the 1.15 GHz database leaves
+in ``build/signoff/ararat_wm/parasitics``, and ``make eco-port-hold`` those of
+the round's own extraction by the sign-off command.
