@@ -191,15 +191,21 @@ check_routed: $(BUILD)/final/$(DESIGN_NAME).def
 
 # Whole sign-off of both steppings
 # The 1.15 GHz database is built to GDS and views, checked by the own scripts
-# and judged by the sign-off command. The ECO rounds start from it beside
-# that run and the 1.2 GHz database is judged when they end. The ECO branch
-# waits for the first run's parasitics, so that the two runs' extraction and
-# timing sessions do not meet in memory. Both runs record their figures.
+# and judged by the sign-off command. The ECO rounds, their equivalence and
+# views are built beside that run, and the 1.2 GHz database is judged after
+# them. A whole run holds 8 to 10 GB in the command and up to 4 GB in each
+# job. Two runs in their extraction and timing phases, beside an ECO round's
+# parasitics, took this 47 GB machine out of memory (run 017), so beside the
+# first run the ECO's run waits until ECO_FREE_GB has stayed free for ten
+# minutes, which the first run's constraint audit leaves, and uses two jobs.
+# Each run alone is make signoff-first or make signoff-second.
 SIGNOFF_FIRST := build/signoff/$(DESIGN_NAME)
+SIGNOFF_SECOND := build/signoff/$(DESIGN_NAME)_eco
+ECO_FREE_GB ?= 28
 
 signoff: views
-	rm -rf $(SIGNOFF_FIRST)
-	$(MAKE) -j 2 signoff-first signoff-second
+	rm -rf $(SIGNOFF_FIRST) $(SIGNOFF_SECOND)
+	$(MAKE) -j 2 signoff-first signoff-second SIGNOFF_BESIDE=1
 
 signoff-first: views
 	$(MAKE) check_backend
@@ -210,10 +216,10 @@ signoff-first: views
 	$(SIGNOFF) run signoff/$(DESIGN_NAME).toml -j $(SIGNOFF_JOBS) --record --out $(SIGNOFF_FIRST)
 
 signoff-second: views
-	for minute in $$(seq 240); do [ -s $(SIGNOFF_FIRST)/parasitics/FF.spef ] && break; sleep 60; done
-	test -s $(SIGNOFF_FIRST)/parasitics/FF.spef || { echo "no parasitics from the first run after four hours"; exit 1; }
 	$(MAKE) eco eco-equiv eco-views
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --record -D flow=$(BUILD) -D eco=$(ECO_LAST)
+	$(if $(SIGNOFF_BESIDE),python3 scripts/wait_memory.py --free-gb $(ECO_FREE_GB) --minutes 10 --timeout-minutes 300)
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(if $(SIGNOFF_BESIDE),2,$(SIGNOFF_JOBS)) --record -D flow=$(BUILD) -D eco=$(ECO_LAST) \
+	  --out $(SIGNOFF_SECOND)
 
 # Release: both configurations against the release bars, under which no
 # item may stay open
