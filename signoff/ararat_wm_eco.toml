@@ -95,8 +95,10 @@ from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset pins, each through a two-flop synchronizer in its own domain"
 
+# The power check runs the workload at the signed-off period, and the bench
+# derives axi_clk from it.
 [power]
-workload = "test=workload"
+workload = "test=workload +period_ns=0.8333"
 
 # Netlist structure
 [[allow]]
