@@ -95,7 +95,8 @@ are runs of the testbench selected by ``+test=NAME``.
      - high
      - The constraints derive the ``axi_clk`` period as exactly twice the core
        period from one variable.
-     - ECO sign-off in func, and the ECO goal on ``period_axi_clk_ns``.
+     - ECO sign-off in func, and the ECO goal on ``period_axi_clk_ns``, which
+       passes on round 2 (run 017, every check but the constraint audit).
    * - R9
      - The map macros have no reset state. A gate simulation from random or
        all-ones contents gives ``wb_home`` = 63 for a wave that never swapped,
@@ -139,7 +140,8 @@ are runs of the testbench selected by ``+test=NAME``.
      - None in the lock, since the targets of a late change are not locked.
        Both are upper bounds that the tighter ECO constraints meet, and the ECO
        configuration carries its own clock entry and goals on its periods.
-     - ECO sign-off figures ``period_ns`` and ``period_axi_clk_ns``.
+     - ECO sign-off figures ``period_ns`` and ``period_axi_clk_ns``, whose
+       goals pass on round 2 (run 017).
    * - S1
      - Slot A swaps lane 3 with B and proceeds, and B waits for a slow ray.
        A's next query is accepted and parked, and the sequencer launches its

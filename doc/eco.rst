@@ -149,9 +149,10 @@ OpenSTA lists a path's pins from its end back to its start, so
 register, and ``eco_keep_hold`` looks at the end of each hold miss rather
 than the register that launches it. The partner group is not affected,
 since every partner register is an SLVT SDFHx4 already in the 1.15 GHz
-database (final DEF of run 017). The start of the hit-bank path was not
-tried in SLVT by round 2 or by the probe, which keeps each register's Vt.
-The script is left as it is, because round 2 must rebuild exactly.
+database (final DEF of run 017). Whether the start register of the
+hit-bank path is LVT has not been checked. The probe does not cover it
+either, since it tries other drive strengths at the same Vt. The script is
+left as it is, because round 2 must rebuild exactly.
 
 Round 2 is the 1.2 GHz database. It is 3.7 ps short on 13 paths from the
 matcher's ``partner[0]`` register into the other partner registers and one

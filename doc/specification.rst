@@ -819,12 +819,20 @@ Static IR drop
 
 The specification's limit on static drop is 3% per rail, and it covers
 the whole path from the chip's supply to a cell, since the drops of the levels
-add. The block takes half of it, 1.5% per rail from its M9 power pins to any
-cell or macro pin (9.5 mV at 0.63 V), and leaves the other 1.5% to the
-compute unit and the chip above its pins. The macros are assumed to draw
-1.5 mW per ``fakeram7_128x64`` and 3 mW per ``fakeram_256x128``, 36 mW for the
-21 macros. The logic's share comes from the power analysis with the activity of
-the sustained workload.
+add. The plan gave the block half of it, 1.5% per rail from its M9 power pins
+to any cell or macro pin (10.5 mV at 0.7 V), as an estimate. The macros are
+assumed to draw 1.5 mW per ``fakeram7_128x64`` and 3 mW per
+``fakeram_256x128``, 36 mW for the 21 macros, and the logic's share comes
+from the power analysis with the activity of the sustained workload.
+
+That analysis replaces the estimate. On the 1.15 GHz database the block draws
+138 mW at the typical corner and drops 2.24% on VDD and 2.17% on VSS from
+straps fed along their whole length (run 017). At 1.2 GHz the ECO's
+database draws 142 mW and drops 2.30% and 2.23%. The block therefore takes
+2.30% of the limit, and the compute unit and the chip above keep 0.70%. The
+share is larger than planned because the block draws about 3 W per square
+millimetre of die. The grid is frozen with the layout, so a lower share would
+need a denser M8 and M9 grid in a new layout.
 
 Timing ECO to 1.2 GHz
 =====================
@@ -853,4 +861,5 @@ Several figures above rest on estimates and are replaced as data comes in.
 * The channel widths, until the first placement.
 * The accepted rates of the bank queues, until the workload run reports.
 * Every macro timing figure, because the macro model is typical only.
-* The static IR drop, until the power analysis with the workload's activity.
+* The static IR drop, until the power analysis with the workload's activity
+  (done in run 017, see Static IR drop).

@@ -22,7 +22,10 @@ Run 013 profiles the bench's workload run and has no layout. Runs 014 and
 015 time run 011's and run 012's databases at the ECO's 833.3 ps and run ECO
 rounds on them; their setup figures are in the records, since they are at
 another period. Run 016 times the constraint audit of sign-off on run 011's
-routed database.
+routed database. Run 017 rebuilds both databases from a clean checkout on a
+replaced machine and runs sign-off on both without the audit, after its
+whole runs were killed for memory. Run 018 probes round 2 of the ECO for a
+third round.
 
 ==========================  =============  ========  ========  =======  ========  =======  ===============
 Run                         Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow  DRC      Cell area (um2)
@@ -43,4 +46,6 @@ Run                         Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow
 ``014-eco-trial``           ECO trial      see run   see run   +3.9     n/a       0        n/a
 ``015-eco-run012``          ECO round 2    see run   see run   +3.9     n/a       0        n/a
 ``016-constraint-audit``    sign-off       n/a       n/a       n/a      n/a       n/a      n/a
+``017-record-attempt``      sign-off       +5.6      0.0       +4.6     0         0        17,839
+``018-eco-probe``           ECO probe      see run   see run   n/a      n/a       n/a      n/a
 ==========================  =============  ========  ========  =======  ========  =======  ===============

@@ -12,53 +12,54 @@ same routed database.
 
 ![Floorplan view of the routed Ararat-WM, run 012: macros by group, logic shaded by unit, the reserved M7 stripes and the pins by edge](runs/ararat_wm_layout.png)
 
-The block is **not signed off yet**. The RTL is frozen, and the flow runs
-from it through routing, repair, fill, GDS and the hand-off views, the same
-result every time at four threads (CI from a clean checkout rebuilt run 012
-to the same DEF). Run 012 is the database of record at 1.15 GHz. The
-sign-off checks run on it so far (slack, electrical, drc, routing, lvs,
-macros, size and placement) pass. Run 011, which differs from it only at the SRAM pins,
-passed every other check of its whole run apart from the record check
-(no recorded run yet), and the constraint audit, which had timed out in
-that run, passes on it when given its time: 3 h 12 min on one thread
-(runs/016). The ingest goal stays open, since the write-back rate
-sets it (runs/013). Run 012's whole sign-off run with `--record` is still to
-be made, and the audit makes it a run of about four and a half hours. The
-1.2 GHz ECO has run on run 012 in two rounds, as a trial, and ends 3.7 ps
-short on 14 paths of the matcher (runs/015).
+The block is **not signed off yet**. The RTL is frozen, and `make` rebuilds
+both databases from the committed files: the 1.15 GHz database of the first
+stepping (the flow, about 20 minutes at four threads) and the 1.2 GHz database
+of the second (two scripted ECO rounds on the first's routed database). On a
+replaced machine, run 017 rebuilt both from a clean checkout with the same
+figures as runs 012 and 015. Every sign-off check that has been run on the
+1.15 GHz database passes, and the constraint audit passes on run 011, which
+has the same constraints and clock trees (runs/016). The ECO ends 3.7 ps
+short at 1.2 GHz. Neither database has a whole sign-off run with `--record`
+yet: run 017's two runs were killed for memory 78 minutes in, when we had
+started the second beside the first too early, and a whole run takes about
+four and a half hours, most of it the constraint audit. Release 1.0 is
+therefore not marked.
 
 ## Targets and results
 
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
-specification's uncertainty, and hold also at the fast corner. Sign-off
-figures of run 011 come from its whole run; run 012 differs from it only in
-the SRAM views' supply stripes and in the routing beside the stubs on unread
-SRAM pins, and its figures come from `signoff run --only` on it.
+specification's uncertainty, and hold also at the fast corner. The 1.15 GHz
+database of run 012 and the one that run 017 rebuilt have the same flow
+figures and ECO counts. Sign-off figures name the run that made them, and
+all of them come from runs of single checks or groups (`--only`), not from a
+whole run.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Core clock, 1.15 GHz | no negative slack after routing | sign-off slack passes 36 of 36 on run 012 (setup WNS +15.5 ps at SS, hold WNS +4.0 ps at FF; run 011: +16.7 and +3.1); the flow's own figures are +5.6 ps and +4.6 ps | runs/012 |
-| Core clock, 1.2 GHz after ECO | no negative slack | not met: two rounds on run 012 take setup WNS from -26.1 to -3.7 ps and TNS from -724.9 to -18.4 ps (SS, on sign-off's parasitics), hold +3.9 ps (FF); sign-off's slack check agrees (-3.7 ps, 14 of 41,654 ends); 605 cells changed (0.49%), SLVT 21.7%; both rounds equivalent to the RTL | runs/015 |
-| Cells | about 80,000 | 88,784 synthesized at `WAVE_SLOTS` = 33 (+10.7%), 123,749 after layout without fill and taps | runs/005, runs/012 |
-| SRAM macros | 21 | 21 (16 + 3 + 2) | runs/005 |
-| Ingest | at least 4,000 lanes per 1,000 cycles | 3,942.3 (open, set by the write-back rate at the workload's 16.55 lanes a job) | bench `workload`, runs/013 |
-| Decisions | at least 1,000 per 1,000 cycles | 1,000 | bench `workload` |
-| Write-back burst | at least 8,000 lanes per 1,000 cycles | 8,000 | bench `workload` |
-| Decision latency | at most 10 cycles | 9 (10 after a return) | bench `latency`, `reconv` |
-| SLVT share | at most 35% (25% at 1.15 GHz) | 21.3% of cells | runs/012 |
-| Outline | about 1.6:1 from 60% utilization, frozen at RTL freeze | 259.20 x 162.00 um core, die 43,828.6 um2 (limit 43,829), 60.1% at floorplan, 68.5% routed | runs/012 |
-| Port registers | within 5% of the period of the mean insertion | 16.8 ps (SS) from the mean | runs/012 |
-| M7 reservation | a third of the tracks | 24 stripes, no signal shape inside | runs/012 |
-| Static IR drop | at most 3% per rail | 2.24% VDD, 2.17% VSS | runs/011 |
-| Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits, a buffer at each switching port | pass | runs/012 |
-| Router DRC | none | 0 markers in the router and in sign-off's routing check | runs/012 |
-| Kit DRC | no class beyond a stock block's | passes on the sampled windows (M4.S.2 at the SRAM pins cleared) | runs/012 |
-| LVS | clean | passes | runs/012 |
-| Constraint audit (sdc, exceptions, constrained, clocks) | pass | passes on the routed database of run 011 (3 h 32 min) | runs/016 |
-| Equivalence | final netlist equal to the RTL | passes (sign-off and own check) | runs/011, CI on run 012 |
-| Gate simulation | every run on both netlists | passes (24 of 24) | runs/011 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | CI |
-| Coverage | 90% of lines and branches | passes | runs/011, CI |
+| Target | Specification | 1.15 GHz database | 1.2 GHz database (ECO round 2) | Runs |
+|---|---|---|---|---|
+| Core clock | no negative slack after routing | slack passes 36 of 36 (setup +15.5 ps at SS, hold +4.0 ps at FF); the flow's own figures +5.6 and +4.6 ps | not met: setup -3.7 ps on 14 of 41,654 ends, TNS -18.4 ps, hold +4.0 ps at FF | runs/012, 015, 017 |
+| ECO size | at most 3 rounds, 5% of cells touched | n/a | 2 rounds, 605 of 123,749 cells (0.49%) | runs/015, 017 |
+| Cells | about 80,000 | 88,784 synthesized at `WAVE_SLOTS` = 33 (+10.7%), 123,749 after layout without fill and taps | the same count, 605 resized or moved | runs/005, 012 |
+| SRAM macros | 21 | 21 (16 + 3 + 2) | the same, in place | runs/005, 017 |
+| Ingest | at least 4,000 lanes per 1,000 cycles | 3,942.3 (open, set by the write-back rate at the workload's 16.55 lanes a job) | the same RTL | bench `workload`, runs/013 |
+| Decisions | at least 1,000 per 1,000 cycles | 1,000 | the same RTL | bench `workload` |
+| Write-back burst | at least 8,000 lanes per 1,000 cycles | 8,000 | the same RTL | bench `workload` |
+| Decision latency | at most 10 cycles | 9 (10 after a return) | the same RTL | bench `latency`, `reconv` |
+| SLVT share | at most 35% (25% at 1.15 GHz) | 21.3% of cells | 21.7% | runs/012, 015, 017 |
+| Outline | about 1.6:1 from 60% utilization, frozen at RTL freeze | 259.20 x 162.00 um core, die 43,828.6 um2 (limit 43,829), 60.1% at floorplan, 68.5% routed | frozen | runs/012 |
+| Port registers | within 5% of the period of the mean insertion | 16.8 ps (SS) from the mean | the same clock tree | runs/012, 017 |
+| M7 reservation | a third of the tracks | 24 stripes, no signal shape inside | frozen | runs/012, 017 |
+| Static IR drop | at most 3% per rail | 2.24% VDD, 2.17% VSS at 138 mW (TT) | 2.30% VDD, 2.23% VSS at 142 mW (TT, workload at 833.3 ps) | runs/011, 017 |
+| Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits, a buffer at each switching port | pass | pass | runs/012, 015, 017 |
+| Router DRC | none | 0 markers in the router and in sign-off's routing check | 0 router markers | runs/012, 015 |
+| Kit DRC | no class beyond a stock block's | passes on the sampled windows | passes on the sampled windows | runs/012, 017 |
+| LVS | clean | passes | passes | runs/012, 017 |
+| Constraint audit (sdc, exceptions, constrained, clocks) | pass | passes on run 011's routed database (3 h 32 min) | sdc, constrained and exceptions pass in an early run on round 2's DEF; the whole run's audit is not run | runs/016 |
+| Equivalence | final netlist equal to the RTL | passes (sign-off and own check) | passes (sign-off and own check for both rounds) | runs/011, 017 |
+| Frozen items | ports, pins, outline, logic, clock tree, macros | n/a | pass (sign-off and the own macro check) | runs/015, 017 |
+| Gate simulation | every run on both netlists | passes (24 of 24) | passes (24 of 24) | runs/011, 017 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | the same RTL | CI, runs/017 |
+| Coverage | 90% of lines and branches | passes | the same RTL | runs/011, 017, CI |
 
 The bench figures come from `signoff run signoff/ararat_wm.toml --only
 lock,design,bench` on commit 8d7043f and are unchanged in CI since. The
@@ -67,6 +68,20 @@ average and every job costs four write-back beats, so the write-back caps
 the block at 4,137 lanes per 1,000 cycles and would have to be busy in
 96.7% of cycles for 4,000; it was busy in 95.3%. `trv_ready` never fell in
 the workload run (runs/013, `make ingest-profile`).
+
+The 1.2 GHz database is released as the best of its rounds, round 2, and is
+not signed off. Two rounds and a probe for a third (runs/015, runs/018)
+found no change that the frozen design allows and that gains on the
+matcher's partner paths.
+
+| Round | Setup WNS (SS) | Setup TNS | Hold WNS (FF / SS) | Cells changed | Touched in all | SLVT |
+|---|---|---|---|---|---|---|
+| 0, the 1.15 GHz database at 833.3 ps | -26.1 ps | -724.9 ps | +3.9 / +11.7 ps | 0 | 0 | 21.3% |
+| 1 | -5.7 ps | -56.5 ps | +3.9 / +11.7 ps | 433 | 433 (0.35%) | 21.6% |
+| 2 | -3.7 ps | -18.4 ps | +3.9 / +9.9 ps | 155 | 605 (0.49%) | 21.7% |
+
+These are read on the sign-off command's parasitics of each round (runs/015,
+rebuilt with the same counts in run 017).
 
 ## Layout of the repository
 
@@ -101,9 +116,16 @@ flush through all 16 chains, and the four-state check of the control outputs
 after reset on the RTL and on the final netlist. `make views` builds the
 whole back end (clock trees, routing, repair, fill, GDS, LEF, Liberty per
 corner, netlist, SPEF, SDC) and `make check_backend` holds it to the clock,
-Vt and M7 checks. `make signoff` does all of that and then runs the whole
-sign-off with `--record`, which writes `runs/signoff.csv`; commit that file
-after a whole run. `build/` may be a link to a folder outside the checkout.
+Vt and M7 checks. `make signoff` does all of that, builds the ECO rounds,
+their equivalence and views beside it, and runs the whole sign-off of both
+configurations with `--record`, which writes `runs/signoff.csv`; commit that
+file after a whole run. Each whole run takes about four and a half hours,
+most of it the constraint audit, and holds 8 to 10 GB and up to 4 GB a job,
+so on a 47 GB machine the ECO's run starts only when the first has left its
+heavy phase (`scripts/wait_memory.py`). Together they take about six and a
+half hours, which has not been measured; `make signoff-first` and `make
+signoff-second` run each alone. `build/` may be a link to a folder outside
+the checkout.
 
 The 1.2 GHz timing ECO works on the routed database that `make views`
 leaves in `build/flow/final`. `make eco-round0` times it at 833.3 ps with
@@ -134,25 +156,34 @@ reason from a report, a review or a failing test, recorded in `runs/`.
 
 ## Open items
 
-- The whole sign-off run of the 1.15 GHz database with `--record`. The
-  constraint audit (sdc, exceptions, constrained, clocks) walks each of
-  1,145 ports twice on one thread and took 3 h 12 min on run 011's routed
-  database (runs/016), so `patience = 6` gives it six hours. With the flow
-  in front, `make signoff` from a clean checkout needs about four and a half
-  hours of a quiet machine. Until it has run, `signoff/pending` lists the
-  record check.
+- The whole sign-off runs with `--record` of both databases, and the record
+  check with them. Run 017 was killed for memory before either finished
+  (runs/017). Until they run, `runs/signoff.csv` has no row.
 - The ingest figure of the sustained workload (3,942.3 against 4,000), set
   by the write-back rate at the workload's job size (runs/013). It stays in
-  `signoff/pending`.
-- The 1.2 GHz ECO. Two rounds on run 012 leave -3.7 ps on 13 paths from
-  the matcher's `partner[0]` register into the other partner registers,
-  through 26 levels of SLVT logic, and one from a hit-bank record into a
-  back-off register. The repair finds no size or buffer that gains, and
-  what would close them (a shorter partner selection, or a later clock at
-  those registers) is frozen. The rounds are a trial until the start has
-  its whole sign-off run, and neither round has had one. `make eco-views`
-  writes the ECO database's views, which are not checked further yet. The
-  integration notes for both steppings and release 1.0 are not done.
+  `signoff/pending` for both configurations.
+- The 1.2 GHz ECO leaves -3.7 ps on 13 paths from the matcher's `partner[0]`
+  register into the other partner registers, through 26 levels of SLVT
+  logic, and on one from a hit-bank record into a back-off register. The
+  repair and the probe for a third round find no size, buffer, move or wider
+  wire that gains, and what would close them (a shorter partner selection,
+  or a later clock at those registers) is frozen. It stays in
+  `signoff/pending`. Round 1 had no sign-off run of its own beyond slack,
+  frozen and electrical (runs/015).
+- The sdc check holds the ECO's SDC periods to the design's 1.15 GHz
+  targets (0.8695 and 1.739 ns), not to the ECO configuration's clock
+  entries (runs/017, early run on round 2). The goals on `period_ns` and
+  `period_axi_clk_ns`, at most 0.8333 and 1.6666 ns, stand in and pass.
+  The item passes, so it cannot be listed in `signoff/pending`.
+- Round 2's register swap takes the end register of each path twice and
+  never its start, since OpenSTA lists a path from its end (`doc/eco.rst`).
+  The partner registers are SLVT already, so the partner paths lose nothing
+  by it; the hit-bank path's start register was not checked.
+- The block's own static drop (2.24%, and 2.30% at 1.2 GHz) is larger than
+  the 1.5% that the plan gave it, so the compute unit keeps 0.70% of the 3%
+  limit
+  (doc/integration.rst, Power). It assumes straps fed along their whole
+  length.
 - Mutants 23 and 24 touch write-back queue position 7, which the job-room
   rule never fills, and mutant 11 only delays a map update, for which the
   specification gives no cycle count. The bench's earlier partner-tie cases
