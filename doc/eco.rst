@@ -116,11 +116,15 @@ as round 1 does, with a margin of 8 ps for the cost of new wires, which was
 what it could gain (runs/015).
 
 After round 2 the repair finds nothing more, so ``eco/probe.tcl`` (``make
-eco-probe``) tries on the last round, in memory, the three kinds of change
-that the frozen design still allows and the rounds have not made: other drive
-strengths of the registers at the ends of the short paths, cell moves of 2 to
-10 um along them, and a wide-wire rule on their long nets. On run 012's round
-2 none of them gains (runs/018), so there is no round 3.
+eco-probe``) tries on the last round, in memory, the kinds of change that
+the frozen design still allows and the rounds have not made: other drive
+strengths of the registers at both ends of the short paths, other sizes of
+the logic cells on them judged on sign-off's parasitics (the repair judged
+them on global routing's), cell moves of 2 to 10 um along them, and a
+wide-wire rule on their long nets. It also lists both registers of every
+short path with their masters. On round 2 none of them gains on the worst
+path (runs/018; the register and size steps were added later and ran on
+run 017's round 2), so there is no round 3.
 
 Results
 =======
@@ -133,7 +137,7 @@ parasitics of each round, at the slow corner unless named.
 Figure                          Round 0       Round 1       Round 2       Probe
 ==============================  ============  ============  ============  ============
 Setup WNS                       -26.1 ps      -5.7 ps       -3.7 ps       no gain
-Setup TNS                       -724.9 ps     -56.5 ps      -18.4 ps      no gain
+Setup TNS                       -724.9 ps     -56.5 ps      -18.4 ps      -12.4 ps [1]_
 Ends short                      about 100     18            14            14
 Hold WNS, fast / slow           +3.9 / +11.7  +3.9 / +11.7  +3.9 / +9.9   n/a
 Cells changed in the round      0             433           155           0
@@ -143,16 +147,18 @@ Router markers                  0             0             0             n/a
 Run                             runs/015      runs/015      runs/015      runs/018
 ==============================  ============  ============  ============  ============
 
+.. [1] Ten logic sizes on the paths would give it; none moves the worst
+   end, so no round was made of them (runs/018).
+
 One weakness of round 2's register swap is known from reading the script.
 OpenSTA lists a path's pins from its end back to its start, so
 ``eco_swap_registers`` takes the end register twice and never the start
 register, and ``eco_keep_hold`` looks at the end of each hold miss rather
-than the register that launches it. The partner group is not affected,
-since every partner register is an SLVT SDFHx4 already in the 1.15 GHz
-database (final DEF of run 017). Whether the start register of the
-hit-bank path is LVT has not been checked. The probe does not cover it
-either, since it tries other drive strengths at the same Vt. The script is
-left as it is, because round 2 must rebuild exactly.
+than the register that launches it. It costs round 2 nothing: the probe's
+list of the short paths (runs/018) shows every launching register, the
+partner registers and the hit-bank record register alike, as SLVT
+already. The script is left as it is, because round 2 must rebuild
+exactly.
 
 Round 2 is the 1.2 GHz database. It is 3.7 ps short on 13 paths from the
 matcher's ``partner[0]`` register into the other partner registers and one

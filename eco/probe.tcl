@@ -2,23 +2,34 @@
 #
 # After round 2 the repair finds no size, buffer or Vt swap that gains, so
 # a third round would need a kind of change that the first two did not
-# make. The frozen design leaves three: the registers' drive strength,
+# make. The frozen design leaves the registers' drive strength, the logic
+# cells' sizes judged on sign-off's parasitics rather than the repair's,
 # cell moves and wider wires. This script tries each on the paths that
 # still miss, in memory, and reports what it would gain. It changes no
 # database of the rounds: the only layout that it writes is the copy with
 # the wider wires, in its own folder.
 #
-#   1. Registers. Each register that starts or ends a path under the margin
+#   1. Registers. The registers at both ends of every short path are
+#      listed with their masters. Each register that starts or ends a path
+#      under the margin
 #      is tried at every drive strength of its Vt (SDFHx1 to SDFHx4), timed
 #      on the sign-off parasitics, which a register of the same footprint
 #      family leaves valid. A size is kept only where the slow corner's
 #      worst and total setup improve and hold stays met at both corners.
-#   2. Moves. Each cell on those paths (registers and kept cells aside) is
+#   2. Logic sizes. The repair of rounds 1 and 2 sized cells on parasitics
+#      from global routing, which read these paths 7 to 10 ps worse than
+#      sign-off. Each logic cell on the paths under the margin is tried at
+#      every other drive strength of its family and Vt that the layout may
+#      use, on the sign-off parasitics, and a size is kept for the rest of
+#      the pass where the slow corner's worst, or its total at an equal
+#      worst, improves and hold stays at the start's at the fast corner.
+#      Three passes at most; every cell is back at its own size after it.
+#   3. Moves. Each cell on those paths (registers and kept cells aside) is
 #      tried 2, 5 and 10 um away in each direction, with the parasitics
 #      estimated from placement, since moved cells void the sign-off ones.
 #      A move counts only where the worst of those ends improves by 0.1 ps
 #      and the design's worst and total setup get no worse.
-#   3. Wider wires. The nets on those paths whose sink lies over 10 um from
+#   4. Wider wires. The nets on those paths whose sink lies over 10 um from
 #      the driver get a non-default rule of twice the width and spacing on
 #      M2 to M7, and are routed again. The probe then reads the rule's
 #      wires back from the DEF and times both layouts on our own
@@ -74,13 +85,37 @@ note [format "start: %d ends under %.1f ps, setup WNS %.1f ps, TNS %.1f ps on th
   [llength $ends] $margin $wns $tns]
 
 # 1. Registers
-# A path's pins run from its end to its start.
+# A path's pins run from its end back to its start, and with a propagated
+# clock the start is the clock port and the tree's buffers: the launching
+# register is the first register met from that side.
+proc path_registers {pins} {
+  set found {}
+  foreach pin [lreverse $pins] {
+    set db_inst [db_inst_of $pin]
+    if {$db_inst ne "" && [regexp {^(SDF|DFF)} [[$db_inst getMaster] getName]]} {
+      lappend found $db_inst
+      break
+    }
+  }
+  set capture [db_inst_of [lindex $pins 0]]
+  if {$capture ne "" && [lsearch -exact $found $capture] < 0} {
+    lappend found $capture
+  }
+  return $found
+}
+# The registers at both ends of each short path, with their masters, so
+# that their Vt can be read (a path from or to a port shows one)
+foreach end [ends_under 0.0] {
+  set names {}
+  foreach db_inst [path_registers [[$end path] pins]] {
+    lappend names "[$db_inst getName] ([[$db_inst getMaster] getName])"
+  }
+  note [format "  short: %.1f ps, %s" [get_property [$end pin] slack_max] [join $names " to "]]
+}
 set registers {}
 foreach end $ends {
-  set pins [[$end path] pins]
-  foreach pin [list [lindex $pins 0] [lindex $pins end]] {
-    set db_inst [db_inst_of $pin]
-    if {$db_inst ne "" && [string match SDFH* [[$db_inst getMaster] getName]]} {
+  foreach db_inst [path_registers [[$end path] pins]] {
+    if {[string match SDFH* [[$db_inst getMaster] getName]]} {
       dict set registers [$db_inst getName] $db_inst
     }
   }
@@ -119,7 +154,82 @@ dict for {name db_inst} $registers {
 }
 note [format "registers: %d tried, %d would gain" [dict size $registers] $resized]
 
-# 2. Moves
+# 2. Logic sizes
+proc layout_may_use {name} {
+  foreach pattern $::layout_dont_use {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+proc size_score {} {
+  list {*}[setup_now] [sta::worst_slack -min -corner fast]
+}
+set start_hold [sta::worst_slack -min -corner fast]
+set originals {}
+set tried 0
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set logic {}
+  foreach end [ends_under $margin] {
+    foreach pin [[$end path] pins] {
+      set db_inst [db_inst_of $pin]
+      if {$db_inst eq "" || [sta::pin_direction $pin] ne "output" || [$db_inst isDoNotTouch]} {
+        continue
+      }
+      set master [[$db_inst getMaster] getName]
+      if {[regexp {^(SDF|DFF|ICG|DHL|DLL|fakeram)} $master]} {
+        continue
+      }
+      dict set logic [$db_inst getName] $master
+    }
+  }
+  set kept 0
+  dict for {name master} $logic {
+    if {![regexp {^([A-Za-z0-9]+?)x[0-9p]+f?_ASAP7_75t_([A-Z]+)$} $master -> family vt]} {
+      continue
+    }
+    set inst [sta::find_instance $name]
+    set best $master
+    set best_score [size_score]
+    foreach cell [get_lib_cells -quiet */${family}x*_ASAP7_75t_$vt] {
+      set trial [get_name $cell]
+      if {$trial eq $master || ![regexp "^${family}x\[0-9p\]+f?_" $trial] || ![layout_may_use $trial]} {
+        continue
+      }
+      incr tried
+      replace_cell $inst $cell
+      lassign [size_score] w t h
+      lassign $best_score bw bt
+      if {$h >= $start_hold - 0.05 && ($w > $bw + 0.05 || ($w >= $bw - 0.05 && $t > $bt + 0.1))} {
+        set best $trial
+        set best_score [list $w $t $h]
+      }
+      replace_cell $inst [lindex [get_lib_cells */$master] 0]
+    }
+    if {$best ne $master} {
+      replace_cell $inst [lindex [get_lib_cells */$best] 0]
+      if {![dict exists $originals $name]} {
+        dict set originals $name $master
+      }
+      incr kept
+    }
+  }
+  lassign [setup_now] w t
+  note [format "sizes: pass %d, %d cells on the paths, %d sizes kept; setup WNS %.1f ps, TNS %.1f ps" \
+    $pass [dict size $logic] $kept $w $t]
+  if {$kept == 0} {
+    break
+  }
+}
+dict for {name master} $originals {
+  replace_cell [sta::find_instance $name] [lindex [get_lib_cells */$master] 0]
+}
+lassign [setup_now] w t
+note [format "sizes: %d sizes tried, %d cells would change; back at the start setup WNS %.1f ps, TNS %.1f ps" \
+  $tried [dict size $originals] $w $t]
+
+# 3. Moves
 set cells {}
 foreach end $ends {
   foreach pin [[$end path] pins] {
@@ -167,7 +277,7 @@ estimate_parasitics -placement
 note [format "moves: %d places tried, %d gain; back at the start the ends' worst is %.1f ps" \
   $tries $gains [worst_of $end_pins]]
 
-# 3. Wider wires
+# 4. Wider wires
 # Both layouts are timed on our own extraction, the start first.
 proc own_extraction {out name} {
   extract_parasitics -ext_model_file $::extraction_rules

@@ -165,8 +165,9 @@ reason from a report, a review or a failing test, recorded in `runs/`.
 - The 1.2 GHz ECO leaves -3.7 ps on 13 paths from the matcher's `partner[0]`
   register into the other partner registers, through 26 levels of SLVT
   logic, and on one from a hit-bank record into a back-off register. The
-  repair and the probe for a third round find no size, buffer, move or wider
-  wire that gains, and what would close them (a shorter partner selection,
+  repair and the probe for a third round find no size (registers and logic,
+  on sign-off's parasitics), buffer, move or wider wire that gains on the
+  worst path, and what would close them (a shorter partner selection,
   or a later clock at those registers) is frozen. It stays in
   `signoff/pending`. Round 1 had no sign-off run of its own beyond slack,
   frozen and electrical (runs/015).
@@ -177,8 +178,9 @@ reason from a report, a review or a failing test, recorded in `runs/`.
   The item passes, so it cannot be listed in `signoff/pending`.
 - Round 2's register swap takes the end register of each path twice and
   never its start, since OpenSTA lists a path from its end (`doc/eco.rst`).
-  The partner registers are SLVT already, so the partner paths lose nothing
-  by it; the hit-bank path's start register was not checked.
+  It costs nothing: the probe lists the registers at both ends of every
+  short path, and all are SLVT already, the hit-bank path's start register
+  too (runs/018, on run 017's round 2).
 - The block's own static drop (2.24%, and 2.30% at 1.2 GHz) is larger than
   the 1.5% that the plan gave it, so the compute unit keeps 0.70% of the 3%
   limit
