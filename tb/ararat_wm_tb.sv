@@ -996,6 +996,17 @@ module ararat_wm_tb;
     end
   endtask
 
+  // Swaps made in a stall show only in SWAPS
+  task automatic wait_swaps(input int count, input int limit, output bit reached);
+    logic [31:0] swaps = '0;
+    longint start = cycle;
+    reached = 0;
+    while (!reached && cycle - start <= limit) begin
+      read_reg(REG_SWAPS, swaps);
+      reached = swaps >= 32'(count);
+    end
+  endtask
+
   function automatic bit quiet();
     if (arrival_q.size() != 0 || arrival_shown || pool.size() != 0 || beat_q.size() != 0 || beat_shown)
       return 0;
@@ -1567,6 +1578,150 @@ module ararat_wm_tb;
     $display("INFO S2: %0d lanes of slot %0d kept a foreign home across a new wave", moved, a);
   endtask
 
+  // The origin of a finished swap swaps again, in a stall, while the write-back queue has been idle
+  // since its partner's release. It then proceeds before its new partner's foreign lanes return,
+  // and those results must still be steered to the partner.
+  task automatic swap_after_release(input int origin, input int partner, input int lender);
+    logic [31:0] pc = program_pc(21, 0);
+    logic [31:0] next_pc = program_pc(21, 1);
+    logic [31:0] swaps_before;
+    bit swapped;
+    int issued;
+    origin = origin % slots;
+    partner = partner % slots;
+    lender = lender % slots;
+    hold_rays = 1;
+    set_config(1, 1, 63, 65535);
+
+    // First swap: the origin takes the partner's ready lanes 0 to 15 and proceeds.
+    send_arrival(KIND_NEW, partner, pc, 32'hffff_ffff);
+    wait_applied(partner);
+    send_arrival(KIND_NEW, origin, pc, 32'hffff_ffff);
+    wait_applied(origin);
+    issued = issue_count[origin];
+    release_rays(partner, lane_range(0, 15), cycle + 1);
+    wait_cycles(12);
+    release_rays(origin, lane_range(16, 31), cycle + 1);
+    wait_issues(origin, issued + 1, 200);
+    wait_bursts(origin, issued + 1);
+    if (!issue_log[$].swap || issue_log[$].partner != partner)
+      fail($sformatf("release reuse: wave %0d issued swap %0d with %0d, expected a swap with %0d",
+                     origin, issue_log[$].swap, issue_log[$].partner, partner));
+
+    // The origin's next query parks behind its displaced lanes, and the lender waits at the next pc.
+    send_arrival(KIND_FURTHER, origin, next_pc, 32'hffff_ffff);
+    send_arrival(KIND_NEW, lender, next_pc, lane_range(0, 30));
+    wait_applied(lender);
+    wait_cycles(20);
+
+    // The partner's job releases the origin's lanes, and the parked query goes in.
+    release_rays(partner, 32'hffff_ffff, cycle + 1);
+    release_rays(origin, lane_range(0, 15), cycle + 1);
+    wait_applied(origin, 300);
+    wait_cycles(20);
+
+    // The lender gets lanes 0 to 7 ready. A commit on lane 31, which is outside the lender's group,
+    // then brings the origin back while the lender's back-off is still short, so the lender is a
+    // candidate and the origin swaps in a stall.
+    read_reg(REG_SWAPS, swaps_before);
+    release_rays(lender, lane_range(0, 7), cycle + 1);
+    wait_cycles(14);
+    release_rays(origin, 32'h8000_0000, cycle + 1);
+    wait_swaps(swaps_before + 1, 200, swapped);
+    if (!swapped)
+      fail("release reuse: the origin's next group did not swap with the lender");
+    if (issue_count[origin] != issued + 1)
+      fail("release reuse: the origin proceeded before its own lanes returned");
+
+    // The origin proceeds with the borrowed lanes, then its threads in the lender return.
+    issued = issue_count[origin];
+    release_rays(origin, lane_range(8, 30), cycle + 1);
+    wait_issues(origin, issued + 1, 200);
+    if (issue_log[$].mask != 32'hffff_ffff)
+      fail($sformatf("release reuse: wave %0d proceeded with %h, expected every lane", origin, issue_log[$].mask));
+    wait_cycles(20);
+    release_rays(origin, lane_range(0, 7), cycle + 1);
+    wait_cycles(20);
+    release_rays(lender, 32'hffff_ffff, cycle + 1);
+    finish_split_waves(600);
+  endtask
+
+  // Swap lanes in the order that keeps both map engines busy
+  function automatic logic [31:0] swap_lanes(int gain);
+    int order[$];
+    logic [31:0] mask = '0;
+    for (int p = 0; p < 8; p++)
+      order.push_back(p);
+    for (int p = 16; p < 24; p++)
+      order.push_back(p);
+    for (int p = 8; p < 16; p++)
+      order.push_back(p);
+    for (int p = 24; p < 31; p++)
+      order.push_back(p);
+    for (int k = 0; k < gain; k++)
+      mask[order[k]] = 1'b1;
+    return mask;
+  endfunction
+
+  // Each candidate is the only slot at its picked slot's pc and offers exactly MIN_GAIN lanes, so
+  // every pair must swap. Both keep lane 31 traversing, so the swap comes in a stall and only SWAPS
+  // shows it, and a core reset clears the slots for the next round. Pairs start one map update
+  // apart, because a swap that finds the update queue full is dropped. The picked slot arrives
+  // while its candidate's back-off is younger than 16 cycles, so that the candidate is not away on
+  // a fallback pick.
+  task automatic gain_round(input int gain, input int first, input int pairs, input int offset);
+    logic [31:0] exchange = swap_lanes(gain);
+    logic [31:0] lanes = exchange | 32'h8000_0000;
+    logic [31:0] swaps;
+    int spacing = gain <= 16 ? 9 : 14;
+    int lead = 6;
+    int settle = (gain + 3) / 4 + 10;
+    bit swapped;
+    int candidate[$];
+    int picked[$];
+    for (int i = 0; i < pairs; i++) begin
+      candidate.push_back(first + i);
+      picked.push_back((first + offset + i) % slots);
+    end
+    for (int step = 0; step <= (pairs - 1) * spacing + lead + settle; step++) begin
+      if (step % spacing == 0 && step / spacing < pairs)
+        send_arrival(KIND_NEW, candidate[step / spacing], program_pc(22, step / spacing), lanes);
+      if (step >= lead && (step - lead) % spacing == 0 && (step - lead) / spacing < pairs) begin
+        wait_applied(candidate[(step - lead) / spacing]);
+        release_rays(candidate[(step - lead) / spacing], exchange, cycle + 1);
+      end
+      if (step >= lead + settle && (step - lead - settle) % spacing == 0)
+        send_arrival(KIND_NEW, picked[(step - lead - settle) / spacing], program_pc(22, (step - lead - settle) / spacing),
+                     lanes);
+      wait_cycles(1);
+    end
+    wait_swaps(pairs, 600, swapped);
+    if (!swapped) begin
+      read_reg(REG_SWAPS, swaps);
+      fail($sformatf("MIN_GAIN %0d: %0d of %0d candidates from slot %0d offering exactly %0d lanes swapped",
+                     gain, swaps, pairs, first, gain));
+    end
+    core_reset_pulse(2);
+  endtask
+
+  // Every slot as the sole candidate at every MIN_GAIN from 1 to 31. A gain of 32 needs a candidate
+  // whose whole group is ready, and such a slot proceeds as soon as it is picked.
+  task automatic gain_sweep();
+    int half = slots / 2;
+    longint start = cycle;
+    hold_rays = 1;
+    set_config(1, 1, 63, 65535);
+    core_reset_pulse(2);
+    for (int gain = 1; gain < LANES; gain++) begin
+      model.cfg_writing = 1;
+      write_reg(REG_MIN_GAIN, gain);
+      model.set_config(1, gain, 63, 65535);
+      for (int first = 0; first < slots; first += half)
+        gain_round(gain, first, first + half <= slots ? half : slots - first, half);
+    end
+    $display("INFO gain sweep: MIN_GAIN 1 to %0d in %0d cycles", LANES - 1, cycle - start);
+  endtask
+
   task automatic run_swap();
     int index = 0;
     hold_rays = 1;
@@ -1599,8 +1754,10 @@ module ararat_wm_tb;
     tied_partners(9, 8, 12, 16);
     swap_every_slot();
     new_wave_keeps_map();
+    swap_after_release(19, 20, 21);
     wait_quiet(1000);
     check_counters("swap");
+    gain_sweep();
   endtask
 
   task automatic run_hazards();
