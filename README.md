@@ -186,10 +186,16 @@ reason from a report, a review or a failing test, recorded in `runs/`.
   limit
   (doc/integration.rst, Power). It assumes straps fed along their whole
   length.
-- Mutants 23 and 24 touch write-back queue position 7, which the job-room
-  rule never fills, and mutant 11 only delays a map update, for which the
-  specification gives no cycle count. The bench's earlier partner-tie cases
-  never formed a real tie. A true tie is now tested in `swap`.
+- Five mutants of the sign-off draw cannot be seen at the ports, so the
+  bench has no test for them. Mutants 23 and 24 touch write-back queue
+  position 7, which the job-room rule never fills, because a proceed needs
+  two free entries and proceeds come at most every other cycle. Mutant 11
+  only delays a map update, for which the specification gives no cycle
+  count (*Ararat-WM specification*, Lane-to-home map). Mutants 97 and 103
+  open a slot's clock gate in extra cycles, in which every flop of the slot
+  loads the value it already holds (*Ararat-WM specification*, Modes, scan
+  and clock gating). The bench's earlier partner-tie cases never formed a
+  real tie. A true tie is now tested in `swap`.
 - The bench's traversal model shuffles its results with the simulator's own
   random generator, so the workload figure depends on the simulator seed as
   well as on `+seed` (3,942.3 with sign-off's `+verilator+seed+1`, 3,893.9
