@@ -189,7 +189,11 @@ reason from a report, a review or a failing test, recorded in `runs/`.
 - Five mutants of the sign-off draw cannot be seen at the ports, so the
   bench has no test for them. Mutants 23 and 24 touch write-back queue
   position 7, which the job-room rule never fills, because a proceed needs
-  two free entries and proceeds come at most every other cycle. Mutant 11
+  two free entries and proceeds come at most every other cycle. Mutant 24's
+  place is taken from that analysis. Planted at position 4 or 6 instead, it
+  would drop a job's own swap from `wb_home`, and no bench run catches it
+  there, because no swap with a proceed enters the queue behind four or six
+  jobs. Mutant 11
   only delays a map update, for which the specification gives no cycle
   count (*Ararat-WM specification*, Lane-to-home map). Mutants 97 and 103
   open a slot's clock gate in extra cycles, in which every flop of the slot
