@@ -189,17 +189,25 @@ reason from a report, a review or a failing test, recorded in `runs/`.
 - Five mutants of the sign-off draw cannot be seen at the ports, so the
   bench has no test for them. Mutants 23 and 24 touch write-back queue
   position 7, which the job-room rule never fills, because a proceed needs
-  two free entries and proceeds come at most every other cycle. Mutant 24's
-  place is taken from that analysis. Planted at position 4 or 6 instead, it
-  would drop a job's own swap from `wb_home`, and no bench run catches it
-  there, because no swap with a proceed enters the queue behind four or six
-  jobs. Mutant 11
+  two free entries and proceeds come at most every other cycle. Both sit in
+  the logic of position 7 in sign-off's mutated netlist of run 019 (the
+  eighth copy of the map-wait sum, loaded under `!(7 < kept)`). Mutant 11
   only delays a map update, for which the specification gives no cycle
   count (*Ararat-WM specification*, Lane-to-home map). Mutants 97 and 103
   open a slot's clock gate in extra cycles, in which every flop of the slot
   loads the value it already holds (*Ararat-WM specification*, Modes, scan
-  and clock gating). The bench's earlier partner-tie cases never formed a
-  real tie. A true tie is now tested in `swap`.
+  and clock gating).
+- Two weaknesses of the bench were found by planting the same faults by
+  hand at other places. Mutant 24's fault at queue position 4 or 6 would
+  drop a job's own swap from `wb_home`, and no bench run catches it there,
+  because no swap with a proceed enters the queue behind four or six jobs.
+  Mutant 106 at level 32 of the matcher's thermometer survives too
+  (planted at slot 12), and 104 at level 32 is expected to (not planted),
+  because a gain of 32 needs a candidate whose whole group is ready, and
+  such a slot proceeds as soon as it is picked. The
+  `swap` test's gain sweep catches them at every level from 1 to 31.
+- The bench's earlier partner-tie cases never formed a real tie. A true tie
+  is now tested in `swap`.
 - The bench's traversal model shuffles its results with the simulator's own
   random generator, so the workload figure depends on the simulator seed as
   well as on `+seed` (3,942.3 with sign-off's `+verilator+seed+1`, 3,893.9
