@@ -105,7 +105,7 @@ are runs of the testbench selected by ``+test=NAME``.
      - One valid flop per map word, cleared by the core reset. A word that is
        not valid reads as its own slot. (The plan's reset of the map by a new
        wave was withdrawn, see S2.)
-     - Sign-off gate simulation from random and all-ones starts, and
+     - Sign-off gate simulation from random and all-ones starts (run 019), and
        ``core_reset`` (core reset in mid-traffic, then a wave without swaps).
    * - R10
      - The hit banks and their channels do not fit the east third. Two columns

@@ -25,7 +25,9 @@ another period. Run 016 times the constraint audit of sign-off on run 011's
 routed database. Run 017 rebuilds both databases from a clean checkout on a
 replaced machine and runs sign-off on both without the audit, after its
 whole runs were killed for memory. Run 018 probes round 2 of the ECO for a
-third round.
+third round. Run 019 is the whole sign-off run with ``--record`` of the
+1.15 GHz database (the database of run 017), whose verdict leaves only the
+ingest goal open; its WNS and hold are the sign-off command's own.
 
 ==========================  =============  ========  ========  =======  ========  =======  ===============
 Run                         Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow  DRC      Cell area (um2)
@@ -48,4 +50,5 @@ Run                         Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow
 ``016-constraint-audit``    sign-off       n/a       n/a       n/a      n/a       n/a      n/a
 ``017-record-attempt``      sign-off       +5.6      0.0       +4.6     0         0        17,839
 ``018-eco-probe``           ECO probe      see run   see run   n/a      n/a       n/a      n/a
+``019-record-first``        sign-off       +15.5     0.0       +4.0     0         0        17,839
 ==========================  =============  ========  ========  =======  ========  =======  ===============

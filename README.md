@@ -12,57 +12,57 @@ same routed database.
 
 ![Floorplan view of the routed Ararat-WM, run 012: macros by group, logic shaded by unit, the reserved M7 stripes and the pins by edge](runs/ararat_wm_layout.png)
 
-The block is **not signed off yet**. The RTL is frozen, and `make` rebuilds
-both databases from the committed files: the 1.15 GHz database of the first
-stepping (the flow, about 20 minutes at four threads) and the 1.2 GHz database
-of the second (two scripted ECO rounds on the first's routed database). On a
-replaced machine, run 017 rebuilt both from a clean checkout with the same
-figures as runs 012 and 015. Every sign-off check that has been run on the
-1.15 GHz database passes, and the constraint audit passes on run 011, which
-has the same constraints and clock trees (runs/016). The ECO ends 3.7 ps
-short at 1.2 GHz. Neither database has a whole sign-off run with `--record`
-yet: run 017's two runs were killed for memory 78 minutes in, when we had
-started the second beside the first too early, and a whole run takes about
-four and a half hours, most of it the constraint audit. Release 1.0 is
-therefore not marked.
+The 1.15 GHz database is closed as far as the specification allows: its
+whole sign-off run with `--record` (run 019, commit 867880a) gives SIGNOFF
+OPEN with 27 checks passed and only the ingest goal open, which three
+attempts have not reached (runs/013). It is therefore **not signed off**
+(only SIGNOFF PASS is). The RTL is frozen, and `make` rebuilds both
+databases from the committed files: the 1.15 GHz database of the first
+stepping (the flow, about 20 minutes at four threads) and the 1.2 GHz
+database of the second (two scripted ECO rounds on the first's routed
+database). The ECO ends 3.7 ps short at 1.2 GHz, and its whole sign-off run
+with `--record` has not been made yet. Release 1.0 is therefore not
+marked.
 
 ## Targets and results
 
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
 specification's uncertainty, and hold also at the fast corner. The 1.15 GHz
 database of run 012 and the one that run 017 rebuilt have the same flow
-figures and ECO counts. Sign-off figures name the run that made them, and
-all of them come from runs of single checks or groups (`--only`), not from a
+figures and ECO counts. The 1.15 GHz column quotes the whole sign-off run
+019 on commit 867880a unless another run is named. The 1.2 GHz column comes
+from runs of single checks or groups (`--only`) on round 2, not from a
 whole run.
 
 | Target | Specification | 1.15 GHz database | 1.2 GHz database (ECO round 2) | Runs |
 |---|---|---|---|---|
-| Core clock | no negative slack after routing | slack passes 36 of 36 (setup +15.5 ps at SS, hold +4.0 ps at FF); the flow's own figures +5.6 and +4.6 ps | not met: setup -3.7 ps on 14 of 41,654 ends, TNS -18.4 ps, hold +4.0 ps at FF | runs/012, 015, 017 |
+| Core clock | no negative slack after routing | slack passes 36 of 36 (setup +15.5 ps at SS, hold +4.0 ps at FF); the flow's own figures +5.6 and +4.6 ps | not met: setup -3.7 ps on 14 of 41,654 ends, TNS -18.4 ps, hold +4.0 ps at FF | runs/019; 015, 017 |
 | ECO size | at most 3 rounds, 5% of cells touched | n/a | 2 rounds, 605 of 123,749 cells (0.49%) | runs/015, 017 |
-| Cells | about 80,000 | 88,784 synthesized at `WAVE_SLOTS` = 33 (+10.7%), 123,749 after layout without fill and taps | the same count, 605 resized or moved | runs/005, 012 |
-| SRAM macros | 21 | 21 (16 + 3 + 2) | the same, in place | runs/005, 017 |
-| Ingest | at least 4,000 lanes per 1,000 cycles | 3,942.3 (open, set by the write-back rate at the workload's 16.55 lanes a job) | the same RTL | bench `workload`, runs/013 |
+| Cells | about 80,000 | 88,784 synthesized at `WAVE_SLOTS` = 33 (+10.7%), 123,749 after layout without fill and taps | the same count, 605 resized or moved | runs/019; 005, 012 |
+| SRAM macros | 21 | 21 (16 + 3 + 2), macros check passes | the same, in place | runs/019; 017 |
+| Ingest | at least 4,000 lanes per 1,000 cycles | 3,942.3 (open, set by the write-back rate at the workload's 16.55 lanes a job) | the same RTL | bench `workload`, runs/019, 013 |
 | Decisions | at least 1,000 per 1,000 cycles | 1,000 | the same RTL | bench `workload` |
 | Write-back burst | at least 8,000 lanes per 1,000 cycles | 8,000 | the same RTL | bench `workload` |
 | Decision latency | at most 10 cycles | 9 (10 after a return) | the same RTL | bench `latency`, `reconv` |
-| SLVT share | at most 35% (25% at 1.15 GHz) | 21.3% of cells | 21.7% | runs/012, 015, 017 |
-| Outline | about 1.6:1 from 60% utilization, frozen at RTL freeze | 259.20 x 162.00 um core, die 43,828.6 um2 (limit 43,829), 60.1% at floorplan, 68.5% routed | frozen | runs/012 |
-| Port registers | within 5% of the period of the mean insertion | 16.8 ps (SS) from the mean | the same clock tree | runs/012, 017 |
-| M7 reservation | a third of the tracks | 24 stripes, no signal shape inside | frozen | runs/012, 017 |
-| Static IR drop | at most 3% per rail | 2.24% VDD, 2.17% VSS at 138 mW (TT) | 2.30% VDD, 2.23% VSS at 142 mW (TT, workload at 833.3 ps) | runs/011, 017 |
-| Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits, a buffer at each switching port | pass | pass | runs/012, 015, 017 |
-| Router DRC | none | 0 markers in the router and in sign-off's routing check | 0 router markers | runs/012, 015 |
-| Kit DRC | no class beyond a stock block's | passes on the sampled windows | passes on the sampled windows | runs/012, 017 |
-| LVS | clean | passes | passes | runs/012, 017 |
-| Constraint audit (sdc, exceptions, constrained, clocks) | pass | passes on run 011's routed database (3 h 32 min) | sdc, constrained and exceptions pass in an early run on round 2's DEF; the whole run's audit is not run | runs/016 |
-| Equivalence | final netlist equal to the RTL | passes (sign-off and own check) | passes (sign-off and own check for both rounds) | runs/011, 017 |
+| SLVT share | at most 35% (25% at 1.15 GHz) | 21.3% of cells | 21.7% | runs/019 (own check); 015, 017 |
+| Outline | about 1.6:1 from 60% utilization, frozen at RTL freeze | 259.20 x 162.00 um core, die 43,828.6 um2 (limit 43,829), 60.1% at floorplan, 68.5% routed | frozen | runs/019; 012 |
+| Port registers | within 5% of the period of the mean insertion | 16.8 ps (SS) from the mean; clocks check passes | the same clock tree | runs/019; 017 |
+| M7 reservation | a third of the tracks | 24 stripes, no signal shape inside | frozen | runs/019 (own check); 012, 017 |
+| Static IR drop | at most 3% per rail | 2.24% VDD, 2.17% VSS at 138.0 mW (TT) | 2.30% VDD, 2.23% VSS at 142 mW (TT, workload at 833.3 ps) | runs/019; 017 |
+| Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits, a buffer at each switching port | pass | pass | runs/019; 015, 017 |
+| Router DRC | none | 0 markers in the router and in sign-off's routing check | 0 router markers | runs/019; 015 |
+| Kit DRC | no class beyond a stock block's | passes on the sampled windows (92 of 459) | passes on the sampled windows | runs/019; 017 |
+| LVS | clean | passes | passes | runs/019; 017 |
+| Constraint audit (sdc, exceptions, constrained, clocks) | pass | passes (2 h 32 min, 84,730 timed ends, 6 exceptions on 8 ends) | sdc, constrained and exceptions pass in an early run on round 2's DEF; the whole run's audit is not run | runs/019; 017 |
+| Equivalence | final netlist equal to the RTL | passes (sign-off and own check) | passes (sign-off and own check for both rounds) | runs/019; 017 |
 | Frozen items | ports, pins, outline, logic, clock tree, macros | n/a | pass (sign-off and the own macro check) | runs/015, 017 |
-| Gate simulation | every run on both netlists | passes (24 of 24) | passes (24 of 24) | runs/011, 017 |
+| Gate simulation | every run on both netlists | passes (24 of 24) | passes (24 of 24) | runs/019; 017 |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | the same RTL | CI, runs/017 |
-| Coverage | 90% of lines and branches | passes | the same RTL | runs/011, 017, CI |
+| Coverage | 90% of lines and branches | 99.6% of lines, 97.8% of branches | the same RTL | runs/019, CI |
 
 The bench figures come from `signoff run signoff/ararat_wm.toml --only
-lock,design,bench` on commit 8d7043f and are unchanged in CI since. The
+lock,design,bench` on commit 8d7043f, are unchanged in CI since, and run 019
+gives the same. The
 ingest figure falls short because the workload's jobs carry 16.55 lanes on
 average and every job costs four write-back beats, so the write-back caps
 the block at 4,137 lanes per 1,000 cycles and would have to be busy in
@@ -119,12 +119,13 @@ corner, netlist, SPEF, SDC) and `make check_backend` holds it to the clock,
 Vt and M7 checks. `make signoff` does all of that, builds the ECO rounds,
 their equivalence and views beside it, and runs the whole sign-off of both
 configurations with `--record`, which writes `runs/signoff.csv`; commit that
-file after a whole run. Each whole run takes about four and a half hours,
-most of it the constraint audit, and holds 8 to 10 GB and up to 4 GB a job,
-so on a 47 GB machine the ECO's run starts only when the first has left its
-heavy phase (`scripts/wait_memory.py`). Together they take about six and a
-half hours, which has not been measured; `make signoff-first` and `make
-signoff-second` run each alone. `build/` may be a link to a folder outside
+file after a whole run. A whole run of the 1.15 GHz database took 3 h 26 min
+alone on the machine at four jobs (run 019), 2 h 32 min of it the
+constraint audit, and the machine's memory in use peaked at 23.5 GB during
+its timing jobs. So on a 47 GB machine the ECO's run starts only when the
+first has left that phase (`scripts/wait_memory.py`). Together they should
+take about five and a half hours, which has not been measured; `make
+signoff-first` and `make signoff-second` run each alone. `build/` may be a link to a folder outside
 the checkout.
 
 The 1.2 GHz timing ECO works on the routed database that `make views`
@@ -156,9 +157,13 @@ reason from a report, a review or a failing test, recorded in `runs/`.
 
 ## Open items
 
-- The whole sign-off runs with `--record` of both databases, and the record
-  check with them. Run 017 was killed for memory before either finished
-  (runs/017). Until they run, `runs/signoff.csv` has no row.
+- The ECO's whole sign-off run with `--record` on round 2, and with it the
+  constraint audit of the 1.2 GHz database, has not been made. Run 017's
+  was killed for memory (runs/017). `runs/signoff.csv` holds only the
+  1.15 GHz database's figures (run 019).
+- The release runs (`make release`, both configurations with
+  `--release`) have not been made. With the ingest goal open they cannot
+  pass, since an open item fails a release run.
 - The ingest figure of the sustained workload (3,942.3 against 4,000), set
   by the write-back rate at the workload's job size (runs/013). It stays in
   `signoff/pending` for both configurations.
