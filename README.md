@@ -57,7 +57,7 @@ whole run.
 | Equivalence | final netlist equal to the RTL | passes (sign-off and own check) | passes (sign-off and own check for both rounds) | runs/019; 017 |
 | Frozen items | ports, pins, outline, logic, clock tree, macros | n/a | pass (sign-off and the own macro check) | runs/015, 017 |
 | Gate simulation | every run on both netlists | passes (24 of 24) | passes (24 of 24) | runs/019; 017 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | the same RTL | CI, runs/017 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 on commit 3474bcb (run 019 on 867880a: 27 and 15); the five left cannot be seen at the ports | the same RTL | runs/019; `--only lock,design,bench,mutants,coverage` on 3474bcb |
 | Coverage | 90% of lines and branches | 99.6% of lines, 97.8% of branches | the same RTL | runs/019, CI |
 
 The bench figures come from `signoff run signoff/ararat_wm.toml --only
