@@ -92,5 +92,7 @@ What was not run
 The ECO configuration's whole run on round 2 and the release runs
 (``make release``) were not run in this session, since each takes about as
 long as this one. The bench changes that followed this run (two phases of
-the ``swap`` test) touch no recorded figure and are judged in CI's function
-checks.
+the ``swap`` test) touch no recorded figure. CI's function checks
+(``--only lock,design,bench,mutants,coverage``) on commit 3474bcb passed
+with them: bench 16 of 16 with the same figures, coverage unchanged, and
+27 of 30 mutants caught and 18 of 20 control ones (15 in this run).
