@@ -9,7 +9,9 @@ The checkout was run 017's clone moved forward from 624956c, whose later
 commits change only documents, the make target that starts the runs and
 the ECO configuration. Make compares the content of each stage's inputs,
 so it rebuilt nothing of the flow, and the database is run 017's, whose
-figures equal run 012's.
+figures equal run 012's. A later ``.ci/run`` from a fresh clone of commit
+ce96ef1, with an empty ``HOME``, built a final DEF byte for byte equal to
+this run's, in 19 minutes.
 
 Verdict
 -------
