@@ -27,7 +27,9 @@ replaced machine and runs sign-off on both without the audit, after its
 whole runs were killed for memory. Run 018 probes round 2 of the ECO for a
 third round. Run 019 is the whole sign-off run with ``--record`` of the
 1.15 GHz database (the database of run 017), whose verdict leaves only the
-ingest goal open; its WNS and hold are the sign-off command's own.
+ingest goal open; its WNS and hold are the sign-off command's own. Run 020
+is the same for the 1.2 GHz database (ECO round 2), whose verdict leaves
+the ECO's 3.7 ps and the ingest goal open; its WNS and TNS are at 1.2 GHz.
 
 ==========================  =============  ========  ========  =======  ========  =======  ===============
 Run                         Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow  DRC      Cell area (um2)
@@ -51,4 +53,5 @@ Run                         Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow
 ``017-record-attempt``      sign-off       +5.6      0.0       +4.6     0         0        17,839
 ``018-eco-probe``           ECO probe      see run   see run   n/a      n/a       n/a      n/a
 ``019-record-first``        sign-off       +15.5     0.0       +4.0     0         0        17,839
+``020-record-eco``          sign-off       -3.7      -18.7     +4.0     n/a       0        17,840
 ==========================  =============  ========  ========  =======  ========  =======  ===============
