@@ -150,6 +150,15 @@ Run                             runs/015      runs/015      runs/015      runs/0
 .. [1] Ten logic sizes on the paths would give it; none moves the worst
    end, so no round was made of them (runs/018).
 
+Round 2's whole sign-off run with ``--record`` (runs/020, ``make
+signoff-second`` on commit c5c684d) reads the same WNS, -3.7 ps on 14 of
+41,654 ends, with TNS -18.7 ps and hold +4.0 ps at the fast corner and
++10.0 ps at the slow one. Its verdict is SIGNOFF OPEN with 27 checks
+passed, frozen (6 of 6), macros and the constraint audit among them, and
+only this slack and the ingest goal open, both listed in
+``signoff/pending``. The frozen check counts 575 cells resized and 30
+moved, 0.489 % of the start's 123,749.
+
 One weakness of round 2's register swap is known from reading the script.
 OpenSTA lists a path's pins from its end back to its start, so
 ``eco_swap_registers`` takes the end register twice and never the start

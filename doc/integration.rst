@@ -279,7 +279,7 @@ whole length.
 The specification's static drop limit of 3% per rail covers the whole path
 from the supply to a cell, and the drops of the levels add. The plan gave the
 block 1.5% of it as an estimate. The sign-off power analysis of the 1.15 GHz
-database (run 017) measures the block's own drop, from its M9 straps to the
+database (whole sign-off run 019) measures the block's own drop, from its M9 straps to the
 worst cell or macro pin, at 2.24% on VDD (15.7 mV at 0.7 V) and 2.17% on VSS
 (15.2 mV). The compute unit and the chip above must therefore keep their drop
 to the block's straps within 0.76% (5.3 mV) on VDD and 0.83% on VSS at
@@ -290,11 +290,14 @@ whole length of its 12 M9 straps, so the parent's grid must reach every strap
 over its full height at a small drop. Fewer or sparser feed points, such as
 bumps 50 um apart with a point each, raise the block's share, because M9 is
 thin. The block's total power at the typical corner (TT, 0.7 V) with the
-sustained workload's activity at 1.15 GHz is 138 mW, of which the 21 macros
-are assumed to draw 36 mW (1.5 mW per ``fakeram7_128x64`` and 3 mW per
-``fakeram_256x128``). At 1.2 GHz the ECO's round 2 draws 142 mW with the
-workload run at 833.3 ps, and drops 2.30% on VDD (16.1 mV) and 2.23% on VSS
-(15.6 mV), which leaves the parent 0.70% and 0.77% (run 017).
+sustained workload's activity at 1.15 GHz is 138 mW. The 21 macros account
+for 104.1 mW of it: 68.1 mW from their Liberty views at the workload's
+activity (``build/signoff/ararat_wm/power/instances.tsv`` of run 019) and the
+36 mW that the specification assumes on top (1.5 mW per ``fakeram7_128x64``
+and 3 mW per ``fakeram_256x128``). At 1.2 GHz the ECO's round 2 draws 142 mW with the
+workload run at 833.3 ps (142.3 mW in the whole sign-off run 020), and
+drops 2.30% on VDD (16.1 mV) and 2.23% on VSS (15.6 mV), which leaves the
+parent 0.70% and 0.77% (runs 017 and 020).
 
 Scan
 ====

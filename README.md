@@ -20,9 +20,11 @@ attempts have not reached (runs/013). It is therefore **not signed off**
 databases from the committed files: the 1.15 GHz database of the first
 stepping (the flow, about 20 minutes at four threads) and the 1.2 GHz
 database of the second (two scripted ECO rounds on the first's routed
-database). The ECO ends 3.7 ps short at 1.2 GHz, and its whole sign-off run
-with `--record` has not been made yet. Release 1.0 is therefore not
-marked.
+database). The ECO ends 3.7 ps short at 1.2 GHz: the whole sign-off run
+of round 2 with `--record` (run 020, commit c5c684d) gives SIGNOFF OPEN
+with 27 checks passed and only that slack and the same ingest goal open,
+each missed by three attempts (runs/015, 018, 013). The 1.2 GHz database
+is therefore released as its best round and is **not signed off** either.
 
 ## Targets and results
 
@@ -30,39 +32,40 @@ Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
 specification's uncertainty, and hold also at the fast corner. The 1.15 GHz
 database of run 012 and the one that run 017 rebuilt have the same flow
 figures and ECO counts. The 1.15 GHz column quotes the whole sign-off run
-019 on commit 867880a unless another run is named. The 1.2 GHz column comes
-from runs of single checks or groups (`--only`) on round 2, not from a
-whole run.
+019 on commit 867880a, and the 1.2 GHz column the whole sign-off run 020
+of ECO round 2 on commit c5c684d, unless another run is named. Both
+databases are those of run 017's clean checkout; the commits between
+867880a and c5c684d change no input of the flow or the ECO.
 
 | Target | Specification | 1.15 GHz database | 1.2 GHz database (ECO round 2) | Runs |
 |---|---|---|---|---|
-| Core clock | no negative slack after routing | slack passes 36 of 36 (setup +15.5 ps at SS, hold +4.0 ps at FF); the flow's own figures +5.6 and +4.6 ps | not met: setup -3.7 ps on 14 of 41,654 ends, TNS -18.4 ps, hold +4.0 ps at FF | runs/019; 015, 017 |
-| ECO size | at most 3 rounds, 5% of cells touched | n/a | 2 rounds, 605 of 123,749 cells (0.49%) | runs/015, 017 |
-| Cells | about 80,000 | 88,784 synthesized at `WAVE_SLOTS` = 33 (+10.7%), 123,749 after layout without fill and taps | the same count, 605 resized or moved | runs/019; 005, 012 |
-| SRAM macros | 21 | 21 (16 + 3 + 2), macros check passes | the same, in place | runs/019; 017 |
-| Ingest | at least 4,000 lanes per 1,000 cycles | 3,942.3 (open, set by the write-back rate at the workload's 16.55 lanes a job) | the same RTL | bench `workload`, runs/019, 013 |
+| Core clock | no negative slack after routing | slack passes 36 of 36 (setup +15.5 ps at SS, hold +4.0 ps at FF); the flow's own figures +5.6 and +4.6 ps | not met: setup -3.7 ps on 14 of 41,654 ends, TNS -18.7 ps (slack 35 of 36); hold +4.0 ps at FF | runs/019, 020; 015 |
+| ECO size | at most 3 rounds, 5% of cells touched | n/a | 2 rounds, 605 of 123,749 cells (0.49%): 575 resized, 30 moved; frozen check passes | runs/020; 015 |
+| Cells | about 80,000 | 88,784 synthesized at `WAVE_SLOTS` = 33 (+10.7%), 123,749 after layout without fill and taps | the same count, 605 resized or moved | runs/019, 020; 005, 012 |
+| SRAM macros | 21 | 21 (16 + 3 + 2), macros check passes | the same, in place; macros check passes | runs/019, 020 |
+| Ingest | at least 4,000 lanes per 1,000 cycles | 3,942.3 (open, set by the write-back rate at the workload's 16.55 lanes a job) | 3,942.3, the same RTL (open) | bench `workload`, runs/019, 020, 013 |
 | Decisions | at least 1,000 per 1,000 cycles | 1,000 | the same RTL | bench `workload` |
 | Write-back burst | at least 8,000 lanes per 1,000 cycles | 8,000 | the same RTL | bench `workload` |
 | Decision latency | at most 10 cycles | 9 (10 after a return) | the same RTL | bench `latency`, `reconv` |
-| SLVT share | at most 35% (25% at 1.15 GHz) | 21.3% of cells | 21.7% | runs/019 (own check); 015, 017 |
-| Outline | about 1.6:1 from 60% utilization, frozen at RTL freeze | 259.20 x 162.00 um core, die 43,828.6 um2 (limit 43,829), 60.1% at floorplan, 68.5% routed | frozen | runs/019; 012 |
-| Port registers | within 5% of the period of the mean insertion | 16.8 ps (SS) from the mean; clocks check passes | the same clock tree | runs/019; 017 |
+| SLVT share | at most 35% (25% at 1.15 GHz) | 21.3% of cells | 21.7% | runs/019 (own check); 015, 017 (own check after each round) |
+| Outline | about 1.6:1 from 60% utilization, frozen at RTL freeze | 259.20 x 162.00 um core, die 43,828.6 um2 (limit 43,829), 60.1% at floorplan, 68.5% routed | frozen; frozen check passes | runs/019, 020; 012 |
+| Port registers | within 5% of the period of the mean insertion | 16.8 ps (SS) from the mean; clocks check passes | 16.9 ps (SS) against 41.7 ps; clocks check passes | runs/019, 020 |
 | M7 reservation | a third of the tracks | 24 stripes, no signal shape inside | frozen | runs/019 (own check); 012, 017 |
-| Static IR drop | at most 3% per rail | 2.24% VDD, 2.17% VSS at 138.0 mW (TT) | 2.30% VDD, 2.23% VSS at 142 mW (TT, workload at 833.3 ps) | runs/019; 017 |
-| Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits, a buffer at each switching port | pass | pass | runs/019; 015, 017 |
-| Router DRC | none | 0 markers in the router and in sign-off's routing check | 0 router markers | runs/019; 015 |
-| Kit DRC | no class beyond a stock block's | passes on the sampled windows (92 of 459) | passes on the sampled windows | runs/019; 017 |
-| LVS | clean | passes | passes | runs/019; 017 |
-| Constraint audit (sdc, exceptions, constrained, clocks) | pass | passes (2 h 32 min, 84,730 timed ends, 6 exceptions on 8 ends) | sdc, constrained and exceptions pass in an early run on round 2's DEF; the whole run's audit is not run | runs/019; 017 |
-| Equivalence | final netlist equal to the RTL | passes (sign-off and own check) | passes (sign-off and own check for both rounds) | runs/019; 017 |
-| Frozen items | ports, pins, outline, logic, clock tree, macros | n/a | pass (sign-off and the own macro check) | runs/015, 017 |
-| Gate simulation | every run on both netlists | passes (24 of 24) | passes (24 of 24) | runs/019; 017 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 on commit 3474bcb (run 019 on 867880a: 27 and 15); the five left cannot be seen at the ports | the same RTL | runs/019; `--only lock,design,bench,mutants,coverage` on 3474bcb |
-| Coverage | 90% of lines and branches | 99.6% of lines, 97.8% of branches | the same RTL | runs/019, CI |
+| Static IR drop | at most 3% per rail | 2.24% VDD, 2.17% VSS at 138.0 mW (TT) | 2.30% VDD, 2.23% VSS at 142.3 mW (TT, workload at 833.3 ps) | runs/019, 020 |
+| Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits, a buffer at each switching port | pass | pass | runs/019, 020 |
+| Router DRC | none | 0 markers in the router and in sign-off's routing check | the same | runs/019, 020 |
+| Kit DRC | no class beyond a stock block's | passes on the sampled windows (92 of 459) | the same | runs/019, 020 |
+| LVS | clean | passes | passes | runs/019, 020 |
+| Constraint audit (sdc, exceptions, constrained, clocks) | pass | passes (2 h 32 min, 84,730 timed ends, 6 exceptions on 8 ends) | passes (2 h 12 min, the same counts); the sdc check's period bar is the 1.15 GHz one, see Open items | runs/019, 020 |
+| Equivalence | final netlist equal to the RTL | passes (sign-off and own check) | passes (sign-off and own check for both rounds) | runs/019, 020 |
+| Frozen items | ports, pins, outline, logic, clock tree, macros | n/a | pass (sign-off, 6 of 6, and the own macro check) | runs/020; 015 |
+| Gate simulation | every run on both netlists | passes (24 of 24) | passes (24 of 24) | runs/019, 020 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 on commit 3474bcb (run 019 on 867880a: 27 and 15); the five left cannot be seen at the ports | 27 of 30, 18 of 20 | runs/019, 020; `--only lock,design,bench,mutants,coverage` on 3474bcb |
+| Coverage | 90% of lines and branches | 99.6% of lines, 97.8% of branches | the same | runs/019, 020, CI |
 
 The bench figures come from `signoff run signoff/ararat_wm.toml --only
-lock,design,bench` on commit 8d7043f, are unchanged in CI since, and run 019
-gives the same. The
+lock,design,bench` on commit 8d7043f, are unchanged in CI since, and runs
+019 and 020 give the same. The
 ingest figure falls short because the workload's jobs carry 16.55 lanes on
 average and every job costs four write-back beats, so the write-back caps
 the block at 4,137 lanes per 1,000 cycles and would have to be busy in
@@ -80,8 +83,10 @@ matcher's partner paths.
 | 1 | -5.7 ps | -56.5 ps | +3.9 / +11.7 ps | 433 | 433 (0.35%) | 21.6% |
 | 2 | -3.7 ps | -18.4 ps | +3.9 / +9.9 ps | 155 | 605 (0.49%) | 21.7% |
 
-These are read on the sign-off command's parasitics of each round (runs/015,
-rebuilt with the same counts in run 017).
+These are read by the ECO's own timer on the sign-off command's parasitics
+of each round (runs/015, rebuilt with the same counts in run 017). The whole
+sign-off run of round 2 (run 020) reads the same WNS, -3.7 ps, with TNS
+-18.7 ps and hold +4.0 ps at FF and +10.0 ps at SS.
 
 ## Layout of the repository
 
@@ -122,10 +127,12 @@ configurations with `--record`, which writes `runs/signoff.csv`; commit that
 file after a whole run. A whole run of the 1.15 GHz database took 3 h 26 min
 alone on the machine at four jobs (run 019), 2 h 32 min of it the
 constraint audit, and the machine's memory in use peaked at 23.5 GB during
-its timing jobs. So on a 47 GB machine the ECO's run starts only when the
-first has left that phase (`scripts/wait_memory.py`). Together they should
-take about five and a half hours, which has not been measured; `make
-signoff-first` and `make signoff-second` run each alone. `build/` may be a link to a folder outside
+its timing jobs. The ECO's whole run took 2 h 46 min (run 020), 2 h 12 min
+of it the audit, and left at least 19.3 GB of 47 GB available while it
+ran alone. So on a 47 GB machine the ECO's run starts only when the first
+has left that phase (`scripts/wait_memory.py`). Together they should take
+about five hours, which has not been measured; `make signoff-first` and
+`make signoff-second` run each alone. `build/` may be a link to a folder outside
 the checkout.
 
 The 1.2 GHz timing ECO works on the routed database that `make views`
@@ -157,10 +164,6 @@ reason from a report, a review or a failing test, recorded in `runs/`.
 
 ## Open items
 
-- The ECO's whole sign-off run with `--record` on round 2, and with it the
-  constraint audit of the 1.2 GHz database, has not been made. Run 017's
-  was killed for memory (runs/017). `runs/signoff.csv` holds only the
-  1.15 GHz database's figures (run 019).
 - The release runs (`make release`, both configurations with
   `--release`) have not been made. With the ingest goal open they cannot
   pass, since an open item fails a release run.
@@ -178,9 +181,18 @@ reason from a report, a review or a failing test, recorded in `runs/`.
   frozen and electrical (runs/015).
 - The sdc check holds the ECO's SDC periods to the design's 1.15 GHz
   targets (0.8695 and 1.739 ns), not to the ECO configuration's clock
-  entries (runs/017, early run on round 2). The goals on `period_ns` and
+  entries: its items `target/clk` and `target/axi_clk` read "0.8333 ns (at
+  most 0.8695)" and "1.6666 ns (at most 1.739)" in the whole run 020, as
+  in run 017's early run. The goals on `period_ns` and
   `period_axi_clk_ns`, at most 0.8333 and 1.6666 ns, stand in and pass.
   The item passes, so it cannot be listed in `signoff/pending`.
+- The sign-off command's rtl check passes with the note that 181 of its
+  62,124 compare points (`u_decide.second[12]` and others) rest on 20,000
+  random cycles rather than a proof, in runs 019 and 020 alike. The
+  project's own equivalence job (`make equiv`, `make eco-equiv`) proves the
+  final netlist of each database equal to the RTL by proof alone, with
+  `scan_en` held at 0, the scan outputs left out and the 21 macros compared
+  at their pins (run 020's target ran it for both rounds).
 - Round 2's register swap takes the end register of each path twice and
   never its start, since OpenSTA lists a path from its end (`doc/eco.rst`).
   It costs nothing: the probe lists the registers at both ends of every
