@@ -29,7 +29,9 @@ third round. Run 019 is the whole sign-off run with ``--record`` of the
 1.15 GHz database (the database of run 017), whose verdict leaves only the
 ingest goal open; its WNS and hold are the sign-off command's own. Run 020
 is the same for the 1.2 GHz database (ECO round 2), whose verdict leaves
-the ECO's 3.7 ps and the ingest goal open; its WNS and TNS are at 1.2 GHz.
+the ECO's 3.7 ps and the ingest goal open; its WNS and TNS are at 1.2 GHz. Run 021
+holds the release runs: the 1.2 GHz one fails on exactly those two items,
+and the 1.15 GHz one was stopped for memory before its end.
 
 ==========================  =============  ========  ========  =======  ========  =======  ===============
 Run                         Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow  DRC      Cell area (um2)
@@ -54,4 +56,5 @@ Run                         Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow
 ``018-eco-probe``           ECO probe      see run   see run   n/a      n/a       n/a      n/a
 ``019-record-first``        sign-off       +15.5     0.0       +4.0     0         0        17,839
 ``020-record-eco``          sign-off       -3.7      -18.7     +4.0     n/a       0        17,840
+``021-release-runs``        sign-off       -3.7      -18.7     +4.0     n/a       0        17,840
 ==========================  =============  ========  ========  =======  ========  =======  ===============

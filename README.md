@@ -165,8 +165,15 @@ reason from a report, a review or a failing test, recorded in `runs/`.
 ## Open items
 
 - The release runs (`make release`, both configurations with
-  `--release`) have not been made. With the ingest goal open they cannot
-  pass, since an open item fails a release run.
+  `--release`, under which an open item fails). The 1.2 GHz database's
+  release run on commit c5c684d gives SIGNOFF FAIL with 28 checks passed
+  and only the two listed misses failed, the ECO's slack and the ingest
+  goal; its record check finds the 22 figures of run 020 within
+  tolerance (runs/021). The 1.15 GHz database's release run was stopped
+  for memory after 18 checks had passed, beside the other release run's
+  timing jobs, and has not been run again; it can only end in FAIL too,
+  since the ingest goal is open. Release 1.0 is not marked until it has
+  run.
 - The ingest figure of the sustained workload (3,942.3 against 4,000), set
   by the write-back rate at the workload's job size (runs/013). It stays in
   `signoff/pending` for both configurations.
