@@ -6,8 +6,8 @@ configurations, under which nothing may stay open: an item listed in
 ``signoff/pending`` fails there instead of standing open. Both runs were
 started by hand on the checkout of runs 019 and 020 (commit c5c684d, with
 run 020's ``runs/signoff.csv`` in place), each with the command of the
-make target and its own ``--out``, beside run 020 and each other, to fit
-the session.
+make target and its own ``--out``, beside run 020 and each other, to save
+time.
 
 1.2 GHz database
 ----------------
