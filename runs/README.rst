@@ -30,8 +30,11 @@ third round. Run 019 is the whole sign-off run with ``--record`` of the
 ingest goal open; its WNS and hold are the sign-off command's own. Run 020
 is the same for the 1.2 GHz database (ECO round 2), whose verdict leaves
 the ECO's 3.7 ps and the ingest goal open; its WNS and TNS are at 1.2 GHz. Run 021
-holds the release runs: the 1.2 GHz one fails on exactly those two items,
-and the 1.15 GHz one was stopped for memory before its end.
+holds the release runs, under which an open item fails: the 1.2 GHz one
+fails on exactly those two items, and the 1.15 GHz one, run again alone
+after a first attempt was stopped for memory, on the ingest goal alone.
+Its row gives the 1.2 GHz run's figures; the 1.15 GHz run's equal run
+019's.
 
 ==========================  =============  ========  ========  =======  ========  =======  ===============
 Run                         Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow  DRC      Cell area (um2)
