@@ -25,6 +25,31 @@ of round 2 with `--record` (run 020, commit c5c684d) gives SIGNOFF OPEN
 with 27 checks passed and only that slack and the same ingest goal open,
 each missed by three attempts (runs/015, 018, 013). The 1.2 GHz database
 is therefore released as its best round and is **not signed off** either.
+The release runs (`--release`, under which an open item fails, run 021)
+give SIGNOFF FAIL on both databases, with 28 checks passed each and
+nothing failed but those listed items.
+
+## Release 1.0
+
+Release 1.0 is the commit that adds this section (tagged `v1.0` where
+the tag is carried). Its design inputs (`rtl/`, `tb/`, `constraints/`,
+`flow/`, `eco/`, `scripts/`, `signoff/`, `tools/`, `Makefile`,
+`design.json`) are those of commit c5c684d; the commits after it change
+only documents and `runs/`. It holds both databases as the runs below
+leave them:
+
+| Database | Whole run with `--record` | Run with `--release` | Open, each missed by three attempts |
+|---|---|---|---|
+| 1.15 GHz (first stepping) | SIGNOFF OPEN, 27 passed (run 019, 867880a) | SIGNOFF FAIL, 28 passed, only goals failed (run 021, b381ec5) | ingest 3,942.3 against 4,000 |
+| 1.2 GHz (ECO round 2) | SIGNOFF OPEN, 27 passed (run 020, c5c684d) | SIGNOFF FAIL, 28 passed, only slack and goals failed (run 021, c5c684d) | setup -3.7 ps on 14 ends; ingest 3,942.3 |
+
+Neither database is signed off. Closed: every other check of both
+configurations, among them hold, electrical rules, routing, DRC on the
+sampled windows, LVS, equivalence, gate simulation, power, IR drop, the
+constraint audit, mutants, coverage, the ECO's frozen items and its 5%
+and SLVT limits, and the record check of each release run against
+`runs/signoff.csv`. Open: the two items in the table and the notes under
+Open items below.
 
 ## Targets and results
 
@@ -132,7 +157,10 @@ of it the audit, and left at least 19.3 GB of 47 GB available while it
 ran alone. So on a 47 GB machine the ECO's run starts only when the first
 has left that phase (`scripts/wait_memory.py`). Together they should take
 about five hours, which has not been measured; `make signoff-first` and
-`make signoff-second` run each alone. `build/` may be a link to a folder outside
+`make signoff-second` run each alone. `make release` then runs both
+configurations with `--release`, one after the other: 2 h 26 min for the
+1.15 GHz database alone at four jobs and 2 h 49 min for the 1.2 GHz one,
+alone for all but its first 14 minutes (run 021). `build/` may be a link to a folder outside
 the checkout.
 
 The 1.2 GHz timing ECO works on the routed database that `make views`
@@ -164,16 +192,6 @@ reason from a report, a review or a failing test, recorded in `runs/`.
 
 ## Open items
 
-- The release runs (`make release`, both configurations with
-  `--release`, under which an open item fails). The 1.2 GHz database's
-  release run on commit c5c684d gives SIGNOFF FAIL with 28 checks passed
-  and only the two listed misses failed, the ECO's slack and the ingest
-  goal; its record check finds the 22 figures of run 020 within
-  tolerance (runs/021). The 1.15 GHz database's release run was stopped
-  for memory after 18 checks had passed, beside the other release run's
-  timing jobs, and has not been run again; it can only end in FAIL too,
-  since the ingest goal is open. Release 1.0 is not marked until it has
-  run.
 - The ingest figure of the sustained workload (3,942.3 against 4,000), set
   by the write-back rate at the workload's job size (runs/013). It stays in
   `signoff/pending` for both configurations.
