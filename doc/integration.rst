@@ -227,7 +227,7 @@ The sequencer must keep these rules.
   current group has proceeded and that are neither traversing nor left behind,
   and RETURN only when the running group reaches its reconvergence point.
   Returns of nested splits come innermost first. A query never has an empty
-  mask. The block does not check the masks.
+  mask. The block checks only that the mask is not empty.
 * Keep ``iss_ready`` high where it can. An entry that waits in the issue
   register defers every proceed behind it.
 * Keep the slot number of a wave for its whole life. The wave ID on every port
@@ -305,10 +305,12 @@ Scan
 The block has 16 scan chains, stitched in the layout. Chains 0 to 14 are on
 ``clk`` and chain 15 on ``axi_clk``, each from ``scan_in[i]`` to
 ``scan_out[i]``. ``scan_en`` selects shift mode and also enables every clock
-gate, so all flops shift. The chains invert between input and output, because
-the ASAP7 scan flops do. The parent should stitch chain 15 with its own
+gate, so all flops shift. Each ASAP7 scan flop inverts, so a chain inverts
+between input and output only when its length is odd. The parent should stitch chain 15 with its own
 ``axi_clk`` flops, or place a lockup latch where it joins a chain on another
-clock. The chain lengths are given in the layout run record.
+clock. *Ararat-WM interface*, section "Scan", gives the clock, length and
+polarity of every chain. After shift mode the state is undefined, and both
+resets are needed before func mode.
 
 Views
 =====

@@ -147,13 +147,14 @@ progress, and *split* while its stack is not empty.
      - First query of a new wave. The pc, the group and the traversing lanes
        are set from the arrival, ready is cleared, the slot becomes the
        youngest and its wait starts. The lane map is not changed.
-     - The slot is not waiting and its stack is empty.
+     - The slot is not waiting, its stack is empty and the mask is not
+       empty.
    * - 1
      - FURTHER
      - Further query of some lanes of the wave. The lanes become traversing
        and form the current group, their ready bits clear, the pc is set and
        the wait starts. The slot is eligible again, even while split.
-     - The slot is not waiting.
+     - The slot is not waiting and the mask is not empty.
    * - 2
      - RETURN
      - The running group reached its reconvergence point. The top entry is
@@ -170,11 +171,9 @@ a protocol error. It is dropped, counted in ``PROTOCOL_ERRORS`` and sets
 ``STATUS`` bit 1. Legality is judged against the slot's state when the arrival
 is checked, after any hold.
 
-The block does not check the mask. A further query must name only lanes that
+The block checks only that the mask is not empty. A further query must name only lanes that
 are neither traversing nor left behind on the stack, or those lanes are launched
-again and an earlier result is taken for the new query. A query with an empty
-mask makes a group with no lanes, which proceeds at its first decision with an
-empty ``iss_mask`` and four beats with empty lane masks.
+again and an earlier result is taken for the new query.
 
 Timing
 ------
@@ -274,14 +273,17 @@ written.
 Decision latency
 ================
 
-A result's beat transfers at a clock edge, and the cycle that follows is cycle
-0. The decision that the result completes is made in cycles 7 and 8, and the
-edge at the end of cycle 8 loads the issue register, so ``iss_valid`` is high
-from cycle 9. The testbench reports ``decision_latency_cycles`` as the number
-of edges from the result's transfer to the edge that loads the issue register,
-which is 9 without contention, and the specification's limit is 10. For a lane
-left behind by a partial proceed it counts from the later of the result's
-transfer and the transfer of the slot's return.
+Cycle 0 is the handshake cycle of a result's beat, and the beat transfers at
+the edge that ends it. The decision that the result completes is made in
+cycles 7 and 8, and the edge at the end of cycle 8, the eighth after the
+transfer, loads the issue register, so ``iss_valid`` is high from cycle 9. The
+testbench reports ``decision_latency_cycles`` as the largest number, over its
+cases, of edges from the result's transfer to the edge that loads the issue
+register. The count is 8 without contention, and the specification's limit
+is 10. For a lane left behind by a partial proceed it counts from the later of
+the result's transfer and the transfer of the slot's return, and the count is
+10 after a return. A pop that waits for a push to the same reconvergence macro loads the
+issue register one edge later, at the eleventh.
 
 AXI4-Lite registers
 ===================
@@ -292,9 +294,9 @@ reaches the word that contains it. When idle, the slave takes a write once
 ``s_axi_awvalid`` and ``s_axi_wvalid`` are both high, in either order of
 arrival, and a read once ``s_axi_arvalid`` is high. It raises
 ``s_axi_awready`` and ``s_axi_wready`` together (or ``s_axi_arready``) for one
-cycle, in the cycle after it sees the valids, and the response is valid two
-``axi_clk`` cycles after the handshake, or later when it waits for the end of a
-core reset. When a read and a write are both presented in the same cycle, the
+cycle, in the cycle after it sees the valids. ``s_axi_bvalid`` or
+``s_axi_rvalid`` rises at the first ``axi_clk`` edge after the handshake edge,
+or later when it waits for the end of a core reset. When a read and a write are both presented in the same cycle, the
 write is performed first and its response completes before the read is taken,
 so the read returns the new value. Writes honour ``wstrb``, and bits that a
 register does not define read as zero and ignore writes.
@@ -328,11 +330,13 @@ foreign lanes still traversing.
 The counters are 32 bits wide and wrap. A counter can grow by several in one
 cycle (up to 16 for ``RESULTS``, 4 for ``PARITY_ERRORS``). It shows an event
 two core cycles after it, and three for ``RESULTS``. A read returns the value
-at the ``axi_clk`` edge at which it is sampled. A ``STATUS`` bit written with a
+that the register holds in the core cycle before the first ``axi_clk`` edge
+after its handshake. A ``STATUS`` bit written with a
 one clears, unless an error of its kind occurs in either of the two core cycles
-of the clear, in which case it stays set. The core sees a configuration write
-from the core cycle that begins at the ``axi_clk`` edge that writes the
-register.
+of the clear, in which case it stays set. A write takes effect at the first
+``axi_clk`` edge after its handshake, and the core uses the new value from the
+core cycle that begins there. A decision in flight at that edge is made with
+the old or the new value.
 
 Responses are OKAY (0) or SLVERR (2). A read of an unmapped address returns 0
 with SLVERR. A write to an unmapped or read-only address has no effect and gets
@@ -342,9 +346,26 @@ Scan
 ====
 
 In shift mode ``scan_en`` is high and both clocks run at 100 MHz in phase.
-Chains 0 to 14 are on ``clk`` and chain 15 on ``axi_clk``, from ``scan_in[i]``
-to ``scan_out[i]``. The chains invert, since the ASAP7 scan flops have an
-inverting output. In func mode ``scan_en`` is held low.
+Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. Every scan flop has an
+inverting output, so a chain inverts only when its length is odd. In func mode
+``scan_en`` is held low. After shift mode the state is undefined, and both
+resets are needed before func mode.
+
+=========  ===========  =====  =============
+Chain      Clock        Flops  Polarity
+=========  ===========  =====  =============
+0 to 3     ``clk``      1,319  inverting
+4          ``clk``      1,320  non-inverting
+5 to 8     ``clk``      1,319  inverting
+9          ``clk``      1,320  non-inverting
+10 to 13   ``clk``      1,319  inverting
+14         ``clk``      1,320  non-inverting
+15         ``axi_clk``  102    non-inverting
+=========  ===========  =====  =============
+
+The stitch log of run 005 gives the lengths of chains 14 and 15. The stitch
+splits the 19,788 flops on ``clk`` into 15 chains of equal count from west to
+east, which gives the other lengths.
 
 Resets
 ======
@@ -365,14 +386,16 @@ Port                   Core domain in reset                             AXI doma
 ``seq_applied``        low                                              unchanged
 ``iss_valid``          low                                              unchanged
 ``wb_valid``           low                                              unchanged
-AXI channels           accesses to AXI-domain registers and to          every ready and valid low
-                       ``STATUS`` complete, others wait without a
+AXI channels           accesses to AXI-domain registers, to             every ready and valid low
+                       ``STATUS`` and to unmapped addresses complete,
+                       and accesses to the counters wait without a
                        response until the core reset ends
 Configuration          keeps its values                                 reset values, used by the core meanwhile
 =====================  ===============================================  ===============================================
 
-During a core reset ``STATUS`` reads as 0x100. Bit 8 falls one core cycle after
-the core domain leaves reset, and counter accesses wait until it has fallen. A
+During a core reset ``STATUS`` reads as 0x100. Bit 8 falls at the third rising
+edge after the pin rises, when the core domain leaves reset. Counter accesses
+wait until it has fallen. A
 write to ``STATUS`` during the reset gets OKAY and changes nothing. An access that waited completes after the core reset
 with the post-reset values (counters at 0), and an access that waits when the
 AXI reset asserts is lost.
@@ -437,7 +460,7 @@ Where requests meet
    * - Counter read while it counts
      - The value at the sampling edge is returned.
    * - Configuration write while a decision runs
-     - The decision uses the value of its own cycle.
+     - A decision in flight at the edge that writes the register is made with the old or the new value.
    * - Issue transfer and the write-back beats of its job
      - The order is free. The wave uses its registers only after its beat with ``wb_group`` = 3.
    * - ``seq_applied`` pulses

@@ -108,8 +108,9 @@ Pipeline
 
 Cycle 0 is the cycle in which ``trv_valid`` and ``trv_ready`` are both high.
 The counts below hold without contention, that is with the bank free of
-write-back reads, no older eligible slot, and an empty issue register and room
-in the write-back job queue.
+write-back reads, no older eligible slot, an empty issue register and room
+in the write-back job queue, and for a popped group no push to the same
+reconvergence macro in the cycle of its stack read.
 
 =====  ========================================================================
 Cycle  Stage
@@ -135,7 +136,7 @@ Latency
 -------
 
 A result that leaves its group with no traversing lane reaches its decision in
-cycles 7 and 8, and the edge after cycle 8, the ninth after the result's
+cycles 7 and 8, and the edge after cycle 8, the eighth after the result's
 transfer, loads the issue register. The specification's limit is 10 edges. The two spare cycles cover the
 common kinds of contention. A bank write can wait one cycle behind a write-back
 read, because a bank is never read in two consecutive beats, and a pick can go
@@ -160,6 +161,8 @@ oldest waiting slot that has been in back-off for at least 16 cycles, is in no
 flight, is not reserved and is not at the PC that the matcher compared in the
 cycle before. The matcher's partner registers of cycles 7 and 8 are the
 reservation, and the pipeline carries the kind of each pick.
+A decision is made in every cycle in which a slot can be picked under these
+rules.
 
 A slot in flight from a fallback pick stays available. It can be chosen as a
 partner by a slot picked after its own flight began, so two fallback flights
@@ -210,8 +213,7 @@ taken within its current group. The decision goes as follows.
 5. Deferral. A proceed needs an empty issue register at the start of cycle 8
    and room in the write-back job queue. Otherwise it is deferred, which counts
    as a stall but changes no state and starts no back-off. A deferral drops the
-   swap as well, since it changes nothing. Decisions are made every cycle
-   regardless.
+   swap as well, since it changes nothing.
 
 When A proceeds with the swap, its write-back job reads the lanes of X at B's
 tag. When A stalls after the swap, the lanes of X in A hold B's former threads,
@@ -271,6 +273,8 @@ stalling could take every pick. A commit ends the back-off early, but every
 commit is progress, and after at most 32 commits the group has no traversing
 lane left and proceeds. Fallback picks of slots in back-off only fill cycles in
 which nothing else could be picked, so they do not weaken the bound.
+The bound is on picks. While the write-back job queue is full, proceeds go to
+the oldest ready slots, and a younger slot's wait for a proceed has no bound.
 
 Arrivals from the sequencer
 ===========================
@@ -559,8 +563,9 @@ hold their power-up values, so a macro can take one write of garbage at the
 first clock edge. That is harmless for the same reason, since a hit record is
 read only after its own commit and a map word's contents count only once its
 valid flop is set. The configuration registers keep their values.
-AXI accesses to core-domain registers other than ``STATUS`` wait for the end of
-the core reset, and ``STATUS`` reads with its reset flag set.
+AXI accesses to AXI-domain registers, to ``STATUS`` and to unmapped addresses
+complete, and accesses to the counters wait without a response until the core
+reset ends. ``STATUS`` reads with its reset flag set.
 
 The block cannot tell a result of a ray launched before the reset from one
 launched after it. The traversal unit must therefore cancel every outstanding
@@ -585,7 +590,9 @@ func      0              ``clk`` and ``axi_clk`` as above
 shift     1              both at 100 MHz, in phase
 ========  =============  ============================================
 
-Every flop is a scan flop (``SDFH*``, whose chains invert). There are 16 chains,
+Every flop is a scan flop (``SDFH*``). Each scan flop inverts, so a chain
+inverts only when its length is odd, and *Ararat-WM interface*, section "Scan",
+gives the length and polarity of every chain. There are 16 chains,
 chains 0 to 14 on ``clk`` and chain 15 on ``axi_clk``, so no chain crosses a clock and none
 needs a lockup latch. Flops are swapped to scan flops after the floorplan and
 stitched by location after global placement, and no chain ends on the first

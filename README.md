@@ -69,9 +69,9 @@ databases are those of run 017's clean checkout; the commits between
 | Cells | about 80,000 | 88,784 synthesized at `WAVE_SLOTS` = 33 (+10.7%), 123,749 after layout without fill and taps | the same count, 605 resized or moved | runs/019, 020; 005, 012 |
 | SRAM macros | 21 | 21 (16 + 3 + 2), macros check passes | the same, in place; macros check passes | runs/019, 020 |
 | Ingest | at least 4,000 lanes per 1,000 cycles | 3,942.3 (open, set by the write-back rate at the workload's 16.55 lanes a job) | 3,942.3, the same RTL (open) | bench `workload`, runs/019, 020, 013 |
-| Decisions | at least 1,000 per 1,000 cycles | 1,000 | the same RTL | bench `workload` |
+| Decisions | at least 1,000 per 1,000 cycles | 1,000 in the sustained workload (bench `workload`) | the same RTL | bench `workload` |
 | Write-back burst | at least 8,000 lanes per 1,000 cycles | 8,000 | the same RTL | bench `workload` |
-| Decision latency | at most 10 cycles | 9 (10 after a return) | the same RTL | bench `latency`, `reconv` |
+| Decision latency | at most 10 cycles | 8 without contention, 10 after a return (bench `latency` reports its worst case, 9) | the same RTL | bench `latency`, `reconv` |
 | SLVT share | at most 35% (25% at 1.15 GHz) | 21.3% of cells | 21.7% | runs/019 (own check); 015, 017 (own check after each round) |
 | Outline | about 1.6:1 from 60% utilization, frozen at RTL freeze | 259.20 x 162.00 um core, die 43,828.6 um2 (limit 43,829), 60.1% at floorplan, 68.5% routed | frozen; frozen check passes | runs/019, 020; 012 |
 | Port registers | within 5% of the period of the mean insertion | 16.8 ps (SS) from the mean; clocks check passes | 16.9 ps (SS) against 41.7 ps; clocks check passes | runs/019, 020 |
