@@ -1,9 +1,11 @@
 // Sequencer arrivals. An arrival is registered at the port, checked against
 // its slot's state in the next cycle, and applied or dropped as a protocol
-// error from a command register in the cycle after. A new or further query
-// for a slot whose records may still be read waits in a one-entry parking
-// register while other arrivals go on, and so does a return whose stack read
-// cannot start. A return that passes the check starts its read at once.
+// error from a command register in the cycle after. An arrival that cannot
+// go at once (a new or further query for a slot whose records may still be
+// read, a return whose stack read cannot start, or one that another arrival
+// goes ahead of) moves into a small parking store while later arrivals go
+// on. Parked arrivals leave oldest first as their holds end, and an arrival
+// never passes an older one for its own slot.
 module wm_arrival
   import wm_pkg::*;
 #(
@@ -58,12 +60,14 @@ module wm_arrival
     logic [31:0] mask;
   } arrival_t;
 
+  localparam int PARK_ENTRIES = 4;
+
   arrival_t inbox;
-  arrival_t parked;
+  arrival_t parked [PARK_ENTRIES];
   arrival_t chosen;
   arrival_t command;
   logic     inbox_valid;
-  logic     parked_valid;
+  logic     [PARK_ENTRIES-1:0] parked_valid;
   logic     command_valid;
   logic     command_ok;
 
@@ -121,49 +125,102 @@ module wm_arrival
     endcase
   endfunction
 
-  logic inbox_job;
-  logic parked_job;
   logic job_own;
+  logic inbox_job;
+  logic [PARK_ENTRIES-1:0] parked_job;
 
   assign job_own = (job_mask & ~job_xmask & ~job_fmask) != '0;
   assign inbox_job = job_valid && ((job_slot == inbox.wave && job_own) || (job_partner == inbox.wave && job_xmask != '0) || (job_source == inbox.wave && job_fmask != '0));
-  assign parked_job = job_valid && ((job_slot == parked.wave && job_own) || (job_partner == parked.wave && job_xmask != '0) || (job_source == parked.wave && job_fmask != '0));
 
   logic inbox_ok;
   logic inbox_blocked;
-  logic parked_ok;
-  logic parked_blocked;
-  assign {inbox_ok, inbox_blocked} = judge(inbox.kind, inbox.wave, group_valid, slot_depth, busy, inbox_job, command_valid && command.wave == inbox.wave, pop_ready, pop_loading_next, inbox.mask == '0);
-  assign {parked_ok, parked_blocked} = judge(parked.kind, parked.wave, group_valid, slot_depth, busy, parked_job, command_valid && command.wave == parked.wave, pop_ready, pop_loading_next, parked.mask == '0);
+  logic [PARK_ENTRIES-1:0] parked_ok;
+  logic [PARK_ENTRIES-1:0] parked_blocked;
+  logic [PARK_ENTRIES-1:0] parked_behind;
+  logic [PARK_ENTRIES-1:0] parked_go;
+  logic [PARK_ENTRIES-1:0] inbox_behind;
 
-  // Order: the parked arrival first, and the inbox never passes an arrival
-  // for the same slot.
+  assign {inbox_ok, inbox_blocked} = judge(inbox.kind, inbox.wave, group_valid, slot_depth, busy, inbox_job, command_valid && command.wave == inbox.wave, pop_ready, pop_loading_next, inbox.mask == '0);
+
+  // Entries are kept in age order, oldest at 0, and each waits behind an
+  // older entry for its own slot.
+  for (genvar entry = 0; entry < PARK_ENTRIES; entry++) begin : g_judge
+    assign parked_job[entry] = job_valid && ((job_slot == parked[entry].wave && job_own) || (job_partner == parked[entry].wave && job_xmask != '0) || (job_source == parked[entry].wave && job_fmask != '0));
+    assign {parked_ok[entry], parked_blocked[entry]} = judge(parked[entry].kind, parked[entry].wave, group_valid, slot_depth, busy, parked_job[entry], command_valid && command.wave == parked[entry].wave, pop_ready, pop_loading_next, parked[entry].mask == '0);
+    assign inbox_behind[entry] = parked_valid[entry] && parked[entry].wave == inbox.wave;
+    if (entry == 0) begin : g_first
+      assign parked_behind[entry] = 1'b0;
+    end else begin : g_later
+      logic [entry-1:0] older_same;
+      for (genvar older = 0; older < entry; older++) begin : g_older
+        assign older_same[older] = parked_valid[older] && parked[older].wave == parked[entry].wave;
+      end
+      assign parked_behind[entry] = |older_same;
+    end
+    assign parked_go[entry] = parked_valid[entry] && !parked_blocked[entry] && !parked_behind[entry];
+  end
+
+  // Order: the oldest parked arrival that can go, then the inbox. An inbox
+  // arrival that cannot go moves into the first free entry.
+  logic [PARK_ENTRIES-1:0] apply_entry;
+  logic [PARK_ENTRIES-1:0] shift;
+  logic [PARK_ENTRIES-1:0] kept_valid;
+  logic [PARK_ENTRIES-1:0] insert;
+  logic [PARK_ENTRIES-1:0] parked_load;
   logic apply_parked;
-  logic inbox_same;
   logic apply_inbox;
   logic park_inbox;
   logic apply;
   logic chosen_ok;
   logic accept;
   logic inbox_valid_next;
-  logic parked_valid_next;
+  logic [PARK_ENTRIES-1:0] parked_valid_next;
 
-  assign apply_parked = parked_valid && !parked_blocked;
-  assign inbox_same = parked_valid && inbox.wave == parked.wave;
-  assign apply_inbox = inbox_valid && !apply_parked && !inbox_same && !inbox_blocked;
-  assign park_inbox = inbox_valid && inbox_blocked && !inbox_same && (!parked_valid || apply_parked);
+  assign apply_entry = parked_go & ~(parked_go - 1'b1);
+  assign apply_parked = parked_go != '0;
+  assign apply_inbox = inbox_valid && !apply_parked && inbox_behind == '0 && !inbox_blocked;
+  assign park_inbox = inbox_valid && !apply_inbox && !kept_valid[PARK_ENTRIES-1];
   assign apply = apply_parked || apply_inbox;
-  assign chosen = apply_parked ? parked : inbox;
-  assign chosen_ok = apply_parked ? parked_ok : inbox_ok;
+
+  always_comb begin
+    chosen = inbox;
+    chosen_ok = inbox_ok;
+    for (int entry = PARK_ENTRIES - 1; entry >= 0; entry--) begin
+      if (apply_entry[entry]) begin
+        chosen = parked[entry];
+        chosen_ok = parked_ok[entry];
+      end
+    end
+  end
+
+  // Compaction: entries above the one applied move down by one
+  for (genvar entry = 0; entry < PARK_ENTRIES; entry++) begin : g_order
+    if (entry == 0) begin : g_first
+      assign shift[entry] = apply_entry[entry];
+    end else begin : g_later
+      assign shift[entry] = shift[entry-1] || apply_entry[entry];
+    end
+    if (entry == PARK_ENTRIES - 1) begin : g_last
+      assign kept_valid[entry] = parked_valid[entry] && !shift[entry];
+    end else begin : g_inner
+      assign kept_valid[entry] = shift[entry] ? parked_valid[entry+1] : parked_valid[entry];
+    end
+    if (entry == 0) begin : g_insert_first
+      assign insert[entry] = park_inbox && !kept_valid[entry];
+    end else begin : g_insert_later
+      assign insert[entry] = park_inbox && !kept_valid[entry] && kept_valid[entry-1];
+    end
+    assign parked_load[entry] = insert[entry] || (shift[entry] && parked_valid[entry]);
+  end
 
   assign accept = seq_valid && seq_ready;
   assign inbox_valid_next = (inbox_valid && !apply_inbox && !park_inbox) || accept;
-  assign parked_valid_next = (parked_valid && !apply_parked) || park_inbox;
+  assign parked_valid_next = kept_valid | insert;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       inbox_valid <= 1'b0;
-      parked_valid <= 1'b0;
+      parked_valid <= '0;
       command_valid <= 1'b0;
       seq_ready <= 1'b0;
       seq_applied <= 1'b0;
@@ -172,14 +229,13 @@ module wm_arrival
       inbox_valid <= inbox_valid_next;
       parked_valid <= parked_valid_next;
       command_valid <= apply;
-      seq_ready <= !(inbox_valid_next && parked_valid_next);
+      seq_ready <= !(inbox_valid_next && parked_valid_next[PARK_ENTRIES-1]);
       seq_applied <= command_valid;
       seq_applied_wave <= command_valid ? command.wave : 6'd0;
     end
   end
 
   logic inbox_clk;
-  logic parked_clk;
   logic command_clk;
 
   wm_clock_gate u_inbox_gate (
@@ -193,15 +249,25 @@ module wm_arrival
     inbox <= '{kind: seq_kind, wave: seq_wave, pc: seq_pc, mask: seq_mask};
   end
 
-  wm_clock_gate u_parked_gate (
-    .clk         (clk),
-    .enable      (park_inbox),
-    .test_enable (scan_en),
-    .gated_clk   (parked_clk)
-  );
+  for (genvar entry = 0; entry < PARK_ENTRIES; entry++) begin : g_parked
+    logic parked_clk;
 
-  always_ff @(posedge parked_clk) begin
-    parked <= inbox;
+    wm_clock_gate u_parked_gate (
+      .clk         (clk),
+      .enable      (parked_load[entry]),
+      .test_enable (scan_en),
+      .gated_clk   (parked_clk)
+    );
+
+    if (entry == PARK_ENTRIES - 1) begin : g_last
+      always_ff @(posedge parked_clk) begin
+        parked[entry] <= inbox;
+      end
+    end else begin : g_inner
+      always_ff @(posedge parked_clk) begin
+        parked[entry] <= insert[entry] ? inbox : parked[entry+1];
+      end
+    end
   end
 
   wm_clock_gate u_command_gate (
@@ -236,7 +302,7 @@ module wm_arrival
   end
 
   inbox_never_lost: assert property (@(posedge clk) disable iff (rst !== 1'b0) accept |-> !inbox_valid || apply_inbox || park_inbox);
-  one_parked: assert property (@(posedge clk) disable iff (rst !== 1'b0) park_inbox |-> !parked_valid || apply_parked);
+  parked_in_order: assert property (@(posedge clk) disable iff (rst !== 1'b0) (parked_valid & (parked_valid + 1'b1)) == '0);
   pop_taken: assert property (@(posedge clk) disable iff (rst !== 1'b0) pop_valid |-> pop_ready);
 
 endmodule
