@@ -4,6 +4,7 @@ Ararat-WM design review
 
 The plan was reviewed twice before the RTL, by working concrete cases through
 it. Findings R1 to R13 come from the first review and S1 to S6 from the second.
+W1 comes from a workload measured on the RTL.
 Each row gives the failing case, its severity, the fix that the specification
 now carries or the reason for none, and the test or run that covers it. Tests
 are runs of the testbench selected by ``+test=NAME``.
@@ -25,7 +26,7 @@ are runs of the testbench selected by ``+test=NAME``.
      - high
      - A slot with traversing foreign lanes never proceeds partly and never
        times out. A split slot is never a partner. A held query waits in a
-       one-entry parking register while arrivals for other slots go on.
+       parking store while arrivals for other slots go on.
      - ``hazards`` (swap, partner reaches its threshold, origin's next query,
        then a return on another slot), with an assertion that ``seq_ready``
        recovers.
@@ -204,3 +205,17 @@ are runs of the testbench selected by ``+test=NAME``.
        a cycle without taking picks from ready slots.
      - ``starvation`` (every other slot stalled, the youngest fully ready),
        bound of ``WAVE_SLOTS`` cycles on its wait.
+   * - W1
+     - Every slot runs full waves at four pcs with swaps on. After a swap the
+       lender's next query is held until the partner's job has read the lent
+       records, about 130 cycles at most. One held query fills the one-entry
+       parking register, a second fills the input register, and ``seq_ready``
+       falls for every slot. About 30% of cycles pass with ``seq_ready`` low,
+       and the block accepts 2,700 to 3,600 lanes per 1000 cycles instead of
+       about 3,990 without swaps.
+     - medium
+     - The parking store holds four held arrivals, released oldest first as
+       their holds end, never passing an older arrival for the same slot.
+       ``seq_ready`` falls only when all four and the input register are full.
+     - ``swap_workload`` (the full-wave swap workload against the rate without
+       swaps).

@@ -214,7 +214,7 @@ Sequencer
 The sequencer must keep these rules.
 
 * Launch the rays of a query only after the ``seq_applied`` pulse for that
-  query. The arrival may wait in the block's parking register, and results that
+  query. The arrival may wait in the block's parking store, and results that
   come back before it takes effect are lost or go to the wrong wave.
 * Let a proceeding wave run only after the write-back beat with ``wb_group`` = 3
   of its job. The issue entry announces the decision, and the records and lane

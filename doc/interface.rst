@@ -197,12 +197,14 @@ yet proceeded, or while a write-back job that is queued, running or just
 decided still has to read a record stored at tag *t*. A return is held only
 while an earlier return's stack read waits for its macro.
 
-A held arrival moves to a one-entry parking register and takes effect as soon
-as its hold ends. Meanwhile arrivals for other slots are still taken and take
-effect. An arrival for the parked slot waits in the input register behind the
-parked one, whatever its kind. ``seq_ready`` is low in a cycle exactly when both
-the input register and the parking register held an arrival at the end of the
-cycle before.
+A held arrival moves to a parking store of four entries and takes effect as
+soon as its hold ends. So does an arrival that another one goes ahead of.
+Meanwhile arrivals for other slots are still taken and take effect. When
+several parked arrivals could take effect in one cycle, the one accepted first
+goes. An arrival for a slot that has an arrival parked is parked behind it,
+whatever its kind, and never takes effect before it. ``seq_ready`` is low in a
+cycle exactly when the input register and all four entries of the parking
+store held an arrival at the end of the cycle before.
 
 Applied
 -------
@@ -211,7 +213,7 @@ Every accepted arrival produces exactly one ``seq_applied`` pulse, one cycle
 long, with ``seq_applied_wave`` equal to its ``seq_wave``. The pulse comes in the
 cycle after the arrival took effect in the scoreboard or was dropped as a
 protocol error. At most one arrival takes effect per cycle, so pulses never
-merge. When the parked arrival and the one in the input register could both
+merge. When a parked arrival and the one in the input register could both
 take effect in one cycle, the parked one goes first. Pulses for one slot come in
 the order of acceptance. Across slots they may come in another order, because a
 parked arrival is overtaken by later arrivals for other slots.
@@ -420,16 +422,16 @@ Where requests meet
      - The swap is dropped and the slot is decided without it.
    * - NEW or FURTHER for a slot whose displaced mask is not empty, that has an incoming link or that has lent records
      - Parked until all are clear and no job still reads its tag, then it takes effect.
-   * - Arrival for the slot in the parking register
-     - Waits in the input register behind it, and ``seq_ready`` falls in the next cycle.
-   * - Parked arrival and input arrival ready in one cycle
-     - The parked one takes effect first.
+   * - Arrival for a slot that has an arrival parked
+     - Parked behind it, and takes effect after it.
+   * - Several parked arrivals, or a parked and an input arrival, ready in one cycle
+     - The one accepted first takes effect first.
    * - Arrival for a slot whose previous arrival is being applied
      - It waits one cycle.
    * - Arrival and a result for the same slot in one cycle
      - The result is checked against the slot's state before the arrival.
    * - Return while a decision pushes to the same reconvergence macro
-     - The push goes first and the pop waits one cycle. A further return that comes meanwhile waits in the parking register.
+     - The push goes first and the pop waits one cycle. A further return that comes meanwhile waits in the parking store.
    * - AXI read and write of one register in one cycle
      - The write goes first, and the read returns the new value.
    * - ``STATUS`` clear and a new error of its kind

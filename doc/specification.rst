@@ -54,7 +54,7 @@ Module               Job
 ``wm_select``        eligibility and the oldest-first pick by age matrix
 ``wm_matcher``       broadcast of the picked slot, PC compare and gain popcount per slot, argmax
 ``wm_decide``        stall, proceed or swap, partner revalidation, decision updates, issue register
-``wm_arrival``       sequencer arrivals, legality and hold checks, parking register, ``seq_applied``
+``wm_arrival``       sequencer arrivals, legality and hold checks, parking store, ``seq_applied``
 ``wm_reconv``        reconvergence table, push and pop
 ``wm_lane_map``      lane-to-home-wave map, swap updates, reads for write-back, valid flops
 ``wm_writeback``     write-back job queue, the four-beat burst, release of links, tag hold
@@ -296,13 +296,48 @@ while the slot has a live incoming link, while it has lent records to a partner,
 or while a write-back job still has to read a record at the slot's tag.
 Otherwise its results would be steered to the old partner, its new lanes would
 be taken for foreign lanes at the next proceed, or its results would overwrite
-records that have not been sent. The
-held arrival waits in a one-entry parking register, so that arrivals for other
-slots still go on. This is what keeps a swap from deadlocking the sequencer
-port, because the partner's return that clears the hold is never stuck behind
-the held query. Since a wave's next query follows its
-own last write-back beat, a hold normally comes from a partner's or a source's
-job.
+records that have not been sent. Since a wave's next query follows its own last
+write-back beat, a hold normally comes from a partner's or a source's job.
+
+Parking store
+-------------
+
+An arrival that cannot take effect when it is checked (held, a return whose
+stack read must wait, or one that another arrival goes ahead of) moves from the
+input register into a parking store, so that arrivals for other slots still go
+on. This is what keeps a swap from deadlocking the sequencer port, because the
+partner's return that clears a hold is never stuck behind the held query. The
+store is a queue of four entries in order of acceptance. In every cycle the
+oldest entry that can take effect goes, ahead of the input register, and an
+entry never passes an older one for its own slot. Entries above the one that
+leaves move down by one, and the input register fills the first free entry.
+``seq_ready`` falls only when all four entries and the input register are
+full.
+
+The size comes from the swap workload of run 022 (every slot runs full waves
+at four pcs, results 0 to 100 cycles late, reset configuration). After a swap
+the lender's next query waits for the partner's remaining results and then for
+the partner's job, so about one query is held at any time (0.92 to 1.03 on
+average at 33 and 64 slots). The count is close to a Poisson count of that
+mean: three or more were held in 5 to 10% of cycles, four or more in 1 to 3%
+and five or more in at most 0.5%. A full store stops the port for every slot,
+and a hold lasts up to about 130 cycles, so even rare overflows cost rate.
+
+At 33 slots and seeds 1 to 4 the size gives these figures.
+
+=======  ===================  =======================  ==============================
+Entries  ``seq_ready`` low    Lanes per 1000 cycles    Against ``SWAP_ENABLE`` 0
+=======  ===================  =======================  ==============================
+1        31 to 38% of cycles  3,046 to 3,605           up to 24% short
+3        2 to 5%              3,928 to 3,996           up to 1.7% short
+4        under 1%             3,983 to 3,994           within 0.2%
+=======  ===================  =======================  ==============================
+
+At 64 slots one entry gives 3,315 to 3,972 and four give 3,989 to 3,994.
+
+We take four entries, the smallest store that keeps the workload at the rate
+it reaches without swaps. The store adds 219 flops to the one-entry register
+and 2,428 cells in all at 33 slots, mostly the hold check repeated per entry.
 
 Reconvergence
 =============
@@ -354,7 +389,7 @@ two cycles after the decision. Pushes never come in consecutive cycles, because
 a proceed needs an empty issue register. A return whose handshake is in cycle
 *a* starts its read in cycle *a* + 1. When a push takes the same macro in that
 cycle the pop waits one cycle in a holding register, and a further return that
-comes meanwhile waits in the parking register. Without that wait the popped
+comes meanwhile waits in the parking store. Without that wait the popped
 group is loaded at the end of cycle *a* + 4 and can be picked in cycle *a* + 5.
 The active mask at the split is kept with the entry but is not needed by the
 pop.
