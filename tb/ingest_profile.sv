@@ -25,7 +25,7 @@ module ingest_profile;
   localparam int SQ_RUNNING = 3;
   localparam int SQ_EXECUTING = 4;
 
-  string state_name[S_STATES] = '{"no wave", "arrival on its way", "query held in the parking register",
+  string state_name[S_STATES] = '{"no wave", "arrival on its way", "query held in the parking store",
                                   "group with lanes still out", "group complete, not yet proceeded",
                                   "proceeded, job queued", "proceeded, job in its burst",
                                   "proceeded, burst done", "executing"};
