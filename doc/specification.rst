@@ -542,9 +542,14 @@ accepted 3,942.3 lanes per 1000 cycles while ``trv_ready`` stayed high in every
 cycle of the window (run 013). The lanes are lost in the 162 cycles in which
 most waves wait for their write-back jobs and the traversal unit has fewer than
 four results to return. The workload's figure is therefore set by the
-write-back rate at its job size, not by the ingest. Only skipping the beats
-that carry no lanes (17.9% of the run's beats) would give the write-back room,
-and the interface's rule of four beats per job does not allow it.
+write-back rate at its job size, not by the ingest. The parking store of
+*Arrivals from the sequencer* leaves this figure within the spread of the
+seeds (3,986.5 at sign-off's simulator setting, run 022), and a queue of 16
+jobs lowers it (3,873 to 3,924 over four seeds), because waves then wait
+longer for their last beat. Skipping the beats that carry no lanes (17.9% of
+the run's beats) gives the write-back room: it is then busy in 87 to 89% of
+cycles and the block accepts 3,995.1 to 4,000.0 (run 022). The interface
+keeps four beats per job, so the RTL does not skip them.
 
 Clocks
 ======

@@ -34,7 +34,8 @@ holds the release runs, under which an open item fails: the 1.2 GHz one
 fails on exactly those two items, and the 1.15 GHz one, run again alone
 after a first attempt was stopped for memory, on the ingest goal alone.
 Its row gives the 1.2 GHz run's figures; the 1.15 GHz run's equal run
-019's.
+019's. Run 022 measures the ingest rate of the bench's workload and of a
+full-wave swap workload under three design changes, and has no layout.
 
 ==========================  =============  ========  ========  =======  ========  =======  ===============
 Run                         Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow  DRC      Cell area (um2)
@@ -60,4 +61,5 @@ Run                         Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow
 ``019-record-first``        sign-off       +15.5     0.0       +4.0     0         0        17,839
 ``020-record-eco``          sign-off       -3.7      -18.7     +4.0     n/a       0        17,840
 ``021-release-runs``        sign-off       -3.7      -18.7     +4.0     n/a       0        17,840
+``022-ingest-attempts``     simulation     n/a       n/a       n/a      n/a       n/a      n/a
 ==========================  =============  ========  ========  =======  ========  =======  ===============

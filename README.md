@@ -14,16 +14,16 @@ same routed database.
 
 The 1.15 GHz database is closed as far as the specification allows: its
 whole sign-off run with `--record` (run 019, commit 867880a) gives SIGNOFF
-OPEN with 27 checks passed and only the ingest goal open, which three
-attempts have not reached (runs/013). It is therefore **not signed off**
-(only SIGNOFF PASS is). The RTL is frozen, and `make` rebuilds both
+OPEN with 27 checks passed and only the ingest goal open (runs/013 profiles
+it, runs/022 measures three design changes against it). It is therefore
+**not signed off** (only SIGNOFF PASS is). `make` rebuilds both
 databases from the committed files: the 1.15 GHz database of the first
 stepping (the flow, about 20 minutes at four threads) and the 1.2 GHz
 database of the second (two scripted ECO rounds on the first's routed
 database). The ECO ends 3.7 ps short at 1.2 GHz: the whole sign-off run
 of round 2 with `--record` (run 020, commit c5c684d) gives SIGNOFF OPEN
-with 27 checks passed and only that slack and the same ingest goal open,
-each missed by three attempts (runs/015, 018, 013). The 1.2 GHz database
+with 27 checks passed and only that slack and the same ingest goal open
+(runs/015 and 018 for the slack, runs/022 for the ingest). The 1.2 GHz database
 is therefore released as its best round and is **not signed off** either.
 The release runs (`--release`, under which an open item fails, run 021)
 give SIGNOFF FAIL on both databases, with 28 checks passed each and
@@ -38,7 +38,7 @@ the tag is carried). Its design inputs (`rtl/`, `tb/`, `constraints/`,
 only documents and `runs/`. It holds both databases as the runs below
 leave them:
 
-| Database | Whole run with `--record` | Run with `--release` | Open, each missed by three attempts |
+| Database | Whole run with `--record` | Run with `--release` | Open |
 |---|---|---|---|
 | 1.15 GHz (first stepping) | SIGNOFF OPEN, 27 passed (run 019, 867880a) | SIGNOFF FAIL, 28 passed, only goals failed (run 021, b381ec5) | ingest 3,942.3 against 4,000 |
 | 1.2 GHz (ECO round 2) | SIGNOFF OPEN, 27 passed (run 020, c5c684d) | SIGNOFF FAIL, 28 passed, only slack and goals failed (run 021, c5c684d) | setup -3.7 ps on 14 ends; ingest 3,942.3 |
@@ -182,8 +182,10 @@ copied into the repository.
 
 ## RTL freeze
 
-The RTL is frozen at commit 89325b9; `rtl/` and `design.json` have not
-changed since. At `WAVE_SLOTS` = 33 synthesis gives 88,784 cells (19,890
+The RTL was frozen at commit 89325b9 for release 1.0. After it the arrival
+unit's parking register became a four-entry parking store (runs/022), which
+synthesizes to 91,212 cells (20,109 flops), and the layout has not been
+rebuilt from it. At the freeze, at `WAVE_SLOTS` = 33 synthesis gives 88,784 cells (19,890
 flops) and 14,516.3 um2 of cells with scan flops, beside 10,714.2 um2 of
 macros. At 60% and 1.6:1 that sets the core at 259.20 x 162.00 um (60.1%)
 and the die at 263.52 x 166.32 um, which the flow now takes from
@@ -192,9 +194,13 @@ reason from a report, a review or a failing test, recorded in `runs/`.
 
 ## Open items
 
-- The ingest figure of the sustained workload (3,942.3 against 4,000), set
-  by the write-back rate at the workload's job size (runs/013). It stays in
-  `signoff/pending` for both configurations.
+- The ingest figure of the sustained workload (3,942.3 against 4,000 on the
+  release RTL, 3,986.5 with the parking store), set by the write-back rate
+  at the workload's job size (runs/013, 022). Of the three design changes in
+  run 022, only skipping the write-back beats without lanes reaches 4,000
+  (3,995.1 to 4,000.0 over four seeds), and it changes the interface's
+  four-beat rule and the bench's burst measure, so it is kept as a patch.
+  The goal stays in `signoff/pending` for both configurations.
 - The 1.2 GHz ECO leaves -3.7 ps on 13 paths from the matcher's `partner[0]`
   register into the other partner registers, through 26 levels of SLVT
   logic, and on one from a hit-bank record into a back-off register. The
