@@ -159,9 +159,12 @@ module wm_axi_regs #(
           end
         end
 
+        // A master in reset may withdraw its valids while ready is high
         WRITE_TAKE: begin
-          write_ready <= 1'b0;
-          state <= WRITE_DO;
+          if (s_axi_awvalid && s_axi_wvalid) begin
+            write_ready <= 1'b0;
+            state <= WRITE_DO;
+          end
         end
 
         WRITE_DO: begin
@@ -211,8 +214,10 @@ module wm_axi_regs #(
         end
 
         READ_TAKE: begin
-          s_axi_arready <= 1'b0;
-          state <= READ_DO;
+          if (s_axi_arvalid) begin
+            s_axi_arready <= 1'b0;
+            state <= READ_DO;
+          end
         end
 
         READ_DO: begin
