@@ -286,6 +286,7 @@ module ararat_wm
   ) u_select (
     .clk          (clk),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .group_valid  (group_valid),
     .popping      (popping),
     .in_flight    (in_flight),

@@ -235,8 +235,8 @@ module wm_arrival
     end
   end
 
-  inbox_never_lost: assert property (@(posedge clk) disable iff (rst !== 1'b0) accept |-> !inbox_valid || apply_inbox || park_inbox);
-  one_parked: assert property (@(posedge clk) disable iff (rst !== 1'b0) park_inbox |-> !parked_valid || apply_parked);
-  pop_taken: assert property (@(posedge clk) disable iff (rst !== 1'b0) pop_valid |-> pop_ready);
+  inbox_never_lost: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) accept |-> !inbox_valid || apply_inbox || park_inbox);
+  one_parked: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) park_inbox |-> !parked_valid || apply_parked);
+  pop_taken: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) pop_valid |-> pop_ready);
 
 endmodule

@@ -373,8 +373,8 @@ module wm_decide
 
   localparam int SLOT_BITS = $clog2(WAVE_SLOTS);
 
-  partner_not_in_flight: assert property (@(posedge clk) disable iff (rst !== 1'b0) take_swap |-> (in_flight & second_partner) == '0);
-  partner_same_pc: assert property (@(posedge clk) disable iff (rst !== 1'b0) take_swap |-> slot_pc[SLOT_BITS'(second.partner_slot)] == second.pc);
-  issue_not_overwritten: assert property (@(posedge clk) disable iff (rst !== 1'b0) take |-> !head_valid);
+  partner_not_in_flight: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) take_swap |-> (in_flight & second_partner) == '0);
+  partner_same_pc: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) take_swap |-> slot_pc[SLOT_BITS'(second.partner_slot)] == second.pc);
+  issue_not_overwritten: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) take |-> !head_valid);
 
 endmodule

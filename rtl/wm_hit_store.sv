@@ -158,7 +158,7 @@ module wm_hit_store (
     assign commit_tag[bank] = entry[0][70:65];
     assign commit_lane_hi[bank] = entry[0][64];
 
-    queue_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) count_next <= 3'(DEPTH));
+    queue_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) count_next <= 3'(DEPTH));
   end
 
 endmodule

@@ -151,6 +151,6 @@ module wm_ingest #(
 
   // An accepted beat always finds a free register. The bank queues check
   // that every pushed record finds room.
-  beat_not_lost: assert property (@(posedge clk) disable iff (rst !== 1'b0) accept |-> !skid_valid);
+  beat_not_lost: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) accept |-> !skid_valid);
 
 endmodule

@@ -358,6 +358,6 @@ module wm_lane_map #(
 
   assign map_home = read_macro[2] ? home[1] : home[0];
 
-  queue_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) swap_valid |-> count < 3'(DEPTH));
+  queue_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) swap_valid |-> count < 3'(DEPTH));
 
 endmodule

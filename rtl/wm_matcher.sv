@@ -254,7 +254,7 @@ module wm_matcher
     picture <= track(counted, slot_commits(counted.slot, commit_valid, commit_slot, commit_lane_hi));
   end
 
-  winner_one_hot: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(winner) && (enough -> winner != '0));
-  partner_not_picked_slot: assert property (@(posedge clk) disable iff (rst !== 1'b0) !enough || (winner & (WAVE_SLOTS'(1) << counted.slot)) == '0);
+  winner_one_hot: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) $onehot0(winner) && (enough -> winner != '0));
+  partner_not_picked_slot: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) !enough || (winner & (WAVE_SLOTS'(1) << counted.slot)) == '0);
 
 endmodule

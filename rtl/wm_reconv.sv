@@ -165,7 +165,7 @@ module wm_reconv
 
     assign captured[macro] = entry;
 
-    pending_within_active: assert property (@(posedge clk) disable iff (rst !== 1'b0) reading |-> (rdata[ENTRY_PENDING +: 32] & ~rdata[ENTRY_ACTIVE +: 32]) == '0);
+    pending_within_active: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) reading |-> (rdata[ENTRY_PENDING +: 32] & ~rdata[ENTRY_ACTIVE +: 32]) == '0);
   end
 
   always_comb begin
@@ -179,7 +179,7 @@ module wm_reconv
 
   assign pop_loading_next = read_returning;
 
-  pushes_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0) push_valid |-> !push_waiting);
-  one_stack_operation: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pop_valid && held_valid));
+  pushes_apart: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) push_valid |-> !push_waiting);
+  one_stack_operation: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) !(pop_valid && held_valid));
 
 endmodule

@@ -421,14 +421,14 @@ module wm_scoreboard
     assign slot_depth[slot] = depth;
     assign slot_stamp[slot] = stamp;
 
-    ready_not_traversing: assert property (@(posedge clk) disable iff (rst !== 1'b0) (ready & traversing) == '0);
+    ready_not_traversing: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) (ready & traversing) == '0);
     // No result of a displaced thread is taken at its origin
-    displaced_not_committed: assert property (@(posedge clk) disable iff (rst !== 1'b0) (accepted[slot] & displaced_lanes) == '0);
-    displaced_ready_only_borrowed: assert property (@(posedge clk) disable iff (rst !== 1'b0) borrowed || (ready & displaced_lanes) == '0);
+    displaced_not_committed: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) (accepted[slot] & displaced_lanes) == '0);
+    displaced_ready_only_borrowed: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) borrowed || (ready & displaced_lanes) == '0);
     // A partner's ready lanes are all in its group, so the matcher and the
     // decision need not mask them with the group.
-    partner_ready_in_group: assert property (@(posedge clk) disable iff (rst !== 1'b0) partner_ok[slot] |-> (ready & ~group) == '0);
-    depth_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0) depth <= 5'(STACK_DEPTH));
+    partner_ready_in_group: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) partner_ok[slot] |-> (ready & ~group) == '0);
+    depth_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) depth <= 5'(STACK_DEPTH));
   end
 
   // Pick flags change every cycle, so they stay off the slot clock gates and
@@ -506,8 +506,8 @@ module wm_scoreboard
     end
   end
 
-  displaced_accounted: assert property (@(posedge clk) disable iff (rst !== 1'b0) (displaced_any & ~received & ~borrowing) == '0);
-  entry_bus_free: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(pop_valid && arrival_valid && arrival_kind != KIND_RETURN));
-  one_pick_per_decision: assert property (@(posedge clk) disable iff (rst !== 1'b0) (pick & in_flight) == '0 && (pick_fallback ? (pick & fallback_flight) == '0 : 1'b1));
+  displaced_accounted: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) (displaced_any & ~received & ~borrowing) == '0);
+  entry_bus_free: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) !(pop_valid && arrival_valid && arrival_kind != KIND_RETURN));
+  one_pick_per_decision: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) (pick & in_flight) == '0 && (pick_fallback ? (pick & fallback_flight) == '0 : 1'b1));
 
 endmodule

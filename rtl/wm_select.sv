@@ -9,6 +9,7 @@ module wm_select #(
 ) (
   input  logic                                  clk,
   input  logic                                  rst,
+  input  logic                                  scan_en,
 
   input  logic [WAVE_SLOTS-1:0]                 group_valid,
   input  logic [WAVE_SLOTS-1:0]                 popping,
@@ -77,8 +78,8 @@ module wm_select #(
     picked_slot <= pick_slot;
   end
 
-  pick_one_hot: assert property (@(posedge clk) disable iff (rst !== 1'b0) $onehot0(pick));
-  picked_not_eligible: assert property (@(posedge clk) disable iff (rst !== 1'b0) (picked & eligible & ~(picked_fallback ? preferred : '0)) == '0);
-  backoff_only_as_fallback: assert property (@(posedge clk) disable iff (rst !== 1'b0) (pick & backoff) == '0 || preferred == '0);
+  pick_one_hot: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) $onehot0(pick));
+  picked_not_eligible: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) (picked & eligible & ~(picked_fallback ? preferred : '0)) == '0);
+  backoff_only_as_fallback: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) (pick & backoff) == '0 || preferred == '0);
 
 endmodule

@@ -331,6 +331,6 @@ module wm_writeback #(
     end
   end
 
-  queue_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0) job_valid |-> count < 4'(DEPTH));
+  queue_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) job_valid |-> count < 4'(DEPTH));
 
 endmodule
