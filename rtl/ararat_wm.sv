@@ -183,7 +183,6 @@ module ararat_wm
   logic [WAVE_SLOTS-1:0]                 reserved;
   logic [WAVE_SLOTS-1:0]                 displaced_any;
   logic [WAVE_SLOTS-1:0]                 incoming;
-  logic [WAVE_SLOTS-1:0]                 lent;
   logic [WAVE_SLOTS-1:0]                 borrowing;
   logic [WAVE_SLOTS-1:0][31:0]           slot_swappable;
   logic [WAVE_SLOTS-1:0][5:0]            slot_partner;
@@ -252,7 +251,6 @@ module ararat_wm
     .backoff_late           (backoff_late),
     .displaced_any          (displaced_any),
     .incoming               (incoming),
-    .lent                   (lent),
     .borrowing              (borrowing),
     .partner_ok             (partner_ok),
     .slot_pc                (slot_pc),
@@ -463,7 +461,6 @@ module ararat_wm
     .slot_depth       (slot_depth),
     .displaced_any    (displaced_any),
     .incoming         (incoming),
-    .lent             (lent),
     .tag_busy         (tag_busy),
     .job_valid        (job_valid),
     .job_slot         (job_slot),

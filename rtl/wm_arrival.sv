@@ -26,7 +26,6 @@ module wm_arrival
   input  logic [WAVE_SLOTS-1:0][4:0] slot_depth,
   input  logic [WAVE_SLOTS-1:0]      displaced_any,
   input  logic [WAVE_SLOTS-1:0]      incoming,
-  input  logic [WAVE_SLOTS-1:0]      lent,
   input  logic [WAVE_SLOTS-1:0]      tag_busy,
 
   input  logic                       job_valid,
@@ -69,7 +68,7 @@ module wm_arrival
 
   logic [WAVE_SLOTS-1:0] busy;
 
-  assign busy = displaced_any | incoming | lent | tag_busy;
+  assign busy = displaced_any | incoming | tag_busy;
 
   // State rules and holds for a waiting arrival. The write-back queue's busy
   // flags cover a job from the cycle after it shows in the job register, so

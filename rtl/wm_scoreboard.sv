@@ -66,7 +66,6 @@ module wm_scoreboard
   output logic [WAVE_SLOTS-1:0]                 backoff_late,
   output logic [WAVE_SLOTS-1:0]                 displaced_any,
   output logic [WAVE_SLOTS-1:0]                 incoming,
-  output logic [WAVE_SLOTS-1:0]                 lent,
   output logic [WAVE_SLOTS-1:0]                 borrowing,
   output logic [WAVE_SLOTS-1:0]                 partner_ok,
   output logic [WAVE_SLOTS-1:0][31:0]           slot_pc,
@@ -220,6 +219,7 @@ module wm_scoreboard
     logic        lending;
     logic        borrowed;
     logic        returned_early;
+    logic        released_early;
     logic        release_here;
     logic [5:0]  partner_slot;
     logic [5:0]  source_slot;
@@ -313,6 +313,7 @@ module wm_scoreboard
         lending <= 1'b0;
         borrowed <= 1'b0;
         returned_early <= 1'b0;
+        released_early <= 1'b0;
         partner_slot <= '0;
         source_slot <= '0;
         depth <= '0;
@@ -324,11 +325,19 @@ module wm_scoreboard
         ready <= ready_next;
         traversing <= traversing_next;
         displaced_lanes <= displaced_next;
-        // Every foreign lane proceeds in one job, so one release ends the link
+        // Every foreign lane proceeds in one job, so one release ends the link.
+        // A release that comes while the source still borrows this slot's
+        // records waits for the source's proceed, so that the slot lends to
+        // nobody else and its next query stays held until then.
         if (is_swap_partner) begin
           linked_in <= 1'b1;
-        end else if (is_release_slot) begin
+        end else if ((is_release_slot || released_early) && (!lending || is_lender)) begin
           linked_in <= 1'b0;
+        end
+        if (is_release_slot && lending && !is_lender) begin
+          released_early <= 1'b1;
+        end else if (is_lender) begin
+          released_early <= 1'b0;
         end
         // The partner's records stay lent until the origin proceeds
         if (is_swap_partner && !decision_proceed) begin
@@ -408,7 +417,6 @@ module wm_scoreboard
     assign backoff_late[slot] = backing_off && backing_off_late;
     assign displaced_any[slot] = displaced_lanes != '0;
     assign incoming[slot] = linked_in;
-    assign lent[slot] = lending;
     assign borrowing[slot] = borrowed;
     assign slot_swappable[slot] = ready & ~displaced_lanes;
     assign slot_partner[slot] = partner_slot;
@@ -428,6 +436,8 @@ module wm_scoreboard
     // A partner's ready lanes are all in its group, so the matcher and the
     // decision need not mask them with the group.
     partner_ready_in_group: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) partner_ok[slot] |-> (ready & ~group) == '0);
+    // The arrival hold relies on a lender keeping its incoming link
+    lender_linked: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) !lending || linked_in);
     depth_in_range: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) depth <= 5'(STACK_DEPTH));
   end
 
