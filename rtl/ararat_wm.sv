@@ -105,6 +105,7 @@ module ararat_wm
   logic [15:0]       commit_valid;
   logic [15:0][5:0]  commit_tag;
   logic [15:0]       commit_lane_hi;
+  logic [15:0]       commit_accept;
 
   wm_ingest #(
     .WAVE_SLOTS (WAVE_SLOTS)
@@ -139,7 +140,8 @@ module ararat_wm
     .read_data      (read_data),
     .commit_valid   (commit_valid),
     .commit_tag     (commit_tag),
-    .commit_lane_hi (commit_lane_hi)
+    .commit_lane_hi (commit_lane_hi),
+    .commit_accept  (commit_accept)
   );
 
   // Scoreboard
@@ -210,6 +212,7 @@ module ararat_wm
     .commit_tag             (commit_tag),
     .commit_lane_hi         (commit_lane_hi),
     .commit_slot            (commit_slot),
+    .commit_accept          (commit_accept),
     .release_valid          (release_valid),
     .release_slot           (release_slot),
     .release_source         (release_source),

@@ -2,8 +2,9 @@
 // address = tag * 2 + lane / 16), each with a four-entry write queue.
 // Write-back reads take a bank port in their beats and the queue drains in
 // every other cycle.
-// The queue head is the macro's write data, and a bank write commits its lane
-// to the scoreboard in the same cycle, so the ready bit shows the cycle after.
+// The queue head commits its lane to the scoreboard, and only a head that
+// passes the scoreboard's lane check is written, at the next cycle in which
+// the bank is not read.
 module wm_hit_store (
   input  logic              clk,
   input  logic              rst,
@@ -21,7 +22,8 @@ module wm_hit_store (
 
   output logic [15:0]       commit_valid,
   output logic [15:0][5:0]  commit_tag,
-  output logic [15:0]       commit_lane_hi
+  output logic [15:0]       commit_lane_hi,
+  input  logic [15:0]       commit_accept
 );
 
   localparam int DEPTH = 4;
@@ -45,7 +47,11 @@ module wm_hit_store (
     logic [3:0]             match;
     logic [3:0][2:0]        rank;
     logic [2:0]             incoming;
-    logic [6:0]             head_addr_next;
+    logic                   head_commit;
+    logic                   write_due;
+    logic                   write_held;
+    logic                   write_clk;
+    logic [70:0]            write_entry;
     logic                   op_ce;
     logic                   op_we;
     logic [6:0]             op_addr;
@@ -64,8 +70,8 @@ module wm_hit_store (
       end
     end
 
-    // The head leaves the queue in the cycle its write reaches the macro
-    assign kept = count - {2'b00, op_we};
+    // The head leaves the queue in the cycle it commits
+    assign kept = count - {2'b00, head_commit};
     assign count_next = kept + incoming;
 
     always_comb begin
@@ -73,7 +79,7 @@ module wm_hit_store (
         entry_next[position] = '0;
         entry_load[position] = 1'b0;
         if (3'(position) < kept) begin
-          entry_load[position] = op_we;
+          entry_load[position] = head_commit;
           if (position + 1 < DEPTH) begin
             entry_next[position] = entry[(position + 1) % DEPTH];
           end
@@ -106,19 +112,25 @@ module wm_hit_store (
       assign entry[position] = stored;
     end
 
-    // Next bank operation, a write-back read ahead of the queue head
-    assign head_addr_next = kept != 0 ? (op_we ? entry[1][70:64] : entry[0][70:64]) : entry_next[0][70:64];
+    // Next bank operation, a write-back read ahead of an accepted head's
+    // write. A bank is never read in two consecutive beats, so a write waits
+    // at most one cycle and no head commits meanwhile.
+    assign write_due = (head_commit && commit_accept[bank]) || write_held;
 
     always_ff @(posedge clk) begin
       if (rst) begin
         count <= '0;
+        head_commit <= 1'b0;
+        write_held <= 1'b0;
         op_ce <= 1'b0;
         op_we <= 1'b0;
         read_pending <= 1'b0;
       end else begin
         count <= count_next;
-        op_ce <= read_valid[bank] || count_next != 0;
-        op_we <= !read_valid[bank] && count_next != 0;
+        head_commit <= !read_valid[bank] && count_next != 0;
+        write_held <= read_valid[bank] && write_due;
+        op_ce <= read_valid[bank] || write_due;
+        op_we <= !read_valid[bank] && write_due;
         read_pending <= op_ce && !op_we;
       end
     end
@@ -126,9 +138,23 @@ module wm_hit_store (
     always_ff @(posedge clk) begin
       if (read_valid[bank]) begin
         op_addr <= read_addr[bank];
+      end else if (head_commit) begin
+        op_addr <= entry[0][70:64];
       end else begin
-        op_addr <= head_addr_next;
+        op_addr <= write_entry[70:64];
       end
+    end
+
+    // Committed head, the macro's write data
+    wm_clock_gate u_write_gate (
+      .clk         (clk),
+      .enable      (head_commit),
+      .test_enable (scan_en),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge write_clk) begin
+      write_entry <= entry[0];
     end
 
     wm_sram_128x64 u_bank (
@@ -136,7 +162,7 @@ module wm_hit_store (
       .ce    (op_ce),
       .we    (op_we),
       .addr  (op_addr),
-      .wdata (entry[0][63:0]),
+      .wdata (write_entry[63:0]),
       .rdata (macro_rdata)
     );
 
@@ -154,10 +180,11 @@ module wm_hit_store (
 
     assign read_data[bank] = data;
     assign bank_space[bank] = 3'(DEPTH) - kept;
-    assign commit_valid[bank] = op_we;
+    assign commit_valid[bank] = head_commit;
     assign commit_tag[bank] = entry[0][70:65];
     assign commit_lane_hi[bank] = entry[0][64];
 
+    write_not_lost: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) write_held |-> !read_valid[bank] && !head_commit);
     queue_overflow: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) count_next <= 3'(DEPTH));
   end
 

@@ -19,6 +19,7 @@ module wm_scoreboard
   input  logic [15:0][5:0]                      commit_tag,
   input  logic [15:0]                           commit_lane_hi,
   output logic [15:0][5:0]                      commit_slot,
+  output logic [15:0]                           commit_accept,
 
   input  logic                                  release_valid,
   input  logic [5:0]                            release_slot,
@@ -93,7 +94,6 @@ module wm_scoreboard
   logic [5:0][WAVE_SLOTS-1:0]  partner_bit;
   logic [15:0]                 moved;
   logic [15:0][5:0]            moved_to;
-  logic [15:0]                 commit_accept;
   logic [15:0]                 commit_error;
   logic [15:0]                 commit_taken;
   logic [4:0]                  commit_taken_total;
