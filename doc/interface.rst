@@ -115,13 +115,13 @@ dropped and takes no further part.
    ``STATUS`` bit 0.
 2. Tag range. A tag of ``WAVE_SLOTS`` or more is counted in ``PROTOCOL_ERRORS``
    and sets ``STATUS`` bit 1.
-3. Lane. At its bank write the tag is translated (to the partner when the lane
+3. Lane. At its commit the tag is translated (to the partner when the lane
    is in the tag's displaced mask), and the lane must be traversing in the
    receiving slot. Otherwise the result is counted in ``PROTOCOL_ERRORS`` and
    sets ``STATUS`` bit 1.
 
-A result that passes all three checks is counted in ``RESULTS`` when it is
-written to its bank. A dropped result leaves its lane traversing, so its wave waits until software resets the
+A result that passes all three checks is counted in ``RESULTS`` when it
+commits, and only such a result is written to its bank. A dropped result leaves its lane traversing, so its wave waits until software resets the
 core domain. Outside reset ``trv_ready`` falls only when the block holds
 results that do not yet fit in their bank queues, and no accepted result is ever
 lost.
@@ -311,7 +311,7 @@ Address  Name                   Access  Domain  Reset           Fields
 0x020    ``STATUS``             W1C/RO  core    0               [0] parity error (W1C), [1] protocol error (W1C), [8] core in reset (RO)
 0x024    ``PARITY_ERRORS``      RO      core    0               [31:0] results dropped for parity
 0x028    ``PROTOCOL_ERRORS``    RO      core    0               [31:0] results and arrivals dropped as protocol errors
-0x030    ``RESULTS``            RO      core    0               [31:0] results accepted at their bank write
+0x030    ``RESULTS``            RO      core    0               [31:0] results accepted at their commit
 0x034    ``DECISIONS``          RO      core    0               [31:0] decisions (proceeds and stalls)
 0x038    ``PROCEEDS``           RO      core    0               [31:0] proceeds, full and partial
 0x03C    ``SWAPS``              RO      core    0               [31:0] swaps performed

@@ -85,7 +85,7 @@ ready                 32      lanes whose hit record is in a bank and not yet se
 traversing            32      lanes whose ray is still out
 displaced             32      outgoing link, lanes whose thread now runs in the partner
 partner               6       slot that received the displaced threads
-incoming              1       incoming link, some lanes hold threads of the source
+incoming              1       incoming link, some lanes hold threads of the source, or the source still borrows
 source                6       slot that those threads came from
 depth                 5       reconvergence stack depth, 0 to 16
 waiting               1       the current group has not yet proceeded
@@ -116,8 +116,8 @@ Cycle  Stage
 =====  ========================================================================
 0      handshake, the beat is registered at the west edge
 1      parity and tag checks, steering into the bank write queues
-2      bank write, the commit port sets the lane's ready bit (visible in cycle 3)
-3      eligibility and oldest-first pick, the picked slot is marked in flight
+2      lane check and commit, the commit port sets the lane's ready bit (visible in cycle 3)
+3      bank write of an accepted result, eligibility and oldest-first pick, the picked slot is marked in flight
 4      picked slot's state copied into the picture register that every slot reads
 5      PC compare and gain count in every slot
 6      largest gain (oldest partner on ties), partner reserved
@@ -137,7 +137,7 @@ Latency
 A result that leaves its group with no traversing lane reaches its decision in
 cycles 7 and 8, and the edge after cycle 8, the ninth after the result's
 transfer, loads the issue register. The specification's limit is 10 edges. The two spare cycles cover the
-common kinds of contention. A bank write can wait one cycle behind a write-back
+common kinds of contention. A commit can wait one cycle behind a write-back
 read, because a bank is never read in two consecutive beats, and a pick can go
 to one older slot first. The limit applies to a slot that can be decided. For a
 lane left behind by a partial proceed it counts from the later of the lane's
