@@ -105,6 +105,7 @@ module ararat_wm
   logic [15:0]       commit_valid;
   logic [15:0][5:0]  commit_tag;
   logic [15:0]       commit_lane_hi;
+  logic [15:0]       commit_accept;
 
   wm_ingest #(
     .WAVE_SLOTS (WAVE_SLOTS)
@@ -139,7 +140,8 @@ module ararat_wm
     .read_data      (read_data),
     .commit_valid   (commit_valid),
     .commit_tag     (commit_tag),
-    .commit_lane_hi (commit_lane_hi)
+    .commit_lane_hi (commit_lane_hi),
+    .commit_accept  (commit_accept)
   );
 
   // Scoreboard
@@ -183,7 +185,6 @@ module ararat_wm
   logic [WAVE_SLOTS-1:0]                 reserved;
   logic [WAVE_SLOTS-1:0]                 displaced_any;
   logic [WAVE_SLOTS-1:0]                 incoming;
-  logic [WAVE_SLOTS-1:0]                 lent;
   logic [WAVE_SLOTS-1:0]                 borrowing;
   logic [WAVE_SLOTS-1:0][31:0]           slot_swappable;
   logic [WAVE_SLOTS-1:0][5:0]            slot_partner;
@@ -211,6 +212,7 @@ module ararat_wm
     .commit_tag             (commit_tag),
     .commit_lane_hi         (commit_lane_hi),
     .commit_slot            (commit_slot),
+    .commit_accept          (commit_accept),
     .release_valid          (release_valid),
     .release_slot           (release_slot),
     .release_source         (release_source),
@@ -252,7 +254,6 @@ module ararat_wm
     .backoff_late           (backoff_late),
     .displaced_any          (displaced_any),
     .incoming               (incoming),
-    .lent                   (lent),
     .borrowing              (borrowing),
     .partner_ok             (partner_ok),
     .slot_pc                (slot_pc),
@@ -286,6 +287,7 @@ module ararat_wm
   ) u_select (
     .clk          (clk),
     .rst          (core_rst),
+    .scan_en      (scan_en),
     .group_valid  (group_valid),
     .popping      (popping),
     .in_flight    (in_flight),
@@ -462,7 +464,6 @@ module ararat_wm
     .slot_depth       (slot_depth),
     .displaced_any    (displaced_any),
     .incoming         (incoming),
-    .lent             (lent),
     .tag_busy         (tag_busy),
     .job_valid        (job_valid),
     .job_slot         (job_slot),

@@ -28,7 +28,6 @@ module wm_arrival
   input  logic [WAVE_SLOTS-1:0][4:0] slot_depth,
   input  logic [WAVE_SLOTS-1:0]      displaced_any,
   input  logic [WAVE_SLOTS-1:0]      incoming,
-  input  logic [WAVE_SLOTS-1:0]      lent,
   input  logic [WAVE_SLOTS-1:0]      tag_busy,
 
   input  logic                       job_valid,
@@ -73,7 +72,7 @@ module wm_arrival
 
   logic [WAVE_SLOTS-1:0] busy;
 
-  assign busy = displaced_any | incoming | lent | tag_busy;
+  assign busy = displaced_any | incoming | tag_busy;
 
   // State rules and holds for a waiting arrival. The write-back queue's busy
   // flags cover a job from the cycle after it shows in the job register, so
@@ -301,8 +300,8 @@ module wm_arrival
     end
   end
 
-  inbox_never_lost: assert property (@(posedge clk) disable iff (rst !== 1'b0) accept |-> !inbox_valid || apply_inbox || park_inbox);
-  parked_in_order: assert property (@(posedge clk) disable iff (rst !== 1'b0) (parked_valid & (parked_valid + 1'b1)) == '0);
-  pop_taken: assert property (@(posedge clk) disable iff (rst !== 1'b0) pop_valid |-> pop_ready);
+  inbox_never_lost: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) accept |-> !inbox_valid || apply_inbox || park_inbox);
+  parked_in_order: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) (parked_valid & (parked_valid + 1'b1)) == '0);
+  pop_taken: assert property (@(posedge clk) disable iff (rst !== 1'b0 || scan_en !== 1'b0) pop_valid |-> pop_ready);
 
 endmodule
