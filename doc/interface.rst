@@ -409,7 +409,7 @@ Where requests meet
    * - A result for a displaced lane after the swap
      - It goes to the partner and makes the lane ready there.
    * - Partner picked between its match and the decision
-     - A slot that is picked as preferred in the cycle in which it is chosen as partner is in flight when it is read again in the cycle before the decision, and the swap is dropped. A slot picked as preferred earlier is not a candidate. A slot in flight from a fallback pick stays a candidate for slots picked after its flight began. It cannot be picked in the two cycles after it is chosen, while it is reserved.
+     - A slot that is picked as preferred in the cycle in which it is chosen as partner is in flight when it is read again in the cycle before the decision, and the swap is dropped. A slot picked as preferred earlier is not a candidate. A slot in flight from a fallback pick is a candidate for every other pick, and a fallback decision of its own that comes after it is chosen is made as a deferral. The exception is a choice made for a fallback pick whose own slot has already been chosen as a partner, or picked again as preferred, by the time of its match. That choice defers nothing, so of two fallback picks in consecutive cycles that choose each other the earlier one swaps. A chosen slot cannot be picked in the two cycles after it is chosen, while it is reserved.
    * - Partner wanted by two picked slots
      - A reserved slot is not a candidate for another match. A later match that still names it finds its incoming link at the re-read and drops the swap.
    * - Proceed while the issue register held an entry at the start of the decision cycle

@@ -161,15 +161,25 @@ flight, is not reserved and is not at the PC that the matcher compared in the
 cycle before. The matcher's partner registers of cycles 7 and 8 are the
 reservation, and the pipeline carries the kind of each pick.
 
-A slot in flight from a fallback pick stays available. It can be chosen as a
-partner by a slot picked after its own flight began, so two fallback flights
-never choose each other, and a commit that ends its back-off lets it be picked again as
-preferred. Its fallback decision is then spoiled, because its picture is stale,
-and is made as a deferral (counted as a stall, with no change of state and no
-back-off). This keeps the latency of a slot that gets its last result during a
-fallback flight at the normal length. Age changes only at a first query, which
-makes the slot the youngest. Further queries and returns keep it, and after a
-reset a lower slot index is older.
+A slot in flight from a fallback pick stays available. It is a partner
+candidate for every other pick, and a commit that ends its back-off lets it be
+picked again as preferred. In either case its fallback decision is spoiled,
+because its picture is stale, and is made as a deferral (counted as a stall,
+with no change of state and no back-off). This keeps the latency of a slot that
+gets its last result during a fallback flight at the normal length, and it lets
+a stalled slot in back-off give its ready lanes to a slot at its PC (see
+*Swaps between waiting slots*).
+
+Two fallback flights can choose each other. The later match then runs in
+cycle 6 while its own slot is already reserved, so its decision will be a
+deferral anyway. A match from a fallback pick whose slot is reserved or spoiled
+in cycle 6 therefore does not spoil its partner's decision, and of two fallback
+picks in consecutive cycles that choose each other the earlier one swaps.
+Without this exception both would be deferred, and with no results the pair
+would repeat that at every fallback pick.
+
+Age changes only at a first query, which makes the slot the youngest. Further
+queries and returns keep it, and after a reset a lower slot index is older.
 
 The picture is copied in cycle 4 and takes in the picked slot's commits of
 cycles 4 to 6. Every flag that the pick reads is a flop, so no combinational
@@ -184,7 +194,7 @@ taken within its current group. The decision goes as follows.
 1. Partner. The matcher chooses the slot B with the largest gain among the
    slots at the same PC that are waiting, not in flight from a preferred
    pick, not popping, not split, not reserved, have no live incoming link and
-   were not picked. The
+   were not picked. A slot in flight from a fallback pick is a candidate. The
    gain mask is X = T(A) & R(B), less A's foreign lanes and B's displaced
    lanes, with each mask taken within its slot's current group. The oldest
    partner wins ties. The matcher's count only chooses B.
@@ -271,6 +281,42 @@ stalling could take every pick. A commit ends the back-off early, but every
 commit is progress, and after at most 32 commits the group has no traversing
 lane left and proceeds. Fallback picks of slots in back-off only fill cycles in
 which nothing else could be picked, so they do not weaken the bound.
+
+Swaps between waiting slots
+---------------------------
+
+Back-off must not keep two waiting slots at one PC from swapping. Let A and B
+be the only waiting slots, at the same PC, where A would gain at least
+max(1, ``MIN_GAIN``) lanes from B, B qualifies as a partner (step 1 of
+*Decisions and swaps*) and A has no displaced lanes. If no further result
+arrives and neither proceeds first, the two swap at a decision in cycle 33 at
+the latest. Cycle 0 is here the later of the transfer of B's last result and
+the transfer of A's arrival. The count goes as follows.
+
+1. A match of A misses B only while B's last ready lane is not yet visible or
+   while B is in flight from a preferred pick. B's last commit is visible in
+   cycle 3, and B is picked as preferred for it in cycle 3, or in cycle 4 when
+   an earlier pick of B is still being decided in cycle 3 (its picture missed
+   the commit, so it stalls without back-off). B is then in flight until
+   cycle 9 at the latest.
+2. A match reads B's flags in cycles 5 to 7 of A's pick, so a pick of A up to
+   cycle 7 can miss B. A fallback pick of A in cycle 7 cannot happen, because
+   the matcher compared B's PC in cycle 6. A's last decision that misses B is
+   therefore a stall in cycle 11 at the latest. When A's arrival is the later
+   transfer, A's first decision comes in cycle 9 at the latest.
+3. That stall starts A's back-off. The late part begins 16 cycles after the
+   stall, from a flop, so A can take a fallback pick from cycle 28. Nothing
+   else is eligible then except B, whose own stalls fall in other cycles.
+   The matcher's exclusion of A's PC after a pick of B can cost A one cycle
+   only in the arrival case, where A's first decision is two cycles earlier.
+   A is thus picked in cycle 28 at the latest and decided in cycle 33.
+4. At that decision B is a candidate. Without results it stays in back-off,
+   so it is in no preferred flight, and only a match of A can reserve it. A
+   chooses B, and if B chose A in the cycle before or after, the earlier pick
+   swaps.
+
+Other waiting slots take picks ahead of A and lengthen this time. No bound is
+given for that case.
 
 Arrivals from the sequencer
 ===========================

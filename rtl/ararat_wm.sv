@@ -279,6 +279,7 @@ module ararat_wm
   picture_t              picture;
   logic                  partner_valid;
   logic [WAVE_SLOTS-1:0] partner;
+  logic                  partner_spoiled;
   logic [WAVE_SLOTS-1:0] same_pc;
 
   wm_select #(
@@ -330,7 +331,7 @@ module ararat_wm
     .group_valid     (group_valid),
     .partner_ok      (partner_ok),
     .in_flight       (in_flight),
-    .fallback_flight (fallback_flight),
+    .spoiled         (spoiled),
     .reserved        (reserved),
     .older           (older),
     .commit_valid    (commit_valid),
@@ -342,6 +343,7 @@ module ararat_wm
     .picture         (picture),
     .partner_valid   (partner_valid),
     .partner         (partner),
+    .partner_spoiled (partner_spoiled),
     .same_pc         (same_pc)
   );
 
@@ -378,6 +380,7 @@ module ararat_wm
     .picture                (picture),
     .partner_valid          (partner_valid),
     .partner                (partner),
+    .partner_spoiled        (partner_spoiled),
     .slot_swappable         (slot_swappable),
     .partner_ok             (partner_ok),
     .in_flight              (in_flight),

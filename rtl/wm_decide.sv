@@ -16,6 +16,7 @@ module wm_decide
   input  picture_t                    picture,
   input  logic                        partner_valid,
   input  logic [WAVE_SLOTS-1:0]       partner,
+  input  logic                        partner_spoiled,
   input  logic [WAVE_SLOTS-1:0][31:0] slot_swappable,
   input  logic [WAVE_SLOTS-1:0]       partner_ok,
   input  logic [WAVE_SLOTS-1:0]       in_flight,
@@ -215,12 +216,13 @@ module wm_decide
   assign proceed = swap_ok ? proceed_swap : proceed_plain;
 
   // A fallback pick whose slot became a partner, or was picked again after a
-  // commit, is decided as deferred, since its picture is stale.
+  // commit, is decided as deferred, since its picture is stale. A partner
+  // choice of this cycle counts only if that match will not be deferred.
   always_comb begin
     overtaken = 1'b0;
     for (int slot = 0; slot < WAVE_SLOTS; slot++) begin
       if (second.slot == 6'(slot)) begin
-        overtaken = second.fallback && (spoiled[slot] || reserved[slot]);
+        overtaken = second.fallback && (spoiled[slot] || second_partner[slot] || (partner[slot] && !partner_spoiled));
       end
     end
   end

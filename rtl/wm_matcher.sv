@@ -34,7 +34,7 @@ module wm_matcher
   input  logic [WAVE_SLOTS-1:0]                 group_valid,
   input  logic [WAVE_SLOTS-1:0]                 partner_ok,
   input  logic [WAVE_SLOTS-1:0]                 in_flight,
-  input  logic [WAVE_SLOTS-1:0]                 fallback_flight,
+  input  logic [WAVE_SLOTS-1:0]                 spoiled,
   input  logic [WAVE_SLOTS-1:0]                 reserved,
   input  logic [WAVE_SLOTS-1:0][WAVE_SLOTS-1:0] older,
 
@@ -49,6 +49,7 @@ module wm_matcher
   output picture_t                              picture,
   output logic                                  partner_valid,
   output logic [WAVE_SLOTS-1:0]                 partner,
+  output logic                                  partner_spoiled,
   output logic [WAVE_SLOTS-1:0]                 same_pc
 );
 
@@ -88,22 +89,6 @@ module wm_matcher
       if (picked_incoming && picked_state.source == 6'(slot)) begin
         picked_state.foreign = picked_state.foreign | slot_displaced[slot];
       end
-    end
-  end
-
-  // Fallback flights that began before this pick. Such a slot may serve as
-  // this pick's partner only if its own flight began later, so that two
-  // fallback flights never spoil each other.
-  logic [WAVE_SLOTS-1:0] earlier_flights;
-  logic [WAVE_SLOTS-1:0] counted_flights;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      earlier_flights <= '0;
-      counted_flights <= '0;
-    end else begin
-      earlier_flights <= picked_valid ? fallback_flight & ~picked : '0;
-      counted_flights <= earlier_flights;
     end
   end
 
@@ -186,7 +171,7 @@ module wm_matcher
   logic [5:0]                   minimum_gain;
   logic                         enough;
 
-  assign candidate = ~in_flight & ~reserved & ~counted_flights;
+  assign candidate = ~in_flight & ~reserved;
 
   // Thermometer of the gains present. A slot is among the best when its own
   // thermometer reaches the top step, which avoids encoding the maximum.
@@ -240,6 +225,28 @@ module wm_matcher
     end else begin
       partner_valid <= enough;
       partner <= enough ? winner : '0;
+    end
+  end
+
+  // A fallback pick that is already reserved or spoiled will be deferred, so
+  // its own reservation must not spoil its partner's decision. Of two
+  // adjacent fallback flights that choose each other, the earlier one swaps.
+  logic counted_spoiled;
+
+  always_comb begin
+    counted_spoiled = 1'b0;
+    for (int slot = 0; slot < WAVE_SLOTS; slot++) begin
+      if (counted.slot == 6'(slot)) begin
+        counted_spoiled = counted.fallback && (spoiled[slot] || reserved[slot]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      partner_spoiled <= 1'b0;
+    end else begin
+      partner_spoiled <= counted_valid && counted_spoiled;
     end
   end
 
