@@ -4,9 +4,10 @@ Ararat-WM design review
 
 The plan was reviewed twice before the RTL, by working concrete cases through
 it. Findings R1 to R13 come from the first review and S1 to S6 from the second.
-Each row gives the failing case, its severity, the fix that the specification
-now carries or the reason for none, and the test or run that covers it. Tests
-are runs of the testbench selected by ``+test=NAME``.
+P1 was found later by driving the ports of the RTL. Each row gives the failing
+case, its severity, the fix that the specification now carries or the reason
+for none, and the test or run that covers it. Tests are runs of the testbench
+selected by ``+test=NAME``.
 
 .. list-table::
    :header-rows: 1
@@ -204,3 +205,17 @@ are runs of the testbench selected by ``+test=NAME``.
        a cycle without taking picks from ready slots.
      - ``starvation`` (every other slot stalled, the youngest fully ready),
        bound of ``WAVE_SLOTS`` cycles on its wait.
+   * - P1
+     - Slot B at PC P has lanes 8 to 11 ready and waits in back-off for lane
+       31. Slot A arrives at P with lanes 8 to 11 and no further result comes.
+       A fallback flight is a candidate only for picks in one order, and the
+       pair settles into fallback picks one cycle apart in the other order, so
+       A stalls every 21 cycles and never takes B's lanes.
+     - medium
+     - A slot in flight from a fallback pick is a candidate for every other
+       pick, and a fallback decision of its own that follows the choice is a
+       deferral. A fallback match whose own slot is already reserved or
+       spoiled defers nothing, so of two fallback flights that choose each
+       other the earlier swaps. Two waiting slots at one PC then swap within
+       33 cycles without results.
+     - ``swap_tie`` (the input above in both pick orders).
