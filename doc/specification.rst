@@ -163,9 +163,9 @@ reservation, and the pipeline carries the kind of each pick.
 
 A slot in flight from a fallback pick stays available. It is a partner
 candidate for every other pick, and a commit that ends its back-off lets it be
-picked again as preferred. In either case its fallback decision is spoiled,
-because its picture is stale, and is made as a deferral (counted as a stall,
-with no change of state and no back-off). This keeps the latency of a slot that
+picked again as preferred. A fallback decision that comes after such a choice
+or pick is spoiled, because its picture is stale, and is made as a deferral
+(counted as a stall, with no change of state and no back-off). This keeps the latency of a slot that
 gets its last result during a fallback flight at the normal length, and it lets
 a stalled slot in back-off give its ready lanes to a slot at its PC (see
 *Swaps between waiting slots*).
@@ -288,10 +288,12 @@ Swaps between waiting slots
 Back-off must not keep two waiting slots at one PC from swapping. Let A and B
 be the only waiting slots, at the same PC, where A would gain at least
 max(1, ``MIN_GAIN``) lanes from B, B qualifies as a partner (step 1 of
-*Decisions and swaps*) and A has no displaced lanes. If no further result
-arrives and neither proceeds first, the two swap at a decision in cycle 33 at
-the latest. Cycle 0 is here the later of the transfer of B's last result and
-the transfer of A's arrival. The count goes as follows.
+*Decisions and swaps*) and A has no displaced lanes. ``SWAP_ENABLE`` is set,
+``iss_ready`` is high, and the write-back job queue and the map update queue
+are empty. If no further result arrives and neither slot proceeds first, the
+two swap at a decision in cycle 33 at the latest. Cycle 0 is here the later of
+the transfer of B's last result and the transfer of A's arrival. The count goes
+as follows.
 
 1. A match of A misses B only while B's last ready lane is not yet visible or
    while B is in flight from a preferred pick. B's last commit is visible in
@@ -299,8 +301,8 @@ the transfer of A's arrival. The count goes as follows.
    an earlier pick of B is still being decided in cycle 3 (its picture missed
    the commit, so it stalls without back-off). B is then in flight until
    cycle 9 at the latest.
-2. A match reads B's flags in cycles 5 to 7 of A's pick, so a pick of A up to
-   cycle 7 can miss B. A fallback pick of A in cycle 7 cannot happen, because
+2. A match reads B's flags two to four cycles after A's pick (its cycles 5 to
+   7 in *Pipeline*), so a pick of A up to cycle 7 can miss B. A fallback pick of A in cycle 7 cannot happen, because
    the matcher compared B's PC in cycle 6. A's last decision that misses B is
    therefore a stall in cycle 11 at the latest. When A's arrival is the later
    transfer, A's first decision comes in cycle 9 at the latest.
