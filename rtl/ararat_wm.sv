@@ -280,6 +280,7 @@ module ararat_wm
   picture_t              picture;
   logic                  partner_valid;
   logic [WAVE_SLOTS-1:0] partner;
+  logic                  partner_spoiled;
   logic [WAVE_SLOTS-1:0] same_pc;
 
   wm_select #(
@@ -332,7 +333,7 @@ module ararat_wm
     .group_valid     (group_valid),
     .partner_ok      (partner_ok),
     .in_flight       (in_flight),
-    .fallback_flight (fallback_flight),
+    .spoiled         (spoiled),
     .reserved        (reserved),
     .older           (older),
     .commit_valid    (commit_valid),
@@ -344,6 +345,7 @@ module ararat_wm
     .picture         (picture),
     .partner_valid   (partner_valid),
     .partner         (partner),
+    .partner_spoiled (partner_spoiled),
     .same_pc         (same_pc)
   );
 
@@ -380,6 +382,7 @@ module ararat_wm
     .picture                (picture),
     .partner_valid          (partner_valid),
     .partner                (partner),
+    .partner_spoiled        (partner_spoiled),
     .slot_swappable         (slot_swappable),
     .partner_ok             (partner_ok),
     .in_flight              (in_flight),
