@@ -14,14 +14,20 @@ module ararat_wm_tb;
   longint cycle = 0;
   realtime posedge_time = 0;
 
+  // In shift mode both clocks run at 100 MHz and rise together.
+  bit shift_clocks = 0;
+  real shift_period_ns = 10.0;
+
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
     forever begin
-      #(period_ns / 2.0);
+      #((shift_clocks ? shift_period_ns : period_ns) / 2.0);
       clk = 1'b1;
-      axi_clk = ~axi_clk;
-      #(period_ns / 2.0);
+      axi_clk = shift_clocks ? 1'b1 : ~axi_clk;
+      #((shift_clocks ? shift_period_ns : period_ns) / 2.0);
       clk = 1'b0;
+      if (shift_clocks)
+        axi_clk = 1'b0;
     end
   end
 
@@ -217,6 +223,7 @@ module ararat_wm_tb;
   int delay_max = 90;
   int jitter_max = 20;
   int trv_gap_percent = 0;
+  bit any_due = 0;
   longint last_accept[MAX_SLOTS];
   longint accepted_lanes = 0;
   longint trv_stall_cycles = 0;
@@ -299,7 +306,7 @@ module ararat_wm_tb;
     foreach (pool[i]) begin
       if (pool[i].due <= cycle)
         candidates.push_back(i);
-      if (candidates.size() >= 12)
+      if (candidates.size() >= 12 && !any_due)
         break;
     end
     if (candidates.size() == 0)
@@ -369,6 +376,7 @@ module ararat_wm_tb;
 
   bit auto_sequencer = 0;
   bit auto_launch = 0;
+  int launch_slots = MAX_SLOTS;
   int new_percent = 20;
   int return_percent = 50;
   int exec_min = 2;
@@ -474,8 +482,12 @@ module ararat_wm_tb;
   longint window_short_offers = 0;
   longint window_waiting_slots = 0;
 
+  // Last record delivered on each lane of each wave
+  logic [63:0] delivered[MAX_SLOTS][LANES];
+
   // Core reset state seen by the bench
   bit core_reset_active = 0;
+  bit shifting = 0;
   bit core_reset_released = 1;
   int core_reset_cycles = 0;
   bit checks_on = 0;
@@ -534,7 +546,7 @@ module ararat_wm_tb;
         end else if (depth == 0) begin
           sq_state[w] = SQ_FREE;
         end
-      end else if (sq_state[w] == SQ_FREE && auto_launch && model.slot_idle(w) &&
+      end else if (sq_state[w] == SQ_FREE && auto_launch && w < launch_slots && model.slot_idle(w) &&
                    !arrival_pending(w) && chance(new_percent)) begin
         logic [31:0] mask = chance(80) ? 32'hffff_ffff : rnd();
         if (mask == 0)
@@ -563,12 +575,31 @@ module ararat_wm_tb;
     arrivals_applied = arrivals_accepted;
   endfunction
 
+  // Streaming sequencer: each slot's next wave (or its return, while split) follows the last
+  // write-back beat of its previous job by 0 to 2 cycles.
+
+  bit stream_sequencer = 0;
+  bit stream_launch = 0;
+  longint next_arrival_at[MAX_SLOTS];
+
+  function automatic void stream_step();
+    for (int w = 0; w < slots; w++)
+      if (next_arrival_at[w] <= cycle) begin
+        next_arrival_at[w] = NEVER;
+        if (model.stack[w].size() != 0)
+          send_arrival(KIND_RETURN, w, '0, '0);
+        else if (stream_launch)
+          send_arrival(KIND_NEW, w, program_pc(26, rnd_range(0, 3)), 32'hffff_ffff);
+      end
+  endfunction
+
   // Core clock: sample the ports, feed the model, choose the next inputs
 
   always @(posedge clk) begin
     posedge_time = $realtime;
     cycle++;
-    model.tick(cycle);
+    if (!shifting)
+      model.tick(cycle);
     if (cycle > watchdog_limit) begin
       fail($sformatf("watchdog: test %s still running at cycle %0d", test_name, cycle));
       finish_run();
@@ -578,7 +609,7 @@ module ararat_wm_tb;
       if (core_reset_cycles > 5 && (trv_ready !== 1'b0 || seq_ready !== 1'b0 || iss_valid !== 1'b0 ||
                                     wb_valid !== 1'b0 || seq_applied !== 1'b0))
         fail("a core output is not low while rst_n is asserted");
-    end else begin
+    end else if (!shifting) begin
       core_step();
     end
   end
@@ -660,6 +691,9 @@ module ararat_wm_tb;
       if (wb_group == 0)
         burst_first = cycle;
       model.wb_beat(wb_wave, wb_group, wb_lane_mask, wb_home, wb_data);
+      for (int k = 0; k < 8; k++)
+        if (wb_lane_mask[k])
+          delivered[wb_wave][8*wb_group + k] = wb_data[64*k +: 64];
       if (window && wb_group == 3 && burst_first > window_start) begin
         window_beats += 4;
         window_burst_cycles += cycle - burst_first + 1;
@@ -672,6 +706,8 @@ module ararat_wm_tb;
       decision_t d = model.completed.pop_front();
       burst_count[d.wave]++;
       sq_written[d.wave] = 1;
+      if (stream_sequencer)
+        next_arrival_at[d.wave] = cycle + rnd_range(0, 2);
       running_done(d.wave);
     end
 
@@ -687,6 +723,8 @@ module ararat_wm_tb;
     // Next inputs
     if (auto_sequencer)
       auto_step();
+    if (stream_sequencer)
+      stream_step();
     if (!beat_shown)
       build_beat();
     drive_beat();
@@ -704,7 +742,7 @@ module ararat_wm_tb;
 
   // Core inputs change at the falling edge, so that a combinational path to an output shows.
   always @(negedge clk) begin
-    if (core_reset_active) begin
+    if (core_reset_active || shifting) begin
       trv_valid <= 1'b0;
       trv_lane_valid <= '0;
       seq_valid <= 1'b0;
@@ -2510,6 +2548,402 @@ module ararat_wm_tb;
     check_counters("backpressure");
   endtask
 
+  function automatic beat_t empty_beat();
+    beat_t beat;
+    beat.lane_valid = '0;
+    for (int i = 0; i < 4; i++) begin
+      beat.word[i] = '0;
+      beat.id[i] = 0;
+      beat.kind[i] = BEAT_NORMAL;
+    end
+    return beat;
+  endfunction
+
+  function automatic issue_t last_issue(int wave);
+    issue_t none;
+    none.cycle = -1;
+    for (int i = issue_log.size() - 1; i >= 0; i--)
+      if (issue_log[i].wave == wave)
+        return issue_log[i];
+    return none;
+  endfunction
+
+  // A lender whose borrower has not proceeded yet neither lends again nor takes a new query, so
+  // the borrower's job still finds the lent records at the lender's tag.
+  task automatic lent_records();
+    int b = 4 % slots;
+    int a = 5 % slots;
+    int c = 6 % slots;
+    logic [31:0] pc = program_pc(27, 0);
+    logic [63:0] lent[LANES];
+    logic [31:0] swaps;
+    bit swapped;
+    int issued;
+    hold_rays = 1;
+    set_config(1, 1, 32, 65535);
+
+    // B waits with lanes 0 to 3 and 8 to 11 ready, and A takes 8 to 11 in a stall.
+    send_arrival(KIND_NEW, b, pc, lane_range(0, 3) | lane_range(8, 11) | lane_range(16, 19));
+    wait_applied(b);
+    for (int p = 8; p < 12; p++)
+      lent[p] = model.rays[model.latest_ray[b][p]].record;
+    release_rays(b, lane_range(0, 3) | lane_range(8, 11), cycle + 1);
+    wait_cycles(12);
+    send_arrival(KIND_NEW, a, pc, lane_range(8, 11) | lane_range(24, 27));
+    wait_applied(a);
+    wait_swaps(1, 100, swapped);
+    if (!swapped)
+      fail("lent records: slot A did not take slot B's ready lanes 8 to 11");
+
+    // A's results on 8 to 11 go to B, which proceeds partly with 0 to 3 and 8 to 11.
+    set_config(1, 1, 8, 65535);
+    issued = issue_count[b];
+    release_rays(a, lane_range(8, 11), cycle + 1);
+    wait_issues(b, issued + 1, 200);
+    wait_bursts(b, issued + 1);
+    if (last_issue(b).mask != (lane_range(0, 3) | lane_range(8, 11)))
+      fail($sformatf("lent records: slot B issued %h, expected lanes 0 to 3 and 8 to 11", last_issue(b).mask));
+
+    // B returns to lanes 16 to 19 with 16 and 17 ready.
+    release_rays(b, lane_range(16, 17), cycle + 1);
+    wait_cycles(8);
+    send_arrival(KIND_RETURN, b, '0, '0);
+    wait_applied(b);
+    wait_cycles(12);
+
+    // C at the same pc could gain B's lanes 16 and 17, but B is still lent to A.
+    send_arrival(KIND_NEW, c, pc, lane_range(16, 17) | lane_range(28, 29));
+    wait_applied(c);
+    wait_cycles(40);
+    read_reg(REG_SWAPS, swaps);
+    if (swaps != 1)
+      fail($sformatf("lent records: SWAPS %0d after slot C's arrival, expected 1 while slot B is lent to slot A",
+                     swaps));
+
+    // B and C complete their groups.
+    issued = issue_count[b];
+    release_rays(c, lane_range(16, 17), cycle + 1);
+    release_rays(b, lane_range(18, 19), cycle + 1);
+    wait_issues(b, issued + 1, 200);
+    wait_bursts(b, issued + 1);
+    issued = issue_count[c];
+    release_rays(c, lane_range(28, 29), cycle + 1);
+    wait_issues(c, issued + 1, 200);
+    wait_bursts(c, issued + 1);
+
+    // B's next query waits for A's job. Where it goes in at once, its results follow at once.
+    send_arrival(KIND_FURTHER, b, program_pc(27, 1), lane_range(8, 11));
+    wait_cycles(30);
+    if (!arrival_pending(b)) begin
+      fail("lent records: slot B's next query took effect while slot A still borrowed its records");
+      release_rays(b, lane_range(8, 11), cycle + 1);
+    end
+    wait_cycles(30);
+    issued = issue_count[a];
+    release_rays(a, lane_range(24, 27), cycle + 1);
+    wait_issues(a, issued + 1, 200);
+    wait_bursts(a, issued + 1);
+    for (int p = 8; p < 12; p++)
+      if (delivered[a][p] !== lent[p])
+        fail($sformatf("lent records: slot A delivered %h on lane %0d, the record it borrowed from slot B is %h",
+                       delivered[a][p], p, lent[p]));
+    wait_applied(b, 200);
+    release_rays(b, 32'hffff_ffff, cycle + 1);
+    finish_split_waves(600);
+  endtask
+
+  task automatic run_lent_records();
+    lent_records();
+    wait_quiet(1000);
+    check_counters("lent records");
+    core_reset_pulse(4);
+
+    // Random traffic with swaps and timeouts on a few slots and pcs
+    set_config(1, 1, 16, 64);
+    launch_slots = 12;
+    kernels = 1;
+    new_percent = 80;
+    auto_sequencer = 1;
+    auto_launch = 1;
+    any_due = 1;
+    hold_rays = 0;
+    delay_min = 0;
+    delay_max = 20;
+    jitter_max = 120;
+    wait_cycles(6000);
+    auto_launch = 0;
+    delay_min = 2;
+    delay_max = 10;
+    foreach (pool[i])
+      if (pool[i].due > cycle + 10)
+        pool[i].due = cycle + 10;
+    wait_quiet(6000);
+    check_counters("lent records, random");
+  endtask
+
+  // Two waiting waves at one pc, where A gains B's four ready lanes, must swap within the bound.
+  // A arrives a swept number of cycles after B's results, so that B's fallback picks meet A's pick
+  // in every phase.
+  localparam int SWAP_BOUND_CYCLES = 200;
+
+  task automatic run_swap_bound();
+    int gaps = 32;
+    int swapped = 0;
+    int longest = 0;
+    hold_rays = 1;
+    set_config(1, 1, 32, 65535);
+    for (int step = 0; step < gaps; step++) begin
+      int b = (2 * step) % slots;
+      int a = (2 * step + 1) % slots;
+      int gap = 10 + step;
+      int issued = issue_count[a];
+      int waited = -1;
+      logic [31:0] pc = program_pc(25, step);
+      logic [31:0] swaps_before, swaps_after;
+      longint results_at;
+      issue_t entry;
+      read_reg(REG_SWAPS, swaps_before);
+      send_arrival(KIND_NEW, b, pc, lane_range(8, 11) | 32'h8000_0000);
+      wait_applied(b);
+      queue_slot_beats(b, lane_range(8, 11));
+      while (beat_q.size() != 0 || beat_shown)
+        @(negedge clk);
+      results_at = last_accept[b];
+      while (cycle < results_at + gap - 2)
+        @(negedge clk);
+      send_arrival(KIND_NEW, a, pc, lane_range(8, 11));
+      wait_applied(a);
+      while (issue_count[a] == issued && cycle - arrival_taken_at[a] <= SWAP_BOUND_CYCLES)
+        @(negedge clk);
+      entry = last_issue(a);
+      read_reg(REG_SWAPS, swaps_after);
+      if (issue_count[a] == issued) begin
+        fail($sformatf("swap bound: slot %0d, arriving %0d cycles after slot %0d's results at its pc, took no lanes in %0d cycles",
+                       a, arrival_taken_at[a] - results_at, b, SWAP_BOUND_CYCLES));
+      end else begin
+        waited = int'(entry.cycle - arrival_taken_at[a]);
+        if (!entry.swap || entry.partner != b || entry.mask != lane_range(8, 11))
+          fail($sformatf("swap bound: slot %0d issued %h swap %0d partner %0d, expected lanes 8 to 11 from slot %0d",
+                         a, entry.mask, entry.swap, entry.partner, b));
+        else if (swaps_after != swaps_before + 1)
+          fail($sformatf("swap bound: SWAPS went from %0d to %0d with one swap issued", swaps_before, swaps_after));
+        else
+          swapped++;
+        if (waited > longest)
+          longest = waited;
+      end
+      $display("INFO swap bound: slot %0d arrived %0d cycles after slot %0d's results and issued %0d cycles later",
+               a, arrival_taken_at[a] - results_at, b, waited);
+      release_rays(a, 32'hffff_ffff, cycle + 1);
+      release_rays(b, 32'hffff_ffff, cycle + 1);
+      finish_split_waves(600);
+    end
+    $display("INFO swap bound: %0d of %0d pairs swapped, the longest wait was %0d cycles, the bound %0d",
+             swapped, gaps, longest, SWAP_BOUND_CYCLES);
+    check_counters("swap bound");
+  endtask
+
+  // Of two results for one tag and lane, the first is written and the second is dropped.
+  task automatic run_duplicate_result();
+    int wave = 9 % slots;
+    string timing[3] = '{"in the next beat", "in the same beat", "four cycles later"};
+    hold_rays = 1;
+    set_config(0, 4, 32, 65535);
+    for (int variant = 0; variant < 3; variant++) begin
+      int issued = issue_count[wave];
+      int first = variant == 1 ? 1 : 0;
+      int second = variant == 1 ? 3 : 0;
+      int id;
+      logic [74:0] body;
+      beat_t beat = empty_beat();
+      send_arrival(KIND_NEW, wave, program_pc(24, variant), 32'h1);
+      wait_applied(wave);
+      id = take_ray(wave, 0);
+      beat.lane_valid[first] = 1'b1;
+      beat.id[first] = id;
+      beat.word[first] = model.result_word(id);
+      if (variant != 1) begin
+        beat_q.push_back(beat);
+        beat = empty_beat();
+      end
+      if (variant == 2)
+        repeat (3)
+          queue_gap();
+      body = model.result_word(id);
+      body[31:0] = ~body[31:0];
+      beat.lane_valid[second] = 1'b1;
+      beat.word[second] = {^body, body};
+      beat.kind[second] = BEAT_PROTOCOL;
+      beat_q.push_back(beat);
+      wait_issues(wave, issued + 1, 200);
+      wait_bursts(wave, issued + 1);
+      if (delivered[wave][0] !== model.rays[id].record)
+        fail($sformatf("duplicate result %s: lane 0 delivered %h, the first result carried %h", timing[variant],
+                       delivered[wave][0], model.rays[id].record));
+      wait_quiet(400);
+    end
+    check_counters("duplicate result");
+  endtask
+
+  // An AXI reset in the second core cycle of the ready cycle, with the valids dropped, leaves no
+  // transfer. The readies of a write rise together, so both are waited for.
+  task automatic withdrawn_access(input bit write, output bit responded);
+    int waited = 0;
+    responded = 0;
+    axi_expect_response++;
+    @(negedge clk);
+    if (write) begin
+      s_axi_awvalid = 1'b1;
+      s_axi_awaddr = REG_THRESHOLD;
+      s_axi_wvalid = 1'b1;
+      s_axi_wdata = 32'd3;
+      s_axi_wstrb = 4'hf;
+    end else begin
+      s_axi_arvalid = 1'b1;
+      s_axi_araddr = REG_THRESHOLD;
+    end
+    s_axi_bready = 1'b1;
+    s_axi_rready = 1'b1;
+    while (!(write ? s_axi_awready && s_axi_wready : s_axi_arready) && waited < 40) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (waited >= 40)
+      fail("withdrawn access: the slave never raised its ready");
+    @(negedge clk);
+    axi_rst_n = 1'b0;
+    axi_reset_active = 1;
+    s_axi_awvalid = 1'b0;
+    s_axi_wvalid = 1'b0;
+    s_axi_arvalid = 1'b0;
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    axi_expect_response = 0;
+    model.set_config(1, RESET_MIN_GAIN, RESET_THRESHOLD, RESET_TIMEOUT);
+    repeat (24) begin
+      @(posedge axi_clk);
+      if (s_axi_bvalid === 1'b1 || s_axi_rvalid === 1'b1)
+        responded = 1;
+      @(negedge clk);
+    end
+    @(posedge axi_clk);
+    @(negedge clk);
+    axi_rst_n = 1'b1;
+    axi_reset_active = 0;
+    wait_cycles(8);
+  endtask
+
+  task automatic run_axi_withdrawn();
+    int waves[$];
+    int issued[MAX_SLOTS];
+    bit responded;
+    hold_rays = 1;
+    set_config(1, 4, 32, 65535);
+
+    // Twelve waves at their own pcs wait with three ready lanes each.
+    for (int k = 0; k < 12; k++) begin
+      int w = (2 + k) % slots;
+      waves.push_back(w);
+      issued[w] = issue_count[w];
+      send_arrival(KIND_NEW, w, program_pc(23, k), 32'hffff_ffff);
+      wait_applied(w);
+      release_rays(w, lane_range(3 * (k % 10), 3 * (k % 10) + 2), cycle + 1);
+    end
+    wait_cycles(40);
+
+    withdrawn_access(1, responded);
+    if (responded)
+      fail("s_axi_bvalid rose for a write whose valids were withdrawn at an AXI reset before any handshake");
+    wait_cycles(60);
+    foreach (waves[i])
+      if (issue_count[waves[i]] != issued[waves[i]])
+        fail($sformatf("wave %0d proceeded with %0d lanes, its only ready ones, under PROCEED_THRESHOLD 32",
+                       waves[i], model.popcount(last_issue(waves[i]).mask)));
+    withdrawn_access(0, responded);
+    if (responded)
+      fail("s_axi_rvalid rose for a read whose valid was withdrawn at an AXI reset before any handshake");
+
+    foreach (waves[i])
+      release_rays(waves[i], 32'hffff_ffff, cycle + 1);
+    finish_split_waves(1000);
+    check_counters("axi_withdrawn");
+  endtask
+
+  // Shift mode after a functional phase. The run ends in shift mode, and any assertion of the
+  // design that fires there fails it.
+  task automatic run_shift_assertions();
+    int shift_cycles = 64;
+    longint functional_cycles;
+    auto_sequencer = 1;
+    auto_launch = 1;
+    delay_min = 2;
+    delay_max = 24;
+    jitter_max = 12;
+    set_config(1, 1, 12, 64);
+    wait_cycles(1000);
+    functional_cycles = cycle;
+
+    @(negedge clk);
+    checks_on = 0;
+    auto_sequencer = 0;
+    clear_sequencer();
+    shifting = 1;
+    scan_en = 1'b1;
+    shift_clocks = 1;
+    repeat (shift_cycles) begin
+      @(negedge clk);
+      scan_in = 16'(rnd());
+    end
+    $display("INFO shift: %0d shift cycles at %0.1f ns after %0d functional cycles", shift_cycles,
+             shift_period_ns, functional_cycles);
+  endtask
+
+  // Sustained ingest of full waves at four pcs, measured after a warm-up
+  task automatic stream_phase(input bit swap_enable, output real lane_rate, output real decision_rate);
+    logic [31:0] decisions_start, decisions_end;
+    longint start_cycle;
+    set_config(swap_enable, RESET_MIN_GAIN, RESET_THRESHOLD, RESET_TIMEOUT);
+    stream_sequencer = 1;
+    stream_launch = 1;
+    for (int w = 0; w < slots; w++)
+      next_arrival_at[w] = cycle + w;
+    wait_cycles(2000);
+    read_reg(REG_DECISIONS, decisions_start);
+    start_cycle = cycle;
+    window_start = cycle;
+    window_lanes = 0;
+    window_cycles = 0;
+    window = 1;
+    wait_cycles(4000);
+    read_reg(REG_DECISIONS, decisions_end);
+    window = 0;
+    lane_rate = 1000.0 * window_lanes / window_cycles;
+    decision_rate = 1000.0 * (decisions_end - decisions_start) / (cycle - start_cycle);
+    stream_launch = 0;
+    wait_quiet(4000);
+    stream_sequencer = 0;
+    $display("INFO stream with SWAP_ENABLE %0d: %0d lanes in %0d cycles, %0.1f decisions per 1,000 cycles",
+             swap_enable, window_lanes, window_cycles, decision_rate);
+  endtask
+
+  task automatic run_swap_ingest();
+    real swap_rate, noswap_rate, swap_decisions, noswap_decisions;
+    // Results come in any order once due, four a beat.
+    hold_rays = 0;
+    any_due = 1;
+    delay_min = 0;
+    delay_max = 0;
+    jitter_max = 100;
+    stream_phase(1, swap_rate, swap_decisions);
+    stream_phase(0, noswap_rate, noswap_decisions);
+    $display("FIGURE swap_ingest_lanes_per_kcycle %0.1f", swap_rate);
+    $display("FIGURE noswap_ingest_lanes_per_kcycle %0.1f", noswap_rate);
+    if (swap_rate < noswap_rate)
+      fail($sformatf("ingest with swaps on is %0.1f lanes per 1,000 cycles, below %0.1f with swaps off",
+                     swap_rate, noswap_rate));
+    check_counters("swap ingest");
+  endtask
+
   task automatic finish_run();
     if (arrivals_applied != arrivals_accepted)
       fail($sformatf("%0d arrivals taken, %0d seq_applied pulses", arrivals_accepted, arrivals_applied));
@@ -2535,6 +2969,7 @@ module ararat_wm_tb;
       burst_count[w] = 0;
       last_accept[w] = 0;
       short_rays[w] = 0;
+      next_arrival_at[w] = NEVER;
     end
     bring_up();
     case (test_name)
@@ -2550,6 +2985,12 @@ module ararat_wm_tb;
       "axi_reset": run_axi_reset();
       "axi": run_axi();
       "backpressure": run_backpressure();
+      "lent_records": run_lent_records();
+      "swap_bound": run_swap_bound();
+      "duplicate_result": run_duplicate_result();
+      "axi_withdrawn": run_axi_withdrawn();
+      "shift_assertions": run_shift_assertions();
+      "swap_ingest": run_swap_ingest();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_cycles(10);
