@@ -66,7 +66,13 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=axi",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=lent_records",
+      "+test=swap_bound",
+      "+test=duplicate_result",
+      "+test=axi_withdrawn",
+      "+test=shift_assertions",
+      "+test=swap_ingest"
     ]
   },
   "spec": "doc/specification.rst",
