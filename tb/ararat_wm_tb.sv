@@ -2317,11 +2317,14 @@ module ararat_wm_tb;
     s_axi_awvalid = 1'b1;
     s_axi_awaddr = REG_THRESHOLD;
     for (int k = 0; k < 100 && !(s_axi_bvalid === 1'b1); k++) begin
+      bit address_taken, data_taken;
       @(posedge axi_clk);
+      address_taken = s_axi_awvalid && s_axi_awready;
+      data_taken = s_axi_wvalid && s_axi_wready;
       @(negedge clk);
-      if (s_axi_awready)
+      if (address_taken)
         s_axi_awvalid = 1'b0;
-      if (s_axi_wready)
+      if (data_taken)
         s_axi_wvalid = 1'b0;
     end
     @(posedge axi_clk);
