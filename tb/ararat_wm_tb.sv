@@ -2662,17 +2662,21 @@ module ararat_wm_tb;
     core_reset_pulse(4);
 
     // Random traffic with swaps and timeouts on a few slots and pcs
-    set_config(1, 1, 16, 64);
-    launch_slots = 12;
+    // Every split slot returns after a short run, so that lenders come back to their pc while
+    // borrowers still wait for their slow lanes.
+    set_config(1, 1, 24, 200);
+    launch_slots = 8;
     kernels = 1;
     new_percent = 80;
+    return_percent = 100;
+    exec_max = 4;
     auto_sequencer = 1;
     auto_launch = 1;
     any_due = 1;
     hold_rays = 0;
     delay_min = 0;
     delay_max = 20;
-    jitter_max = 120;
+    jitter_max = 150;
     wait_cycles(6000);
     auto_launch = 0;
     delay_min = 2;
