@@ -2739,8 +2739,9 @@ module ararat_wm_tb;
         if (waited > longest)
           longest = waited;
       end
-      $display("INFO swap bound: slot %0d arrived %0d cycles after slot %0d's results and issued %0d cycles later",
-               a, arrival_taken_at[a] - results_at, b, waited);
+      if (waited >= 0)
+        $display("INFO swap bound: slot %0d arrived %0d cycles after slot %0d's results and issued %0d cycles later",
+                 a, arrival_taken_at[a] - results_at, b, waited);
       release_rays(a, 32'hffff_ffff, cycle + 1);
       release_rays(b, 32'hffff_ffff, cycle + 1);
       finish_split_waves(600);
