@@ -27,11 +27,17 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM macros have a typical view only, so they take twice the derate of the cells.
+# The SRAM macros have a typical view only, so their delays and timing checks take twice the
+# derate of the cells. OpenSTA scales a hold check by the early factor, so the early check
+# factor is 1.10 to widen the hold time as well (50 to 55 ps).
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_128x64]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x128]
 
 # Scan held off
 # Functional mode holds scan_en low, so the scan flops capture their data inputs and the

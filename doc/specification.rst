@@ -777,7 +777,10 @@ derate takes another 35 ps of that. At 1.15 GHz the same stage has about 740 ps.
 The pipeline above is cut for the 1.2 GHz figure.
 
 The macros have a typical-only Liberty (218 ps clock-to-output, 50 ps setup and
-hold), so every sign-off derates them by 10%, to 240 ps and 55 ps. A read stage
+hold), so both modes' constraints derate them by 10%, to 240 ps clock-to-output
+and 55 ps setup and hold. The delays take 0.90 early and 1.10 late. The timing
+checks take 1.10 both early and late, because OpenSTA scales a hold check by
+the early factor, so only a factor above 1 widens it. A read stage
 then leaves 833 - 25 - 240 - 30 = 538 ps for the wire from the macro to its
 output register, and a write stage 833 - 25 - 75 - 55 = 678 ps from the input
 register to the macro pin. The hold margin at the macro inputs at the fast
