@@ -35,11 +35,6 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x128]
 
-# Scan held on
-# Shift mode holds scan_en high, so every scan flop takes its scan input and every clock
-# gate is open through its test enable.
-set_case_analysis 1 [get_ports scan_en]
-
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 5 [all_outputs]
@@ -50,6 +45,9 @@ set core_reference [at_mean_arrival clk]
 set axi_reference [at_mean_arrival axi_clk]
 
 # Core clock ports, 50%
+# scan_en is not held here, so that its input delay times the tree to every SE pin, the clock
+# gates' test enables and the scan-output gates. The functional paths are then timed at the
+# shift period as well.
 set core_inputs [get_ports {trv_valid trv_lane_valid* trv_result* seq_valid seq_kind* seq_wave* seq_pc* seq_mask* iss_ready scan_en scan_in*}]
 set core_outputs [get_ports {trv_ready seq_ready seq_applied seq_applied_wave* iss_valid iss_wave* iss_pc* iss_mask* iss_swap iss_partner* wb_* scan_out*}]
 set_input_delay {*}$core_reference -max [expr {0.50 * $shift_period}] $core_inputs

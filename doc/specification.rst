@@ -578,12 +578,20 @@ lost, and decisions may change their thresholds in mid-stream.
 Modes, scan and clock gating
 ============================
 
-========  =============  ============================================
-Mode      ``scan_en``    Clocks
-========  =============  ============================================
-func      0              ``clk`` and ``axi_clk`` as above
-shift     1              both at 100 MHz, in phase
-========  =============  ============================================
+========  ==========================  ============================================
+Mode      ``scan_en`` in timing       Clocks
+========  ==========================  ============================================
+func      held at 0                   ``clk`` and ``axi_clk`` as above
+shift     free, 50% input delay       both at 100 MHz, in phase
+========  ==========================  ============================================
+
+The tester holds ``scan_en`` high while it shifts. Shift mode still leaves it
+free in timing, so that its input delay times the buffer tree to every ``SE``
+pin, the test enables of the clock gates and the 16 scan-output gates, none of
+which a held value would time. The functional paths are then timed at the
+shift period as well. The registers behind a clock gate are timed in shift mode
+only this way, because OpenSTA passes no rising edge through an
+``ICGx1_ASAP7_75t_L`` whose test enable is held at 1.
 
 Every flop is a scan flop (``SDFH*``, whose chains invert). There are 16 chains,
 chains 0 to 14 on ``clk`` and chain 15 on ``axi_clk``, so no chain crosses a clock and none
