@@ -255,11 +255,11 @@ Routing over the block
 The block is 263.52 x 166.32 um, a core of 259.20 x 162.00 um inside a margin
 of 2.16 um. The compute unit's top level routes its texture and write-back
 buses over the block on M7 and owns a third of the M7 tracks there. The block
-leaves free 24 vertical M7 stripes, 3.584 um (56 tracks) wide every 10.752 um
+leaves free 24 vertical M7 stripes, 3.712 um (58 tracks) wide every 10.752 um
 (168 tracks), over its full height. Measured from the block's west edge, the
-first stripe runs from 3.452 to 7.036 um and the last from 250.748 to
-254.332 um. Together they hold 1,344 of the 4,118 M7 tracks over the block's
-width (32.6%), as derived in *Ararat-WM specification*, section "M7
+first stripe runs from 3.388 to 7.100 um and the last from 250.684 to
+254.396 um. Together they hold 1,392 of the 4,118 M7 tracks over the block's
+width (33.8%), as derived in *Ararat-WM specification*, section "M7
 reservation". The block's LEF obstructs M7 everywhere except in these stripes
 and obstructs M1 to M6 over the whole block, so the parent's router uses only
 the stripes and the layers above. The stripes lie between the block's power via

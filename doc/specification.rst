@@ -740,25 +740,37 @@ M7 reservation
 The compute unit's top level reserves a third of the M7 tracks over the block
 for its texture and write-back buses. M7 is vertical with a 64 nm pitch. The
 floorplan blocks the parent's tracks as evenly spaced vertical stripes,
-3.584 um (56 tracks) wide every 10.752 um (168 tracks), over the full height of
-the die, so every period gives exactly a third of its tracks to the parent. The
-period is two pitches of the M5 straps, and each stripe sits in the middle of
-the gap between two M5 strap pairs, so the grid's via stacks from M5 to M8 never
-land inside a stripe.
+3.712 um (58 tracks) wide every 10.752 um (168 tracks), over the full height of
+the die. The period is two pitches of the M5 straps, and each stripe sits in
+the middle of the gap between two M5 strap pairs, so the grid's via stacks from
+M5 to M8 never land inside a stripe.
 
 The first M5 pair starts at 2.16 + 0.300 - 0.060 = 2.400 um and is
 2 x 0.120 + 0.072 = 0.312 um wide, so the first gap is centred at
 2.400 + 0.312 + (5.376 - 0.312) / 2 = 5.244 um and the first stripe runs from
-3.452 to 7.036 um. Stripes repeat as long as they end inside the die. After
-the first, (263.52 - 3.452 - 3.584) / 10.752 = 23.85 periods fit, so there are
-1 + 23 = 24 stripes, the last from 250.748 to 254.332 um. The die is 263.52 um wide and has 4,118 M7 tracks, of which the
-stripes hold 24 x 56 = 1,344, or 32.6%. The share falls just short of a third
-because the die is 24.5 periods wide and the half period at its edges carries
-no stripe. Run 011 has exactly these 24 stripes as M7 routing blockages in its
-DEF, with no signal shape inside them.
+3.388 to 7.100 um. Stripes repeat as long as they end inside the die. After
+the first, (263.52 - 3.388 - 3.712) / 10.752 = 23.85 periods fit, so there are
+1 + 23 = 24 stripes, the last from 250.684 to 254.396 um.
 
-The block's LEF obstructs M7 everywhere except in these stripes, so the parent's
-router finds them free. Signals use M2 to M7, and M8 and M9 carry power only.
+The die is 263.52 um wide and has 4,118 M7 tracks, so a third is 1,373. The
+die is 24.5 periods wide and the half period at its edges carries no stripe,
+so stripes of a third of their period (56 tracks) would hold only
+24 x 56 = 1,344 (32.6%). A stripe therefore takes 58 tracks, the fewest that
+reach a third, since 24 x 57 = 1,368 falls short:
+
+=======================================  ===============================
+Item                                     Value
+=======================================  ===============================
+Tracks held by the stripes               24 x 58 = 1,392 of 4,118
+Share                                    33.8%
+Tracks left to the block                 2,726, 110 in every period
+Clearance from a stripe to an M5 pair    (5.064 - 3.712) / 2 = 0.676 um
+=======================================  ===============================
+
+The floorplan check reads the stripes from the DEF and fails a share under a
+third. The block's LEF obstructs M7 everywhere except in these stripes, so the
+parent's router finds them free. Signals use M2 to M7, and M8 and M9 carry
+power only.
 
 Power grid
 ----------

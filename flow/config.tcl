@@ -95,10 +95,12 @@ set pin_layers_vertical {M5}
 set signal_layers M2-M7
 set clock_layers M4-M7
 
-# The compute unit owns a third of the M7 tracks over the block. They are
-# blocked as evenly spaced stripes that sit between the power via columns.
+# The compute unit owns at least a third of the M7 tracks over the block. They
+# are blocked as evenly spaced stripes that sit between the power via columns.
+# A stripe takes 58 of the 168 tracks of its period, two more than a third,
+# because the half period at the die's edges carries no stripe.
 set m7_stripe_pitch_um 10.752
-set m7_stripe_share 3
+set m7_stripe_tracks 58
 
 # Power grid
 # Every strap layer meets the next one up, so no via stack passes a layer

@@ -59,14 +59,14 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
 source flow/pins.tcl
 
 # M7 reservation
-# Stripes of a third of the pitch run the full height of the die. Each sits
-# in the middle of a gap between two M5 strap pairs, so that the grid's via
-# stacks to M8 never land inside one.
+# Stripes run the full height of the die. Each sits in the middle of a gap
+# between two M5 strap pairs, so that the grid's via stacks to M8 never land
+# inside one.
 set m7 [[ord::get_db_tech] findLayer M7]
 set m5_offset [dict get $pdn_m5 offset]
 set m5_pair [expr {2 * [dict get $pdn_m5 width] + [dict get $pdn_m5 spacing]}]
 set m5_pitch [dict get $pdn_m5 pitch]
-set stripe_width [expr {$m7_stripe_pitch_um / $m7_stripe_share}]
+set stripe_width [expr {$m7_stripe_tracks * [$m7 getPitch] / double($dbu)}]
 set m5_start [expr {$core_margin_um + $m5_offset - [dict get $pdn_m5 width] / 2.0}]
 set gap_middle [expr {$m5_start + $m5_pair + ($m5_pitch - $m5_pair) / 2.0}]
 set stripe_count 0
@@ -76,7 +76,7 @@ for {set x [expr {$gap_middle - $stripe_width / 2.0}]} {$x + $stripe_width <= $d
     [expr {round(($x + $stripe_width) * $dbu)}] [expr {round($die_height * $dbu)}]
   incr stripe_count
 }
-puts "Floorplan: $stripe_count M7 stripes of [format %.3f $stripe_width] um"
+puts "Floorplan: $stripe_count M7 stripes of [format %.3f $stripe_width] um ($m7_stripe_tracks tracks)"
 
 write_db $results/floorplan/$design.odb
 write_def $results/floorplan/$design.def

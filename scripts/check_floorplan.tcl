@@ -257,7 +257,11 @@ proc check_all {} {
   }
   set stripes [lsort -integer -index 0 $stripes]
   set pitch [expr {[$m7 getPitch]}]
-  set tracks [expr {[$die dx] / $pitch}]
+  set track_grid [$block findTrackGrid $m7]
+  if {$track_grid eq "NULL"} {
+    error "no M7 tracks in $::env(CHECK_DEF)"
+  }
+  set tracks [llength [$track_grid getGridX]]
   set blocked 0
   set spacings {}
   set previous {}
@@ -273,12 +277,12 @@ proc check_all {} {
     set previous $x1
   }
   set share [expr {$tracks > 0 ? $blocked / $tracks : 0}]
-  if {[llength $stripes] < 3 || $share < 0.30 || $share > 0.37} {
-    miss [format "M7 stripes block %.1f %% of the tracks in %d stripes" [expr {100 * $share}] [llength $stripes]]
+  if {[llength $stripes] < 3 || $share < 1.0 / 3 || $share > 0.37} {
+    miss [format "M7 stripes block %.1f %% of the tracks (%.0f of %d) in %d stripes" [expr {100 * $share}] $blocked $tracks [llength $stripes]]
   } elseif {[lindex [lsort -integer $spacings] 0] != [lindex [lsort -integer $spacings] end]} {
     miss "M7 stripes are not evenly spaced"
   } else {
-    pass [format "M7 stripes block %.1f %% of the tracks in %d even stripes" [expr {100 * $share}] [llength $stripes]]
+    pass [format "M7 stripes block %.1f %% of the tracks (%.0f of %d) in %d even stripes" [expr {100 * $share}] $blocked $tracks [llength $stripes]]
   }
   set grid_in_stripes 0
   foreach net [$block getNets] {
