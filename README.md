@@ -64,7 +64,7 @@ databases are those of run 017's clean checkout; the commits between
 
 | Target | Specification | 1.15 GHz database | 1.2 GHz database (ECO round 2) | Runs |
 |---|---|---|---|---|
-| Core clock | no negative slack after routing | slack passes 36 of 36 (setup +15.5 ps at SS, hold +4.0 ps at FF); the flow's own figures +5.6 and +4.6 ps | not met: setup -3.7 ps on 14 of 41,654 ends, TNS -18.7 ps (slack 35 of 36); hold +4.0 ps at FF | runs/019, 020; 015 |
+| Core clock | no negative slack after routing | slack passes 36 of 36 (setup +15.5 ps at SS, hold +4.0 ps at FF, estimates); the flow's own figures +5.6 and +4.6 ps | not met: setup -3.7 ps on 14 of 41,654 ends, TNS -18.7 ps (slack 35 of 36); hold +4.0 ps at FF (estimates) | runs/019, 020; 015 |
 | ECO size | at most 3 rounds, 5% of cells touched | n/a | 2 rounds, 605 of 123,749 cells (0.49%): 575 resized, 30 moved; frozen check passes | runs/020; 015 |
 | Cells | about 80,000 | 88,784 synthesized at `WAVE_SLOTS` = 33 (+10.7%), 123,749 after layout without fill and taps | the same count, 605 resized or moved | runs/019, 020; 005, 012 |
 | SRAM macros | 21 | 21 (16 + 3 + 2), macros check passes | the same, in place; macros check passes | runs/019, 020 |
@@ -75,7 +75,7 @@ databases are those of run 017's clean checkout; the commits between
 | SLVT share | at most 35% (25% at 1.15 GHz) | 21.3% of cells | 21.7% | runs/019 (own check); 015, 017 (own check after each round) |
 | Outline | about 1.6:1 from 60% utilization, frozen at RTL freeze | 259.20 x 162.00 um core, die 43,828.6 um2 (limit 43,829), 60.1% at floorplan, 68.5% routed | frozen; frozen check passes | runs/019, 020; 012 |
 | Port registers | within 5% of the period of the mean insertion | 16.8 ps (SS) from the mean; clocks check passes | 16.9 ps (SS) against 41.7 ps; clocks check passes | runs/019, 020 |
-| M7 reservation | a third of the tracks | 24 stripes, no signal shape inside | frozen | runs/019 (own check); 012, 017 |
+| M7 reservation | a third of the tracks (1,373 of 4,118) | not met: 24 stripes hold 1,344 tracks (32.6%), no signal shape inside; the floorplan now gives 1,392 (33.8%, specification *M7 reservation*) | frozen at 1,344 (32.6%), not met | runs/019 (own check); 012, 017 |
 | Static IR drop | at most 3% per rail | 2.24% VDD, 2.17% VSS at 138.0 mW (TT) | 2.30% VDD, 2.23% VSS at 142.3 mW (TT, workload at 833.3 ps) | runs/019, 020 |
 | Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits, a buffer at each switching port | pass | pass | runs/019, 020 |
 | Router DRC | none | 0 markers in the router and in sign-off's routing check | the same | runs/019, 020 |
@@ -87,6 +87,12 @@ databases are those of run 017's clean checkout; the commits between
 | Gate simulation | every run on both netlists | passes (24 of 24) | passes (24 of 24) | runs/019, 020 |
 | Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 on commit 3474bcb (run 019 on 867880a: 27 and 15); the five left cannot be seen at the ports | 27 of 30, 18 of 20 | runs/019, 020; `--only lock,design,bench,mutants,coverage` on 3474bcb |
 | Coverage | 90% of lines and branches | 99.6% of lines, 97.8% of branches | the same | runs/019, 020, CI |
+
+Every setup and hold figure in this README rests on the SRAM macros'
+typical-only Liberty, derated by 10%, and is an estimate. Runs 019 and 020
+derate the macros' delays but not their setup and hold checks (50 ps where
+the specification's *Stage budget* takes 55 ps). Both modes' constraints now
+derate the checks too, and shift mode times `scan_en`, which neither run did.
 
 The bench figures come from `signoff run signoff/ararat_wm.toml --only
 lock,design,bench` on commit 8d7043f, are unchanged in CI since, and runs
