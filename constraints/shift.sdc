@@ -55,6 +55,13 @@ set_input_delay {*}$core_reference -min 0 $core_inputs
 set_output_delay {*}$core_reference -max [expr {0.50 * $shift_period}] $core_outputs
 set_output_delay {*}$core_reference -min 0 $core_outputs
 
+# Scan-output gates
+# The gates pass a chain's end only while scan_en is high, and the tester keeps scan_en high
+# for a whole shift cycle before it first samples scan_out. The path from scan_en to scan_out
+# therefore gets two shift periods, since the two port budgets use up the first one.
+set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_ports scan_out*]
+set_multicycle_path -hold 1 -from [get_ports scan_en] -to [get_ports scan_out*]
+
 # AXI4-Lite, 50%
 set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_rready}]
 set axi_outputs [get_ports {s_axi_awready s_axi_wready s_axi_bvalid s_axi_bresp* s_axi_arready s_axi_rvalid s_axi_rdata* s_axi_rresp*}]

@@ -344,7 +344,9 @@ Scan
 In shift mode ``scan_en`` is high and both clocks run at 100 MHz in phase.
 Chains 0 to 14 are on ``clk`` and chain 15 on ``axi_clk``, from ``scan_in[i]``
 to ``scan_out[i]``. The chains invert, since the ASAP7 scan flops have an
-inverting output. In func mode ``scan_en`` is held low.
+inverting output. ``scan_out`` is low while ``scan_en`` is low, so the tester
+must hold ``scan_en`` high for one whole shift cycle before it first samples
+``scan_out``. In func mode ``scan_en`` is held low.
 
 Resets
 ======

@@ -593,6 +593,11 @@ shift period as well. The registers behind a clock gate are timed in shift mode
 only this way, because OpenSTA passes no rising edge through an
 ``ICGx1_ASAP7_75t_L`` whose test enable is held at 1.
 
+The path from ``scan_en`` through a scan-output gate to ``scan_out`` joins two
+ports whose budgets take half a shift period each, so it gets two shift
+periods. The tester keeps ``scan_en`` high for a whole shift cycle before it
+first samples ``scan_out`` (*Ararat-WM interface*, *Scan*).
+
 Every flop is a scan flop (``SDFH*``, whose chains invert). There are 16 chains,
 chains 0 to 14 on ``clk`` and chain 15 on ``axi_clk``, so no chain crosses a clock and none
 needs a lockup latch. Flops are swapped to scan flops after the floorplan and
