@@ -596,7 +596,9 @@ only this way, because OpenSTA passes no rising edge through an
 The path from ``scan_en`` through a scan-output gate to ``scan_out`` joins two
 ports whose budgets take half a shift period each, so it gets two shift
 periods. The tester keeps ``scan_en`` high for a whole shift cycle before it
-first samples ``scan_out`` (*Ararat-WM interface*, *Scan*).
+first samples ``scan_out`` (*Ararat-WM interface*, *Scan*). The route stage
+repairs the hold of ``scan_en`` at the ``SE`` pins with the case analysis
+lifted, since the flow times the functional mode only.
 
 Every flop is a scan flop (``SDFH*``, whose chains invert). There are 16 chains,
 chains 0 to 14 on ``clk`` and chain 15 on ``axi_clk``, so no chain crosses a clock and none

@@ -94,6 +94,14 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold
+# Shift mode leaves scan_en free, and its hold at the SE pins counts from the
+# same clock arrivals as here. So its hold is repaired with the case analysis
+# lifted and its setup at the core period excepted for the repair alone.
+unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
+repair_timing -hold
+unset_path_exceptions -setup -from [get_ports scan_en]
+set_case_analysis 0 [get_ports scan_en]
 set_dont_use $layout_dont_use
 detailed_placement
 global_route -end_incremental
