@@ -35,6 +35,9 @@ fails on exactly those two items, and the 1.15 GHz one, run again alone
 after a first attempt was stopped for memory, on the ingest goal alone.
 Its row gives the 1.2 GHz run's figures; the 1.15 GHz run's equal run
 019's.
+Run 022 lays the block out again with the macros' check derates, a timed
+``scan_en`` in shift mode and the wider M7 stripes, through the final
+database and without a whole sign-off run. Its figures are the flow's own.
 
 ==========================  =============  ========  ========  =======  ========  =======  ===============
 Run                         Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow  DRC      Cell area (um2)
@@ -60,4 +63,5 @@ Run                         Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow
 ``019-record-first``        sign-off       +15.5     0.0       +4.0     0         0        17,839
 ``020-record-eco``          sign-off       -3.7      -18.7     +4.0     n/a       0        17,840
 ``021-release-runs``        sign-off       -3.7      -18.7     +4.0     n/a       0        17,840
+``022-constraint-items``    final          +12.3     0.0       +4.0     0         0        see run
 ==========================  =============  ========  ========  =======  ========  =======  ===============
