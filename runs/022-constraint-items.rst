@@ -8,7 +8,8 @@ than the specification: the macros' setup and hold checks carried no derate,
 ``scan_en`` was held by case analysis in both modes, and the M7 stripes
 held 1,344 tracks, 29 short of a third. No whole sign-off run was made,
 since the block is laid out again once the other changes of the same
-rebuild are in.
+rebuild are in, but its slack and electrical checks were run on the final
+database.
 
 Macro check derates
 -------------------
@@ -113,11 +114,35 @@ The worst setup path of the block (+12.71 ps in this timing) runs from the
 matcher's ``broadcast`` registers into its ``gain`` registers, away from the
 macros, so the derates cost the block's WNS nothing.
 
+Sign-off slack
+--------------
+
+``signoff run signoff/ararat_wm.toml -j 4 --only slack,electrical --out
+build/signoff/slack`` on this database took 17 minutes and passed 36 of 36
+slack items and 13 of 13 electrical items. It notes that paths touching the
+two macros are estimates, since their timing views are typical only.
+
+==================  ==============  ==============
+Sign-off slack      Run 019         Run 022
+==================  ==============  ==============
+Setup, func, SS     +15.5 ps        +20.6 ps
+Hold, func, FF      +4.0 ps         +3.3 ps
+Setup, shift, SS    +811.0 ps       +808.8 ps
+Hold, shift, FF     not recorded    +3.3 ps
+==================  ==============  ==============
+
+The worst setup path is the one above (``u_matcher.broadcast[205]`` to
+``u_matcher.gain[124]``), and the worst hold path at FF runs from one scan
+flop to the next in a chain (``u_scoreboard.g_slot[13].group[11]`` to
+``g_slot[12].group[11]``, ``SI``) in both modes.
+
 What was not run
 ----------------
 
-No sign-off run beyond the early one, no equivalence, scan flush, GDS,
-views or ECO round was made on this database. The 1.2 GHz configuration
-reads the same SDC files, and its early run on the same placed DEF passes
-the same three checks at 833.3 ps. The figures above rest on the macros' typical-only Liberty and are
+No other sign-off check than these and the early ones, no equivalence,
+scan flush, GDS, views or ECO round was made on this database. The 1.2 GHz
+configuration reads the same SDC files, and its early run on the same
+placed DEF passes the same three checks at 833.3 ps. The multicycle path
+from ``scan_en`` to ``scan_out`` rests on the tester rule and is not
+proved. The figures above rest on the macros' typical-only Liberty and are
 estimates.
