@@ -23,16 +23,17 @@ set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# The SRAM macros have a typical view only, so they take twice the derate of the cells.
+# The SRAM macros have a typical view only, so their delays and timing checks take twice the
+# derate of the cells. OpenSTA scales a hold check by the early factor, so the early check
+# factor is 1.10 to widen the hold time as well (50 to 55 ps).
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram7_128x64]
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
-
-# Scan held on
-# Shift mode holds scan_en high, so every scan flop takes its scan input and every clock
-# gate is open through its test enable.
-set_case_analysis 1 [get_ports scan_en]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeram_256x128]
+set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x128]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
@@ -44,12 +45,22 @@ set core_reference [at_mean_arrival clk]
 set axi_reference [at_mean_arrival axi_clk]
 
 # Core clock ports, 50%
+# scan_en is not held here, so that its input delay times the tree to every SE pin, the clock
+# gates' test enables and the scan-output gates. The functional paths are then timed at the
+# shift period as well.
 set core_inputs [get_ports {trv_valid trv_lane_valid* trv_result* seq_valid seq_kind* seq_wave* seq_pc* seq_mask* iss_ready scan_en scan_in*}]
 set core_outputs [get_ports {trv_ready seq_ready seq_applied seq_applied_wave* iss_valid iss_wave* iss_pc* iss_mask* iss_swap iss_partner* wb_* scan_out*}]
 set_input_delay {*}$core_reference -max [expr {0.50 * $shift_period}] $core_inputs
 set_input_delay {*}$core_reference -min 0 $core_inputs
 set_output_delay {*}$core_reference -max [expr {0.50 * $shift_period}] $core_outputs
 set_output_delay {*}$core_reference -min 0 $core_outputs
+
+# Scan-output gates
+# The gates pass a chain's end only while scan_en is high, and the tester keeps scan_en high
+# for a whole shift cycle before it first samples scan_out. The path from scan_en to scan_out
+# therefore gets two shift periods, since the two port budgets use up the first one.
+set_multicycle_path -setup 2 -from [get_ports scan_en] -to [get_ports scan_out*]
+set_multicycle_path -hold 1 -from [get_ports scan_en] -to [get_ports scan_out*]
 
 # AXI4-Lite, 50%
 set axi_inputs [get_ports {s_axi_awvalid s_axi_awaddr* s_axi_wvalid s_axi_wdata* s_axi_wstrb* s_axi_bready s_axi_arvalid s_axi_araddr* s_axi_rready}]

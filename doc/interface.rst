@@ -349,26 +349,13 @@ Scan
 
 In shift mode ``scan_en`` is high and both clocks run at 100 MHz in phase.
 Chain *i* runs from ``scan_in[i]`` to ``scan_out[i]``. Every scan flop has an
-inverting output, so a chain inverts only when its length is odd. In func mode
+inverting output, so a chain inverts only when its length is odd. ``scan_out``
+is low while ``scan_en`` is low, so the tester must hold ``scan_en`` high for
+one whole shift cycle before it first samples ``scan_out``. In func mode
 ``scan_en`` is held low. After shift mode the state is undefined, and both
 resets are needed before func mode.
 
-=========  ===========  =====  =============
-Chain      Clock        Flops  Polarity
-=========  ===========  =====  =============
-0 to 3     ``clk``      1,319  inverting
-4          ``clk``      1,320  non-inverting
-5 to 8     ``clk``      1,319  inverting
-9          ``clk``      1,320  non-inverting
-10 to 13   ``clk``      1,319  inverting
-14         ``clk``      1,320  non-inverting
-15         ``axi_clk``  102    non-inverting
-=========  ===========  =====  =============
-
-The stitch log of run 005 gives the lengths of chains 14 and 15. The stitch
-splits the 19,788 flops on ``clk`` into 15 chains of equal count from west to
-east, which gives the other lengths.
-
+=========  ===========  =====  ======
 Resets
 ======
 

@@ -671,12 +671,27 @@ lost, and decisions may change their thresholds in mid-stream.
 Modes, scan and clock gating
 ============================
 
-========  =============  ============================================
-Mode      ``scan_en``    Clocks
-========  =============  ============================================
-func      0              ``clk`` and ``axi_clk`` as above
-shift     1              both at 100 MHz, in phase
-========  =============  ============================================
+========  ==========================  ============================================
+Mode      ``scan_en`` in timing       Clocks
+========  ==========================  ============================================
+func      held at 0                   ``clk`` and ``axi_clk`` as above
+shift     free, 50% input delay       both at 100 MHz, in phase
+========  ==========================  ============================================
+
+The tester holds ``scan_en`` high while it shifts. Shift mode still leaves it
+free in timing, so that its input delay times the buffer tree to every ``SE``
+pin, the test enables of the clock gates and the 16 scan-output gates, none of
+which a held value would time. The functional paths are then timed at the
+shift period as well. The registers behind a clock gate are timed in shift mode
+only this way, because OpenSTA passes no rising edge through an
+``ICGx1_ASAP7_75t_L`` whose test enable is held at 1.
+
+The path from ``scan_en`` through a scan-output gate to ``scan_out`` joins two
+ports whose budgets take half a shift period each, so it gets two shift
+periods. The tester keeps ``scan_en`` high for a whole shift cycle before it
+first samples ``scan_out`` (*Ararat-WM interface*, *Scan*). The route stage
+repairs the hold of ``scan_en`` at the ``SE`` pins with the case analysis
+lifted, since the flow times the functional mode only.
 
 Every flop is a scan flop (``SDFH*``). Each scan flop inverts, so a chain
 inverts only when its length is odd, and *Ararat-WM interface*, section "Scan",
@@ -827,25 +842,37 @@ M7 reservation
 The compute unit's top level reserves a third of the M7 tracks over the block
 for its texture and write-back buses. M7 is vertical with a 64 nm pitch. The
 floorplan blocks the parent's tracks as evenly spaced vertical stripes,
-3.584 um (56 tracks) wide every 10.752 um (168 tracks), over the full height of
-the die, so every period gives exactly a third of its tracks to the parent. The
-period is two pitches of the M5 straps, and each stripe sits in the middle of
-the gap between two M5 strap pairs, so the grid's via stacks from M5 to M8 never
-land inside a stripe.
+3.712 um (58 tracks) wide every 10.752 um (168 tracks), over the full height of
+the die. The period is two pitches of the M5 straps, and each stripe sits in
+the middle of the gap between two M5 strap pairs, so the grid's via stacks from
+M5 to M8 never land inside a stripe.
 
 The first M5 pair starts at 2.16 + 0.300 - 0.060 = 2.400 um and is
 2 x 0.120 + 0.072 = 0.312 um wide, so the first gap is centred at
 2.400 + 0.312 + (5.376 - 0.312) / 2 = 5.244 um and the first stripe runs from
-3.452 to 7.036 um. Stripes repeat as long as they end inside the die. After
-the first, (263.52 - 3.452 - 3.584) / 10.752 = 23.85 periods fit, so there are
-1 + 23 = 24 stripes, the last from 250.748 to 254.332 um. The die is 263.52 um wide and has 4,118 M7 tracks, of which the
-stripes hold 24 x 56 = 1,344, or 32.6%. The share falls just short of a third
-because the die is 24.5 periods wide and the half period at its edges carries
-no stripe. Run 011 has exactly these 24 stripes as M7 routing blockages in its
-DEF, with no signal shape inside them.
+3.388 to 7.100 um. Stripes repeat as long as they end inside the die. After
+the first, (263.52 - 3.388 - 3.712) / 10.752 = 23.85 periods fit, so there are
+1 + 23 = 24 stripes, the last from 250.684 to 254.396 um.
 
-The block's LEF obstructs M7 everywhere except in these stripes, so the parent's
-router finds them free. Signals use M2 to M7, and M8 and M9 carry power only.
+The die is 263.52 um wide and has 4,118 M7 tracks, so a third is 1,373. The
+die is 24.5 periods wide and the half period at its edges carries no stripe,
+so stripes of a third of their period (56 tracks) would hold only
+24 x 56 = 1,344 (32.6%). A stripe therefore takes 58 tracks, the fewest that
+reach a third, since 24 x 57 = 1,368 falls short:
+
+=======================================  ===============================
+Item                                     Value
+=======================================  ===============================
+Tracks held by the stripes               24 x 58 = 1,392 of 4,118
+Share                                    33.8%
+Tracks left to the block                 2,726, 110 in every period
+Clearance from a stripe to an M5 pair    (5.064 - 3.712) / 2 = 0.676 um
+=======================================  ===============================
+
+The floorplan check reads the stripes from the DEF and fails a share under a
+third. The block's LEF obstructs M7 everywhere except in these stripes, so the
+parent's router finds them free. Signals use M2 to M7, and M8 and M9 carry
+power only.
 
 Power grid
 ----------
@@ -872,7 +899,10 @@ derate takes another 35 ps of that. At 1.15 GHz the same stage has about 740 ps.
 The pipeline above is cut for the 1.2 GHz figure.
 
 The macros have a typical-only Liberty (218 ps clock-to-output, 50 ps setup and
-hold), so every sign-off derates them by 10%, to 240 ps and 55 ps. A read stage
+hold), so both modes' constraints derate them by 10%, to 240 ps clock-to-output
+and 55 ps setup and hold. The delays take 0.90 early and 1.10 late. The timing
+checks take 1.10 both early and late, because OpenSTA scales a hold check by
+the early factor, so only a factor above 1 widens it. A read stage
 then leaves 833 - 25 - 240 - 30 = 538 ps for the wire from the macro to its
 output register, and a write stage 833 - 25 - 75 - 55 = 678 ps from the input
 register to the macro pin. The hold margin at the macro inputs at the fast

@@ -36,6 +36,9 @@ after a first attempt was stopped for memory, on the ingest goal alone.
 Its row gives the 1.2 GHz run's figures; the 1.15 GHz run's equal run
 019's. Run 022 measures the ingest rate of the bench's workload and of a
 full-wave swap workload under three design changes, and has no layout.
+Run 023 lays the block out again with the macros' check derates, a timed
+``scan_en`` in shift mode and the wider M7 stripes, through the final
+database and without a whole sign-off run. Its figures are the flow's own.
 
 ==========================  =============  ========  ========  =======  ========  =======  ===============
 Run                         Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow  DRC      Cell area (um2)
@@ -62,4 +65,5 @@ Run                         Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow
 ``020-record-eco``          sign-off       -3.7      -18.7     +4.0     n/a       0        17,840
 ``021-release-runs``        sign-off       -3.7      -18.7     +4.0     n/a       0        17,840
 ``022-ingest-attempts``     simulation     n/a       n/a       n/a      n/a       n/a      n/a
+``023-constraint-items``    final          +12.3     0.0       +4.0     0         0        see run
 ==========================  =============  ========  ========  =======  ========  =======  ===============
