@@ -65,3 +65,9 @@ reason = "the slave answers only OKAY (00) or SLVERR (10), so bit 0 of both resp
 what = "unread_input"
 names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_wstrb[2]", "s_axi_wstrb[3]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
 reason = "registers are word aligned and at most 16 bits wide, so the byte offset, the upper data half and its strobes are never read"
+
+# Ingest of the full-wave swap workload (bench run swap_ingest), held to the
+# specification's rate like the sustained workload's figure
+[[goal]]
+figure = "bench_swap_ingest_lanes_per_kcycle"
+min = 4000

@@ -93,6 +93,15 @@ module scan_flush_tb;
   // before it does. After rising edge n, scan_out of a chain of length L
   // carries the bit shifted in at edge n - L + 1.
 
+  // Tester rule of shift mode
+  // The multicycle path from scan_en to scan_out in shift mode holds only if
+  // scan_out is sampled at least one whole shift cycle after scan_en rose.
+
+  realtime scan_en_rise = 0.0;
+
+  always @(posedge scan_en)
+    scan_en_rise = $realtime;
+
   int longest = 0;
   int errors [SCAN_CHAINS];
   int compared [SCAN_CHAINS];
@@ -116,6 +125,8 @@ module scan_flush_tb;
         logic expected;
         if (step < SCAN_LENGTH[chain] - 1)
           continue;
+        if (scan_en !== 1'b1 || $realtime - scan_en_rise < PERIOD_NS)
+          $fatal(1, "scan_out sampled at %0t, less than one shift cycle after scan_en rose at %0t", $realtime, scan_en_rise);
         expected = pattern(step - SCAN_LENGTH[chain] + 1, chain) ^ SCAN_INVERTS[chain];
         compared[chain]++;
         if (scan_out[chain] !== expected) begin
