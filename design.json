@@ -57,22 +57,16 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=swap",
-      "+test=hazards",
+      "+test=swap +then=swap_bound",
+      "+test=hazards +then=lent_records",
       "+test=reconv",
       "+test=ingest_bank",
-      "+test=parity",
-      "+test=starvation",
+      "+test=parity +then=duplicate_result",
+      "+test=starvation +then=swap_ingest",
       "+test=core_reset",
-      "+test=axi_reset",
+      "+test=axi_reset +then=axi_withdrawn",
       "+test=axi",
-      "+test=backpressure",
-      "+test=lent_records",
-      "+test=swap_bound",
-      "+test=duplicate_result",
-      "+test=axi_withdrawn",
-      "+test=shift_assertions",
-      "+test=swap_ingest"
+      "+test=backpressure +then=shift_assertions"
     ]
   },
   "spec": "doc/specification.rst",

@@ -158,6 +158,7 @@ module ararat_wm_tb;
 
   wm_ref_model model;
   string test_name = "workload";
+  string then_name;
   int seed = 1;
   bit verbose = 0;
   int slots = 48;
@@ -2955,6 +2956,44 @@ module ararat_wm_tb;
     check_counters("swap ingest");
   endtask
 
+  // A second test in the same run, after both resets, since sign-off takes at most 12 runs
+  task automatic next_test(input string name);
+    wait_quiet(4000);
+    @(negedge clk);
+    axi_rst_n = 1'b0;
+    core_reset_pulse(4);
+    @(negedge clk);
+    axi_rst_n = 1'b1;
+    wait_cycles(6);
+    model.set_config(1, 4, 32, 512);
+    test_name = {test_name, "+", name};
+    $display("INFO next test %s", name);
+  endtask
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload": run_workload();
+      "latency": run_latency();
+      "swap": run_swap();
+      "hazards": run_hazards();
+      "reconv": run_reconv();
+      "ingest_bank": run_ingest_bank();
+      "parity": run_parity();
+      "starvation": run_starvation();
+      "core_reset": run_core_reset();
+      "axi_reset": run_axi_reset();
+      "axi": run_axi();
+      "backpressure": run_backpressure();
+      "lent_records": run_lent_records();
+      "swap_bound": run_swap_bound();
+      "duplicate_result": run_duplicate_result();
+      "axi_withdrawn": run_axi_withdrawn();
+      "shift_assertions": run_shift_assertions();
+      "swap_ingest": run_swap_ingest();
+      default: fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   task automatic finish_run();
     if (arrivals_applied != arrivals_accepted)
       fail($sformatf("%0d arrivals taken, %0d seq_applied pulses", arrivals_accepted, arrivals_applied));
@@ -2983,27 +3022,11 @@ module ararat_wm_tb;
       next_arrival_at[w] = NEVER;
     end
     bring_up();
-    case (test_name)
-      "workload": run_workload();
-      "latency": run_latency();
-      "swap": run_swap();
-      "hazards": run_hazards();
-      "reconv": run_reconv();
-      "ingest_bank": run_ingest_bank();
-      "parity": run_parity();
-      "starvation": run_starvation();
-      "core_reset": run_core_reset();
-      "axi_reset": run_axi_reset();
-      "axi": run_axi();
-      "backpressure": run_backpressure();
-      "lent_records": run_lent_records();
-      "swap_bound": run_swap_bound();
-      "duplicate_result": run_duplicate_result();
-      "axi_withdrawn": run_axi_withdrawn();
-      "shift_assertions": run_shift_assertions();
-      "swap_ingest": run_swap_ingest();
-      default: fail($sformatf("unknown test %s", test_name));
-    endcase
+    run_test(test_name);
+    if ($value$plusargs("then=%s", then_name)) begin
+      next_test(then_name);
+      run_test(then_name);
+    end
     wait_cycles(10);
     finish_run();
   end
