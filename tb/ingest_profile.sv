@@ -557,7 +557,24 @@ module ingest_swap_workload;
 
   wm_ref_model model;
 
-  // Traversal unit: results in order of their due cycle
+  bit window = 0;
+
+  // Slot turnover: from the last job to the next query's seq_applied, from
+  // seq_applied to the issue, and a partner's wait from the swap to its own issue
+  longint applied_at[SLOTS];
+  longint swapped_at[SLOTS];
+  bit swap_partner[SLOTS];
+  longint arrival_waits = 0;
+  longint arrival_wait_sum = 0;
+  longint issues = 0;
+  longint issue_wait_sum = 0;
+  longint picked_issues = 0;
+  longint picked_wait_sum = 0;
+  longint partner_issues = 0;
+  longint partner_wait_sum = 0;
+  longint partner_since_swap_sum = 0;
+
+  // Traversal unit: any four due results a beat, in random order
   typedef struct {
     int id;
     longint due;
@@ -578,13 +595,23 @@ module ingest_swap_workload;
   endfunction
 
   function automatic void build_beat();
+    int due = 0;
+    int picked[$];
     beat_lanes = '0;
-    for (int i = 0; i < 4; i++)
-      if (pool.size() > 0 && pool[0].due <= cycle) begin
-        beat_id[i] = pool[0].id;
-        beat_lanes[i] = 1'b1;
-        void'(pool.pop_front());
-      end
+    while (due < pool.size() && pool[due].due <= cycle)
+      due++;
+    for (int i = 0; i < 4 && i < due; i++) begin
+      int position;
+      do
+        position = rnd_range(0, due - 1);
+      while (position inside {picked});
+      picked.push_back(position);
+      beat_id[i] = pool[position].id;
+      beat_lanes[i] = 1'b1;
+    end
+    picked.rsort();
+    foreach (picked[k])
+      pool.delete(picked[k]);
   endfunction
 
   // Sequencer: one wave per slot, a new one soon after the last beat of its job
@@ -592,6 +619,7 @@ module ingest_swap_workload;
     int kind;
     int wave;
     logic [31:0] pc;
+    longint created;
   } arrival_t;
 
   arrival_t arrival_q[$];
@@ -604,6 +632,11 @@ module ingest_swap_workload;
 
   function automatic void on_applied(int wave);
     arrival_t a = inflight[wave].pop_front();
+    applied_at[wave] = cycle;
+    if (window && a.kind == KIND_NEW) begin
+      arrival_waits++;
+      arrival_wait_sum += cycle - a.created;
+    end
     if (model.applied(a.kind, wave, a.pc, '1) && a.kind == KIND_NEW) begin
       longint base = cycle;
       for (int lane = 0; lane < 32; lane++)
@@ -626,13 +659,13 @@ module ingest_swap_workload;
         a.wave = w;
         a.kind = model.stack[w].size() != 0 ? KIND_RETURN : KIND_NEW;
         a.pc = 32'h0040_0000 + 32'(rnd_range(0, PCS - 1)) * 32'h100;
+        a.created = cycle;
         arrival_q.push_back(a);
         next_arrival[w] = 64'h7fff_ffff_ffff_ffff;
       end
   endfunction
 
   // Window counts
-  bit window = 0;
   longint cycles = 0;
   longint lanes = 0;
   longint decisions = 0;
@@ -645,6 +678,9 @@ module ingest_swap_workload;
   int held_max = 0;
   longint accepted = 0;
   longint applied = 0;
+  longint held_sum = 0;
+  longint held_five = 0;
+
 
   // Arrivals waiting for a hold, in the block or still at the sequencer
   function automatic int held_arrivals();
@@ -686,6 +722,25 @@ module ingest_swap_workload;
         applied++;
       end
       if (iss_valid) begin
+        if (window) begin
+          issues++;
+          issue_wait_sum += cycle - applied_at[iss_wave];
+          if (iss_swap) begin
+            swaps++;
+            picked_issues++;
+            picked_wait_sum += cycle - applied_at[iss_wave];
+          end
+          if (swap_partner[iss_wave]) begin
+            partner_issues++;
+            partner_wait_sum += cycle - applied_at[iss_wave];
+            partner_since_swap_sum += cycle - swapped_at[iss_wave];
+          end
+        end
+        swap_partner[iss_wave] = 0;
+        if (iss_swap) begin
+          swap_partner[iss_partner] = 1;
+          swapped_at[iss_partner] = cycle;
+        end
         model.issue(iss_wave, iss_pc, iss_mask, iss_swap, iss_partner);
         taken[iss_wave] = 1;
         job_done(iss_wave);
@@ -712,6 +767,9 @@ module ingest_swap_workload;
         if (!seq_ready)
           ready_low++;
         held_hist[held]++;
+        held_sum += held;
+        if (held >= 5)
+          held_five++;
         if (held > held_max)
           held_max = held;
       end
@@ -776,6 +834,8 @@ module ingest_swap_workload;
       next_arrival[w] = 64'h7fff_ffff_ffff_ffff;
       taken[w] = 0;
       written[w] = 0;
+      applied_at[w] = 0;
+      swap_partner[w] = 0;
     end
 
     repeat (8) @(negedge clk);
@@ -802,7 +862,17 @@ module ingest_swap_workload;
     $display("SWAPLOAD writeback_busy %0.1f%% (%0d beats, %0d without lanes, %0.2f lanes a job)",
              100.0 * wb_beats / cycles, wb_beats, wb_empty_beats, wb_beats == 0 ? 0.0 : 4.0 * wb_lanes / wb_beats);
     $display("SWAPLOAD seq_ready_low %0.1f%%", 100.0 * ready_low / cycles);
-    $display("SWAPLOAD held arrivals at most %0d at once", held_max);
+    $display("SWAPLOAD held arrivals %0.2f on average, at most %0d at once, five or more in %0.2f%% of cycles",
+             1.0 * held_sum / cycles, held_max, 100.0 * held_five / cycles);
+    $display("SWAPLOAD swaps %0d (%0.1f per kcycle), %0.1f held slot-cycles per swap", swaps, 1000.0 * swaps / cycles,
+             swaps == 0 ? 0.0 : 1.0 * held_sum / swaps);
+    $display("SWAPLOAD turnover: %0.1f cycles from a job's last beat to the next NEW's seq_applied (%0d NEWs)",
+             arrival_waits == 0 ? 0.0 : 1.0 * arrival_wait_sum / arrival_waits, arrival_waits);
+    $display("SWAPLOAD turnover: %0.1f cycles from seq_applied to the issue (%0d issues), %0.1f for a picked slot that swaps, %0.1f for its partner (%0.1f after the swap)",
+             issues == 0 ? 0.0 : 1.0 * issue_wait_sum / issues, issues,
+             picked_issues == 0 ? 0.0 : 1.0 * picked_wait_sum / picked_issues,
+             partner_issues == 0 ? 0.0 : 1.0 * partner_wait_sum / partner_issues,
+             partner_issues == 0 ? 0.0 : 1.0 * partner_since_swap_sum / partner_issues);
     for (int h = 0; h <= held_max; h++)
       $display("SWAPLOAD held %0d in %0d cycles", h, held_hist[h]);
     $display("SWAPLOAD %0d model errors, %0d arrivals taken, %0d applied", model.errors, accepted, applied);
