@@ -207,19 +207,25 @@ by ``+test=NAME``.
      - ``starvation`` (every other slot stalled, the youngest fully ready),
        bound of ``WAVE_SLOTS`` cycles on its wait.
    * - W1
-     - Every slot runs full waves at four pcs with swaps on. After a swap the
-       lender's next query is held until the partner's job has read the lent
-       records, about 130 cycles at most. One held query fills the one-entry
-       parking register, a second fills the input register, and ``seq_ready``
-       falls for every slot. About 30% of cycles pass with ``seq_ready`` low,
-       and the block accepts 2,700 to 3,600 lanes per 1000 cycles instead of
-       about 3,990 without swaps.
+     - Every slot runs full waves at four pcs with swaps on, and results return
+       in random order. After a swap the picked slot's next query is held
+       until the partner has proceeded with the threads it received. One held
+       query fills the one-entry parking register, a second fills the input
+       register, and ``seq_ready`` falls for every slot. At 33 slots it is low
+       in 31 to 36% of cycles, and the block accepts 2,715 to 2,865 lanes per
+       1000 cycles against 3,934 to 3,958 without swaps (run 022).
      - medium
      - The parking store holds four held arrivals, released oldest first as
        their holds end, never passing an older arrival for the same slot.
-       ``seq_ready`` falls only when all four and the input register are full.
-     - ``swap_workload`` (the full-wave swap workload against the rate without
-       swaps).
+       ``seq_ready`` falls only when all four and the input register are full,
+       in 10 to 13% of cycles at 33 slots, and the rate rises to 3,184 to
+       3,212. It does not reach the rate without swaps. The partner waits for
+       the stragglers of both waves and the picked slot's next query waits
+       for the partner, so both slots turn over more slowly, and a store that
+       never fills gives only 3,240 to 3,326. At 64 slots four entries still
+       fill in 30 to 35% of cycles.
+     - ``swap_ingest`` (the full-wave swap workload with swaps on and off),
+       whose rate with swaps on is the open ingest goal.
    * - P1
      - Slot B at PC P has lanes 8 to 11 ready and waits in back-off for lane
        31. Slot A arrives at P with lanes 8 to 11 and no further result comes.

@@ -366,30 +366,38 @@ leaves move down by one, and the input register fills the first free entry.
 ``seq_ready`` falls only when all four entries and the input register are
 full.
 
-The size comes from the swap workload of run 022 (every slot runs full waves
-at four pcs, results 0 to 100 cycles late, reset configuration). After a swap
-the lender's next query waits for the partner's remaining results and then for
-the partner's job, so about one query is held at any time (0.92 to 1.03 on
-average at 33 and 64 slots). The count is close to a Poisson count of that
-mean: three or more were held in 5 to 10% of cycles, four or more in 1 to 3%
-and five or more in at most 0.5%. A full store stops the port for every slot,
-and a hold lasts up to about 130 cycles, so even rare overflows cost rate.
+The size is weighed on the swap workload of run 022 (every slot runs full waves
+at four pcs, results due 0 to 100 cycles late and returned four a beat in
+random order, reset configuration). After a swap the picked slot's next query
+waits until the partner has proceeded with the threads it received. With a
+store that never fills, 1.8 to 1.9 queries are held on average at 33 slots
+and five or more in 8 to 11% of cycles, and at 64 slots 4.1 to 4.5 on
+average and five or more in 33 to 43% of cycles. A full store stops the port
+for every slot.
 
-At 33 slots and seeds 1 to 4 the size gives these figures.
+At seeds 1 to 4 the size gives these figures (lanes per 1000 cycles).
 
-=======  ===================  =======================  ==============================
-Entries  ``seq_ready`` low    Lanes per 1000 cycles    Against ``SWAP_ENABLE`` 0
-=======  ===================  =======================  ==============================
-1        31 to 38% of cycles  3,046 to 3,605           up to 24% short
-3        2 to 5%              3,928 to 3,996           up to 1.7% short
-4        under 1%             3,983 to 3,994           within 0.2%
-=======  ===================  =======================  ==============================
+=======  =====  ==================  ===============  ========================
+Entries  Slots  ``seq_ready`` low   Lanes            ``SWAP_ENABLE`` 0
+=======  =====  ==================  ===============  ========================
+1        33     31 to 36%           2,715 to 2,865   3,934 to 3,958
+4        33     10 to 13%           3,184 to 3,212
+33       33     0%                  3,240 to 3,326
+1        64     39 to 43%           2,887 to 2,993   3,981 to 3,988
+4        64     30 to 35%           3,255 to 3,403
+33       64     0%                  3,754 to 3,775
+=======  =====  ==================  ===============  ========================
 
-At 64 slots one entry gives 3,315 to 3,972 and four give 3,989 to 3,994.
-
-We take four entries, the smallest store that keeps the workload at the rate
-it reaches without swaps. The store adds 219 flops to the one-entry register
-and 2,428 cells in all at 33 slots, mostly the hold check repeated per entry.
+We take four entries. At 33 slots they remove two thirds of the port blocking, and
+a store that never fills gains only 2 to 4% more, because the rest of the loss
+is in the slot turnover and not at the port. With ``PROCEED_THRESHOLD`` 32 and
+full waves a swap cannot make either wave finish sooner, yet the partner
+then waits for the stragglers of both waves and the picked slot's next query
+waits for the partner. So the swap workload stays 16 to 19% below its rate
+without swaps at 33 slots whatever the store's size. At 64 slots
+``seq_ready`` is still low in about a third of cycles with four entries. The store adds 219 flops to the
+one-entry register and 2,428 cells in all at 33 slots, mostly the hold check
+repeated per entry.
 
 Reconvergence
 =============
