@@ -44,12 +44,11 @@ stage = "layout"
 reason = "flops are swapped to scan flops and stitched into 16 chains in the layout, so the RTL leaves scan_in unread and scan_out low"
 
 # Resets
-# Shift mode only moves the scan chains and is not searched for crossings, so an entry of
-# its own would match nothing once the chains are stitched.
+# Shift mode leaves scan_en free, so the reset pins' synchronizers are searched there too.
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
-modes = ["func"]
+modes = ["func", "shift"]
 reason = "asynchronous reset pins, each through a two-flop synchronizer in its own domain"
 
 [power]
