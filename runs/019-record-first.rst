@@ -41,7 +41,8 @@ mutants and the constraint audit (exceptions, constrained, clocks, sdc).
 This is the first whole run in which the audit finished beside the other
 checks; on run 011 it had passed in a run of its own (runs/016).
 ``runs/signoff.csv`` holds the 19 recorded figures and is committed with
-this record. The ingest goal stays open after three attempts (runs/013),
+this record. The ingest goal stays open (its profile under three simulator
+settings is run 013, and design changes were tried later in run 022),
 in ``signoff/pending`` with its cause.
 
 The own checks of the target passed on the same database before the

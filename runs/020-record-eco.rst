@@ -20,8 +20,8 @@ Verdict
 
 The sign-off command ran from 23:21 to 02:08, 2 h 46 min. Its verdict
 leaves open exactly the two items that ``signoff/pending`` lists for this
-configuration, each missed by three attempts (the ingest goal in runs/013,
-the setup slack by rounds 1 and 2 in runs/015 and the probe in runs/018)::
+configuration (the ingest goal, profiled in runs/013, and the setup slack,
+missed by rounds 1 and 2 in runs/015 and the probe in runs/018)::
 
    OPEN  slack        35 of 36 items passed, 2086 s
            fail setup/func/SS: -0.003699 ns (at least 0),
