@@ -1445,7 +1445,7 @@ module ararat_wm_tb;
   // A swap and a full proceed in one decision, with swapped lanes in the first beat. Swaps are off
   // until both waves are backed off. Slot b, with fewer ready lanes, is backed off first and so is
   // picked first; it takes a's lanes 0 to 23 and completes.
-  task automatic swap_and_proceed(input int a, input int b);
+  task automatic swap_and_proceed(input int a, input int b, input bit withhold = 0);
     int issued;
     a = a % slots;
     b = b % slots;
@@ -1465,6 +1465,10 @@ module ararat_wm_tb;
         issue_log[$].mask != 32'hffff_ffff)
       fail($sformatf("swap and proceed: issue wave %0d mask %h swap %0d partner %0d, expected %0d with %0d",
                      issue_log[$].wave, issue_log[$].mask, issue_log[$].swap, issue_log[$].partner, b, a));
+    if (withhold) begin
+      wait_bursts(b, issued + 1);
+      return;
+    end
     release_rays(a, 32'hffff_ffff, cycle + 1);
     release_rays(b, 32'hffff_ffff, cycle + 1);
     finish_split_waves(600);
@@ -1799,6 +1803,78 @@ module ararat_wm_tb;
     gain_sweep();
   endtask
 
+  // A parked query takes effect once its own hold ends, ahead of older parked queries of other
+  // slots. The picked slots of three swaps, whose former lanes stay out in their partners, fill
+  // entries 0 to 2. The last slot's query, sent right after its issue, is held in entry 3 only
+  // while its write-back job still reads the slot's records, which ends by the job's first beat.
+  localparam int OVERTAKE_CYCLES = 4;
+
+  task automatic overtake_parked(input int first, input int last);
+    int partner[3];
+    int picked[3];
+    int issued;
+    longint first_beat = -1;
+    last = last % slots;
+    for (int k = 0; k < 3; k++) begin
+      partner[k] = (first + 2 * k) % slots;
+      picked[k] = (first + 2 * k + 1) % slots;
+      swap_and_proceed(partner[k], picked[k], 1);
+    end
+
+    // Entries 0 to 2
+    for (int k = 0; k < 3; k++)
+      send_arrival(KIND_NEW, picked[k], program_pc(21, k), 32'hffff_ffff);
+    wait_cycles(30);
+    for (int k = 0; k < 3; k++)
+      if (!arrival_pending(picked[k]))
+        fail($sformatf("overtake: slot %0d's query took effect while its lanes ran in slot %0d", picked[k],
+                       partner[k]));
+
+    // Entry 3
+    issued = issue_count[last];
+    send_arrival(KIND_NEW, last, program_pc(21, 3), 32'hffff_ffff);
+    wait_applied(last);
+    release_rays(last, 32'hffff_ffff, cycle + 1);
+    wait_issues(last, issued + 1, 200);
+    send_arrival(KIND_NEW, last, program_pc(21, 4), 32'hffff_ffff);
+    for (int waited = 0; waited < 400 && (arrival_pending(last) || first_beat < 0); waited++) begin
+      @(negedge clk);
+      if (first_beat < 0 && wb_valid && wb_wave == 6'(last) && wb_group == 0)
+        first_beat = cycle + 1;
+    end
+    if (arrival_pending(last)) begin
+      fail($sformatf("overtake: slot %0d's query, behind slots %0d %0d %0d, still parked %0d cycles after its first beat",
+                     last, picked[0], picked[1], picked[2], cycle - first_beat));
+    end else begin
+      $display("INFO overtake: slot %0d's query taken %0d cycles after its issue, applied %0d after %s",
+               last, arrival_taken_at[last] - issue_cycle[last], applied_at[last] - arrival_taken_at[last],
+               $sformatf("its handshake and %0d after its first write-back beat", applied_at[last] - first_beat));
+      // A query that is not held takes effect three cycles after its handshake.
+      if (applied_at[last] - arrival_taken_at[last] <= 3)
+        fail("overtake: the query after the issue was not held, so it never reached entry 3");
+      if (applied_at[last] - first_beat > OVERTAKE_CYCLES)
+        fail($sformatf("overtake: slot %0d's query applied %0d cycles after its first write-back beat, limit %0d",
+                       last, applied_at[last] - first_beat, OVERTAKE_CYCLES));
+    end
+    for (int k = 0; k < 3; k++)
+      if (!arrival_pending(picked[k]))
+        fail($sformatf("overtake: slot %0d's query took effect before its lanes came back", picked[k]));
+
+    // Release and drain
+    release_rays(last, 32'hffff_ffff, cycle + 1);
+    for (int k = 0; k < 3; k++) begin
+      release_rays(partner[k], 32'hffff_ffff, cycle + 1);
+      release_rays(picked[k], 32'hffff_ffff, cycle + 1);
+    end
+    for (int k = 0; k < 3; k++) begin
+      wait_applied(picked[k], 400);
+      release_rays(picked[k], 32'hffff_ffff, cycle + 1);
+    end
+    wait_applied(last, 400);
+    release_rays(last, 32'hffff_ffff, cycle + 1);
+    finish_split_waves(1000);
+  endtask
+
   task automatic run_hazards();
     hold_rays = 1;
     parked_origin();
@@ -1809,6 +1885,8 @@ module ararat_wm_tb;
     many_waves_then_next_query(5, 40);
     many_waves_then_next_query(8, 22);
     queued_job_hold(29, 0, 10);
+    overtake_parked(12, 18);
+    wait_quiet(1000);
     check_counters("hazards");
   endtask
 
