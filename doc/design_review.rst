@@ -30,7 +30,9 @@ by ``+test=NAME``.
        parking store while arrivals for other slots go on.
      - ``hazards`` (swap, partner reaches its threshold, origin's next query,
        then a return on another slot), with an assertion that ``seq_ready``
-       recovers.
+       recovers. In the same run three held queries fill parking entries 0
+       to 2, and a query in entry 3 that is held only by its own write-back
+       job must take effect within 4 cycles of that job's first beat.
    * - R2
      - Lane 26 of slot 3 commits in cycle 5, after the broadcast, and the swap
        in cycle 7 still moves it as traversing, so it never becomes ready. A
