@@ -3,7 +3,7 @@ Ararat-WM 1.2 GHz timing ECO
 ============================
 
 The second stepping runs the same RTL at 1.2 GHz. We do not rebuild the
-layout for it. We start from the routed database that was signed off at
+layout for it. We start from the routed database that was judged at
 1.15 GHz and change it in at most three scripted rounds, each of which may
 resize cells, swap them between LVT and SLVT, add buffers and move cells,
 and then reroutes the touched nets, fills the rows again and writes the
@@ -126,11 +126,45 @@ short path with their masters. On round 2 none of them gains on the worst
 path (runs/018; the register and size steps were added later and ran on
 run 017's round 2), so there is no round 3.
 
-Results
-=======
+Results on run 024's database
+=============================
 
-The rounds ran on run 012's routed database, which is the first stepping's
-database of record. Setup and hold are read on the sign-off command's
+The same round scripts ran on the database that run 024 rebuilt from the
+mended RTL (commit e0a3356). Their opening comments describe the paths of
+release 1.0's database, for which they were written. Setup and hold are read by the ECO's own timer
+on the sign-off command's parasitics of the round's start, and after the
+round on the round's own extraction, at the slow corner unless named.
+
+==============================  ============  ============  ============
+Figure                          Round 0       Round 1       Round 2
+==============================  ============  ============  ============
+Setup WNS, start                -24.8 ps      -24.8 ps      -20.4 ps
+Setup TNS, start                -464.5 ps     -464.5 ps     -120.9 ps
+Setup WNS, own extraction       n/a           -25.5 ps      -24.8 ps
+Setup TNS, own extraction       n/a           -436.0 ps     -253.1 ps
+Hold WNS, fast / slow           +0.6 / +6.9   +1.7 / +7.4   +1.7 / +7.4
+Cells changed in the round      0             189           133
+SLVT share                      18.7%         18.8%         18.9%
+Router markers                  0             0             0
+==============================  ============  ============  ============
+
+The worst class is new to the rounds: from the AXI-domain register
+``cfg_min_gain`` through the swap decision into the enables of the slots'
+clock gates (``u_lanes_gate``), 24 cells that are SLVT already. The gates
+sit early in the tree, 101 ps ahead of their own registers, and the tree
+builder sized most of them to ICGx8DC, whose setup is 77 to 91 ps. The
+ECO freezes the tree, so no round can change either, and the repair gains
+5 ps before routing and loses it again on the new wires. Run 025 traces
+the class and keeps a flow change that times the gate enables at the ECO's
+period, which moves the limit to the matcher's partner registers at about
+-17 ps. Round 2 is the 1.2 GHz database of run 024, and its miss stands in
+``signoff/pending``.
+
+Results on release 1.0's database
+=================================
+
+The rounds first ran on run 012's routed database, which was the first
+stepping's database of record for release 1.0. Setup and hold are read on the sign-off command's
 parasitics of each round, at the slow corner unless named.
 
 ==============================  ============  ============  ============  ============
