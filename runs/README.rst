@@ -38,7 +38,11 @@ Its row gives the 1.2 GHz run's figures; the 1.15 GHz run's equal run
 full-wave swap workload under three design changes, and has no layout.
 Run 023 lays the block out again with the macros' check derates, a timed
 ``scan_en`` in shift mode and the wider M7 stripes, through the final
-database and without a whole sign-off run. Its figures are the flow's own.
+database and without a whole sign-off run. Its figures are the flow's own. Run 024 rebuilds both
+steppings from the mended RTL; its 1.15 GHz whole sign-off run was ended
+by the kernel for memory, and its row gives the slacks of the checks that
+reported. Run 025 traces the 1.2 GHz ECO's new limit and keeps a flow
+change as a patch; its row gives the flow's own figures at 1.15 GHz.
 
 ==========================  =============  ========  ========  =======  ========  =======  ===============
 Run                         Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow  DRC      Cell area (um2)
@@ -66,4 +70,6 @@ Run                         Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow
 ``021-release-runs``        sign-off       -3.7      -18.7     +4.0     n/a       0        17,840
 ``022-ingest-attempts``     simulation     n/a       n/a       n/a      n/a       n/a      n/a
 ``023-constraint-items``    final          +12.3     0.0       +4.0     0         0        see run
+``024-rebuild``             sign-off       +11.8     0.0       +0.7     0         0        18,441
+``025-eco-clock-gates``     ECO round 1    +6.4      0.0       +1.0     0         0        see run
 ==========================  =============  ========  ========  =======  ========  =======  ===============

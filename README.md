@@ -10,114 +10,109 @@ now uses. It is one flat block in ASAP7, with 33 wave slots and 21 SRAM
 macros, signed off at 1.15 GHz and later taken to 1.2 GHz by timing ECO on the
 same routed database.
 
-![Floorplan view of the routed Ararat-WM, run 012: macros by group, logic shaded by unit, the reserved M7 stripes and the pins by edge](runs/ararat_wm_layout.png)
+![Floorplan view of the routed Ararat-WM, run 024: macros by group, logic shaded by unit, the reserved M7 stripes and the pins by edge](runs/ararat_wm_layout.png)
 
-The 1.15 GHz database is closed as far as the specification allows: its
-whole sign-off run with `--record` (run 019, commit 867880a) gives SIGNOFF
-OPEN with 27 checks passed and only the ingest goal open (runs/013 profiles
-it, runs/022 measures three design changes against it). It is therefore
-**not signed off** (only SIGNOFF PASS is). `make` rebuilds both
-databases from the committed files: the 1.15 GHz database of the first
-stepping (the flow, about 20 minutes at four threads) and the 1.2 GHz
-database of the second (two scripted ECO rounds on the first's routed
-database). The ECO ends 3.7 ps short at 1.2 GHz: the whole sign-off run
-of round 2 with `--record` (run 020, commit c5c684d) gives SIGNOFF OPEN
-with 27 checks passed and only that slack and the same ingest goal open
-(runs/015 and 018 for the slack, runs/022 for the ingest). The 1.2 GHz database
-is therefore released as its best round and is **not signed off** either.
-The release runs (`--release`, under which an open item fails, run 021)
-give SIGNOFF FAIL on both databases, with 28 checks passed each and
-nothing failed but those listed items.
+Five faults found at the ports after release 1.0 changed the RTL, so both
+steppings were laid out again from synthesis (run 024). The mends are a
+lender that is never a partner twice, a bank write only for results that
+pass the lane check, an AXI slave that looks at its valids, assertions off
+in shift mode and a pick rule under which two waiting waves at one pc swap
+within 33 cycles. The arrival unit gained a four-entry parking store. The
+same rebuild derates the macros' setup and hold checks, times `scan_en` in
+shift mode and gives the parent 1,392 of the 4,118 M7 tracks (33.8%).
+
+Neither database is signed off (only SIGNOFF PASS is). The 1.15 GHz
+database of run 024 meets timing at 1.15 GHz in the sign-off command's
+slack check (36 of 36: setup +11.8 ps at SS, hold +0.7 ps at FF), but its
+whole sign-off run with `--record` (commit 54aee05) was ended by the kernel
+for memory after 16 checks had passed, before its drc, gate simulation,
+rtl, mutants and constraint audit checks reported, so it has no verdict.
+The ingest goals of both workloads stay open (runs/022). The 1.2 GHz
+database, round 2 of the scripted ECO on the first's routed database, ends
+19.6 ps short on 18 ends in the sign-off command's slack check, on the
+enables of clock gates that the frozen clock tree places early (runs/024,
+025), and had no whole sign-off run. `make` rebuilds both databases from
+the committed files: the flow (about 35 minutes at four threads to the
+hand-off views) and the two ECO rounds.
 
 ## Release 1.0
 
-Release 1.0 is the commit that adds this section (tagged `v1.0` where
-the tag is carried). Its design inputs (`rtl/`, `tb/`, `constraints/`,
-`flow/`, `eco/`, `scripts/`, `signoff/`, `tools/`, `Makefile`,
-`design.json`) are those of commit c5c684d; the commits after it change
-only documents and `runs/`. It holds both databases as the runs below
-leave them:
-
-| Database | Whole run with `--record` | Run with `--release` | Open |
-|---|---|---|---|
-| 1.15 GHz (first stepping) | SIGNOFF OPEN, 27 passed (run 019, 867880a) | SIGNOFF FAIL, 28 passed, only goals failed (run 021, b381ec5) | ingest 3,942.3 against 4,000 |
-| 1.2 GHz (ECO round 2) | SIGNOFF OPEN, 27 passed (run 020, c5c684d) | SIGNOFF FAIL, 28 passed, only slack and goals failed (run 021, c5c684d) | setup -3.7 ps on 14 ends; ingest 3,942.3 |
-
-Neither database is signed off. Closed: every other check of both
-configurations, among them hold, electrical rules, routing, DRC on the
-sampled windows, LVS, equivalence, gate simulation, power, IR drop, the
-constraint audit, mutants, coverage, the ECO's frozen items and its 5%
-and SLVT limits, and the record check of each release run against
-`runs/signoff.csv`. Open: the two items in the table and the notes under
-Open items below.
+Release 1.0 (tag `v1.0` on commit aa53392, where the tag is carried) holds
+the databases of the RTL before these mends. Its whole sign-off runs gave
+SIGNOFF OPEN on both (runs 019 and 020) and its release runs SIGNOFF FAIL
+on the listed items alone (run 021). Neither database was signed off, and
+both are superseded by run 024, whose RTL no longer has the faults above.
+The ECO scripts in `eco/` ran on release 1.0's database at commit c5c684d
+and run unchanged on run 024's.
 
 ## Targets and results
 
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
 specification's uncertainty, and hold also at the fast corner. The 1.15 GHz
-database of run 012 and the one that run 017 rebuilt have the same flow
-figures and ECO counts. The 1.15 GHz column quotes the whole sign-off run
-019 on commit 867880a, and the 1.2 GHz column the whole sign-off run 020
-of ECO round 2 on commit c5c684d, unless another run is named. Both
-databases are those of run 017's clean checkout; the commits between
-867880a and c5c684d change no input of the flow or the ECO.
+column quotes the checks that reported in the whole sign-off run of run 024
+(commit 54aee05) and the `--only` runs named there, and the 1.2 GHz column the sign-off command's checks of ECO round 2
+named there, unless another run is named. Every setup and hold figure rests
+on the SRAM macros' typical-only Liberty, derated by 10% in delay and in
+its setup and hold checks, and is an estimate.
 
 | Target | Specification | 1.15 GHz database | 1.2 GHz database (ECO round 2) | Runs |
 |---|---|---|---|---|
-| Core clock | no negative slack after routing | slack passes 36 of 36 (setup +15.5 ps at SS, hold +4.0 ps at FF, estimates); the flow's own figures +5.6 and +4.6 ps | not met: setup -3.7 ps on 14 of 41,654 ends, TNS -18.7 ps (slack 35 of 36); hold +4.0 ps at FF (estimates) | runs/019, 020; 015 |
-| ECO size | at most 3 rounds, 5% of cells touched | n/a | 2 rounds, 605 of 123,749 cells (0.49%): 575 resized, 30 moved; frozen check passes | runs/020; 015 |
-| Cells | about 80,000 | 88,784 synthesized at `WAVE_SLOTS` = 33 (+10.7%), 123,749 after layout without fill and taps | the same count, 605 resized or moved | runs/019, 020; 005, 012 |
-| SRAM macros | 21 | 21 (16 + 3 + 2), macros check passes | the same, in place; macros check passes | runs/019, 020 |
-| Ingest | at least 4,000 lanes per 1,000 cycles | 3,942.3 (open, set by the write-back rate at the workload's 16.55 lanes a job) | 3,942.3, the same RTL (open) | bench `workload`, runs/019, 020, 013 |
+| Core clock | no negative slack after routing | slack passes 36 of 36 (setup +11.8 ps at SS, hold +0.7 ps at FF, shift mode too); the flow's own figures +6.1 and +1.7 ps | not met: setup -24.8 ps after round 2 on its own extraction (sign-off command: -19.6 ps on 18 of 44,383 ends, TNS -78.9 ps, slack 35 of 36; hold +0.7 ps) | runs/024 |
+| ECO size | at most 3 rounds, 5% of cells touched | n/a | 2 rounds, at most 322 cells changed over both rounds of the start's 128,080 (0.25%), by the rounds' own counts; frozen check passes (6 of 6) | runs/024 |
+| Cells | about 80,000 | 93,627 synthesized at `WAVE_SLOTS` = 33 (+16.8%), 128,080 placed cells after layout without fill and taps | the same count | runs/024 |
+| SRAM macros | 21 | 21 (16 + 3 + 2), macros check passes | the same, in place (own macro check) | runs/024 |
+| Ingest, sustained workload | at least 4,000 lanes per 1,000 cycles | 3,986.5, open (set by the write-back rate at about 16 lanes a job) | the same RTL | bench `workload`; runs/022, 024 |
+| Ingest, full-wave swap workload | at least 4,000 lanes per 1,000 cycles | 3,202.1, open (3,950.6 with swaps off in the same run; slot turnover after swaps) | the same RTL | bench `swap_ingest`; runs/022, 024 |
 | Decisions | at least 1,000 per 1,000 cycles | 1,000 in the sustained workload (bench `workload`) | the same RTL | bench `workload` |
 | Write-back burst | at least 8,000 lanes per 1,000 cycles | 8,000 | the same RTL | bench `workload` |
 | Decision latency | at most 10 cycles | 8 without contention, 10 after a return (bench `latency` reports its worst case, 9) | the same RTL | bench `latency`, `reconv` |
-| SLVT share | at most 35% (25% at 1.15 GHz) | 21.3% of cells | 21.7% | runs/019 (own check); 015, 017 (own check after each round) |
-| Outline | about 1.6:1 from 60% utilization, frozen at RTL freeze | 259.20 x 162.00 um core, die 43,828.6 um2 (limit 43,829), 60.1% at floorplan, 68.5% routed | frozen; frozen check passes | runs/019, 020; 012 |
-| Port registers | within 5% of the period of the mean insertion | 16.8 ps (SS) from the mean; clocks check passes | 16.9 ps (SS) against 41.7 ps; clocks check passes | runs/019, 020 |
-| M7 reservation | a third of the tracks (1,373 of 4,118) | not met: 24 stripes hold 1,344 tracks (32.6%), no signal shape inside; the floorplan now gives 1,392 (33.8%, specification *M7 reservation*) | frozen at 1,344 (32.6%), not met | runs/019 (own check); 012, 017 |
-| Static IR drop | at most 3% per rail | 2.24% VDD, 2.17% VSS at 138.0 mW (TT) | 2.30% VDD, 2.23% VSS at 142.3 mW (TT, workload at 833.3 ps) | runs/019, 020 |
-| Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits, a buffer at each switching port | pass | pass | runs/019, 020 |
-| Router DRC | none | 0 markers in the router and in sign-off's routing check | the same | runs/019, 020 |
-| Kit DRC | no class beyond a stock block's | passes on the sampled windows (92 of 459) | the same | runs/019, 020 |
-| LVS | clean | passes | passes | runs/019, 020 |
-| Constraint audit (sdc, exceptions, constrained, clocks) | pass | passes (2 h 32 min, 84,730 timed ends, 6 exceptions on 8 ends) | passes (2 h 12 min, the same counts); the sdc check's period bar is the 1.15 GHz one, see Open items | runs/019, 020 |
-| Equivalence | final netlist equal to the RTL | passes (sign-off and own check) | passes (sign-off and own check for both rounds) | runs/019, 020 |
-| Frozen items | ports, pins, outline, logic, clock tree, macros | n/a | pass (sign-off, 6 of 6, and the own macro check) | runs/020; 015 |
-| Gate simulation | every run on both netlists | passes (24 of 24) | passes (24 of 24) | runs/019, 020 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30, 18 of 20 on commit 3474bcb (run 019 on 867880a: 27 and 15); the five left cannot be seen at the ports | 27 of 30, 18 of 20 | runs/019, 020; `--only lock,design,bench,mutants,coverage` on 3474bcb |
-| Coverage | 90% of lines and branches | 99.6% of lines, 97.8% of branches | the same | runs/019, 020, CI |
+| Two waves at one pc that can swap | swap within the specification's bound | 33 cycles (bound), at most 9 seen over 32 arrival gaps | the same RTL | bench `swap_bound` |
+| SLVT share | at most 35% (25% at 1.15 GHz) | 18.7% of cells | 18.9% | runs/024 (own check after each round) |
+| Outline | about 1.6:1 from 60% utilization, frozen at RTL freeze | 259.20 x 162.00 um core, die 43,828.6 um2 (limit 43,829), 61.7% at floorplan, 69.9% routed | frozen; frozen check passes | runs/024 |
+| Port registers | within 5% of the period of the mean insertion | 18.9 ps (SS) from the mean against 43.5 ps; the own clock check passes (sign-off's clocks check did not report in run 024) | frozen clock tree | runs/024 |
+| M7 reservation | a third of the tracks (1,373 of 4,118) | 1,392 tracks (33.8%) in 24 stripes, no signal shape inside | frozen | runs/023, 024 (own check) |
+| Static IR drop | at most 3% per rail | 2.23% VDD, 2.16% VSS (ir check passes, 2 of 2) | not run | runs/024 |
+| Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits, a buffer at each switching port | not reported in run 024's whole run | pass (13 of 13) | runs/024 |
+| Router DRC | none | 0 markers in the router; sign-off's routing check did not report in run 024 | 0 markers after each round | runs/024 |
+| Kit DRC | no class beyond a stock block's | not judged: the whole run ended before its drc check reported | not run | runs/024 |
+| LVS | clean | passes (7 of 7) | not run | runs/024 |
+| Constraint audit (sdc, exceptions, constrained, clocks) | pass | not judged: the whole run ended during the audit; the early run on the placed DEF passes its sdc, constrained and exceptions checks (CI) | not run | runs/024 |
+| Equivalence | final netlist equal to the RTL | passes (sign-off, 6 of 6, and own check) | own check passes for both rounds | runs/024 |
+| Frozen items | ports, pins, outline, logic, clock tree, macros | n/a | pass (sign-off, 6 of 6) | runs/024 |
+| Gate simulation | every run on both netlists | not judged: the whole run ended before its gatesim check reported | not run | runs/024 |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 on commit 4284d59 (`--only lock,design,bench,mutants`); the whole run on the earlier bench: not reported | the same RTL and bench | runs/024 |
+| Coverage | 90% of lines and branches | 99.6% of lines, 97.8% of branches (commit 4284d59) | the same | runs/024 |
 
-Every setup and hold figure in this README rests on the SRAM macros'
-typical-only Liberty, derated by 10%, and is an estimate. Runs 019 and 020
-derate the macros' delays but not their setup and hold checks (50 ps where
-the specification's *Stage budget* takes 55 ps). Both modes' constraints now
-derate the checks too, and shift mode times `scan_en`, which neither run did.
+The bench figures come from the whole run of run 024 and equal those of
+`signoff run signoff/ararat_wm.toml --only lock,design,bench` on the same
+RTL. The sustained workload's jobs carry about 16 lanes and every job costs
+four write-back beats, so the write-back is busy in 95% of cycles and the
+traversal model runs dry behind it. Run 022 tried three design changes
+against it: the parking store (in the RTL, 3,986.5), a job queue of 16
+(3,873 to 3,924) and skipping the write-back beats without lanes (3,995.1
+to 4,000.0 over four seeds, kept as a patch because it changes the
+interface's four-beat rule and the bench's burst measure). In the full-wave
+swap workload the store keeps `seq_ready` up in most cycles, but after a
+swap the picked slot's next query waits for its partner's proceed, and the
+partner waits for the stragglers of both waves, so slots turn over more
+slowly than without swaps (run 022).
 
-The bench figures come from `signoff run signoff/ararat_wm.toml --only
-lock,design,bench` on commit 8d7043f, are unchanged in CI since, and runs
-019 and 020 give the same. The
-ingest figure falls short because the workload's jobs carry 16.55 lanes on
-average and every job costs four write-back beats, so the write-back caps
-the block at 4,137 lanes per 1,000 cycles and would have to be busy in
-96.7% of cycles for 4,000; it was busy in 95.3%. `trv_ready` never fell in
-the workload run (runs/013, `make ingest-profile`).
+The 1.2 GHz database is round 2 of the ECO on run 024's database and is
+not signed off. The rounds are read by the ECO's own timer, at the start on
+the sign-off command's parasitics and after the round on its own
+extraction (`doc/eco.rst`, runs/024).
 
-The 1.2 GHz database is released as the best of its rounds, round 2, and is
-not signed off. Two rounds and a probe for a third (runs/015, runs/018)
-found no change that the frozen design allows and that gains on the
-matcher's partner paths.
+| Round | Setup WNS (SS), start / after | Setup TNS, start / after | Hold WNS (FF / SS) | Cells changed | SLVT |
+|---|---|---|---|---|---|
+| 0, the 1.15 GHz database at 833.3 ps | -24.8 ps | -464.5 ps | +0.6 / +6.9 ps | 0 | 18.7% |
+| 1 | -24.8 / -25.5 ps | -464.5 / -436.0 ps | +1.7 / +7.4 ps | 189 (177 Vt swaps, 12 resizes, 5 moves) | 18.8% |
+| 2 | -20.4 / -24.8 ps | -120.9 / -253.1 ps | +1.7 / +7.4 ps | 133 (131 Vt swaps, 2 resizes, 1 move) | 18.9% |
 
-| Round | Setup WNS (SS) | Setup TNS | Hold WNS (FF / SS) | Cells changed | Touched in all | SLVT |
-|---|---|---|---|---|---|---|
-| 0, the 1.15 GHz database at 833.3 ps | -26.1 ps | -724.9 ps | +3.9 / +11.7 ps | 0 | 0 | 21.3% |
-| 1 | -5.7 ps | -56.5 ps | +3.9 / +11.7 ps | 433 | 433 (0.35%) | 21.6% |
-| 2 | -3.7 ps | -18.4 ps | +3.9 / +9.9 ps | 155 | 605 (0.49%) | 21.7% |
-
-These are read by the ECO's own timer on the sign-off command's parasitics
-of each round (runs/015, rebuilt with the same counts in run 017). The whole
-sign-off run of round 2 (run 020) reads the same WNS, -3.7 ps, with TNS
--18.7 ps and hold +4.0 ps at FF and +10.0 ps at SS.
+The worst ends are the enables of the slots' clock gates behind the swap
+decision, which sit 101 ps early in the frozen clock tree. Run 025 keeps a
+flow change for the next layout that times those enables at the ECO's
+period, which moves the ECO's limit to the matcher's partner registers at
+about -17 ps.
 
 ## Layout of the repository
 
@@ -161,7 +156,10 @@ constraint audit, and the machine's memory in use peaked at 23.5 GB during
 its timing jobs. The ECO's whole run took 2 h 46 min (run 020), 2 h 12 min
 of it the audit, and left at least 19.3 GB of 47 GB available while it
 ran alone. So on a 47 GB machine the ECO's run starts only when the first
-has left that phase (`scripts/wait_memory.py`). Together they should take
+has left that phase (`scripts/wait_memory.py`). In run 024 the kernel ended
+the 1.15 GHz whole run's own process for memory while ECO rounds, a CI run
+and another flow shared the machine, so a whole run should have the
+machine to itself. Together they should take
 about five hours, which has not been measured; `make signoff-first` and
 `make signoff-second` run each alone. `make release` then runs both
 configurations with `--release`, one after the other: 2 h 26 min for the
@@ -188,85 +186,74 @@ copied into the repository.
 
 ## RTL freeze
 
-The RTL was frozen at commit 89325b9 for release 1.0. After it the arrival
-unit's parking register became a four-entry parking store (runs/022), which
-synthesizes to 91,212 cells (20,109 flops), and the layout has not been
-rebuilt from it. At the freeze, at `WAVE_SLOTS` = 33 synthesis gives 88,784 cells (19,890
-flops) and 14,516.3 um2 of cells with scan flops, beside 10,714.2 um2 of
-macros. At 60% and 1.6:1 that sets the core at 259.20 x 162.00 um (60.1%)
-and the die at 263.52 x 166.32 um, which the flow now takes from
-`frozen_core_um` (`flow/config.tcl`). An RTL change after freeze needs a
-reason from a report, a review or a failing test, recorded in `runs/`.
+The RTL was first frozen at commit 89325b9, where at `WAVE_SLOTS` = 33
+synthesis gave 88,784 cells (19,890 flops) and 14,516.3 um2 of cells with
+scan flops, beside 10,714.2 um2 of macros. At 60% and 1.6:1 that set the
+core at 259.20 x 162.00 um and the die at 263.52 x 166.32 um, which the flow
+takes from `frozen_core_um` (`flow/config.tcl`) and which never grows. The
+RTL changed after that freeze for the five faults and the parking store
+named at the top, each with a bench run that failed before its mend
+(`lent_records`, `swap_bound`, `duplicate_result`, `axi_withdrawn`,
+`shift_assertions`, and `swap_ingest` for the store), and is frozen again
+at commit e0a3356, from which run 024 laid the block out. Synthesis now
+gives 93,627 cells (21,245 flops), and the frozen outline holds them at
+61.7% at the floorplan. An RTL change after this freeze needs a reason from
+a report, a review or a failing test, recorded in `runs/`.
 
 ## Open items
 
-- The ingest figure of the sustained workload (3,942.3 against 4,000 on the
-  release RTL, 3,986.5 with the parking store), set by the write-back rate
-  at the workload's job size (runs/013, 022). Of the three design changes in
-  run 022, only skipping the write-back beats without lanes reaches 4,000
-  (3,995.1 to 4,000.0 over four seeds), and it changes the interface's
-  four-beat rule and the bench's burst measure, so it is kept as a patch.
-  The goal stays in `signoff/pending` for both configurations.
-- The 1.2 GHz ECO leaves -3.7 ps on 13 paths from the matcher's `partner[0]`
-  register into the other partner registers, through 26 levels of SLVT
-  logic, and on one from a hit-bank record into a back-off register. The
-  repair and the probe for a third round find no size (registers and logic,
-  on sign-off's parasitics), buffer, move or wider wire that gains on the
-  worst path, and what would close them (a shorter partner selection,
-  or a later clock at those registers) is frozen. It stays in
-  `signoff/pending`. Round 1 had no sign-off run of its own beyond slack,
-  frozen and electrical (runs/015).
+- The ingest figure of the sustained workload, 3,986.5 against 4,000, set
+  by the write-back rate at the workload's job size (runs/013, 022). Of the
+  three design changes in run 022, only skipping the write-back beats
+  without lanes reaches 4,000 (3,995.1 to 4,000.0 over four seeds), and it
+  changes the interface's four-beat rule and the bench's burst measure, so
+  it is kept as a patch. The goal stays in `signoff/pending` for both
+  configurations.
+- The ingest figure of the full-wave swap workload (bench `swap_ingest`),
+  3,202.1 against 4,000 and against 3,950.6 with swaps off in the same run.
+  The parking store removed most of the port blocking, and the rest of the
+  loss is the slower slot turnover after swaps (run 022). The bench run
+  prints the figure and sign-off's goal on it fails, listed in
+  `signoff/pending` for both configurations.
+- The 1.2 GHz ECO ends at -24.8 ps after round 2 (sign-off command: -19.6 ps on 18 of 44,383 ends, TNS -78.9 ps, slack 35 of 36; hold +0.7 ps). The worst ends
+  are the slots' clock-gate enables behind the swap decision, which sit
+  early in the frozen clock tree (`doc/eco.rst`, runs/025). A third round
+  was not made, since the repair finds no change on those ends that
+  survives routing, and run 025's flow change is for the next layout. The
+  miss stays in `signoff/pending`.
+- The 1.2 GHz database of run 024 had no whole sign-off run: only the
+  sign-off command's slack, electrical and frozen checks and the project's
+  own equivalence, Vt and macro checks. Its record rows in
+  `runs/signoff.csv` are still those of run 020.
+- The whole run of the 1.15 GHz database (run 024) judged the bench of the
+  commit before the parking store's mutant test, so its mutants check
+  caught 25 of 30; the bench of commit 4284d59 catches 26 of 30 and 17 of 20
+  (`--only lock,design,bench,mutants`).
+- Seven mutants of the current draw survive: 11 (a delayed map update, for
+  which the specification gives no cycle count), 13 (a clock gate's test
+  enable stuck at 0, which only shift mode shows and the RTL bench has no
+  chains for), 25 and 26 (the write-back queue's map-wait sum, 25 at queue
+  position 7, which the job-room rule never fills), and 97, 103 and 105 of
+  the control draw. Mutants 26, 97, 103 and 105 were not analysed.
+- Shift mode times `scan_en` to `scan_out` over two shift periods, on the
+  tester rule of *Ararat-WM interface*, *Scan*, which the scan flush bench
+  asserts.
 - The sdc check holds the ECO's SDC periods to the design's 1.15 GHz
   targets (0.8695 and 1.739 ns), not to the ECO configuration's clock
-  entries: its items `target/clk` and `target/axi_clk` read "0.8333 ns (at
-  most 0.8695)" and "1.6666 ns (at most 1.739)" in the whole run 020, as
-  in run 017's early run. The goals on `period_ns` and
+  entries (runs 017 and 020). The goals on `period_ns` and
   `period_axi_clk_ns`, at most 0.8333 and 1.6666 ns, stand in and pass.
   The item passes, so it cannot be listed in `signoff/pending`.
-- The sign-off command's rtl check passes with the note that 181 of its
-  62,124 compare points (`u_decide.second[12]` and others) rest on 20,000
-  random cycles rather than a proof, in runs 019 and 020 alike. The
-  project's own equivalence job (`make equiv`, `make eco-equiv`) proves the
-  final netlist of each database equal to the RTL by proof alone, with
-  `scan_en` held at 0, the scan outputs left out and the 21 macros compared
-  at their pins (run 020's target ran it for both rounds).
+- The sign-off command's rtl check did not report in run 024. On release 1.0 it passed with 181 of 62,124 compare points resting on random cycles rather than a proof (runs 019, 020). The project's own equivalence job proves the final netlist of each database equal to the RTL by proof alone, with `scan_en` held at 0, the scan outputs left out and the 21 macros compared at their pins (run 024, both rounds of the ECO too).
 - Round 2's register swap takes the end register of each path twice and
   never its start, since OpenSTA lists a path from its end (`doc/eco.rst`).
-  It costs nothing: the probe lists the registers at both ends of every
-  short path, and all are SLVT already, the hit-bank path's start register
-  too (runs/018, on run 017's round 2).
-- The block's own static drop (2.24%, and 2.30% at 1.2 GHz) is larger than
-  the 1.5% that the plan gave it, so the compute unit keeps 0.70% of the 3%
-  limit
-  (doc/integration.rst, Power). It assumes straps fed along their whole
-  length.
-- Five mutants of the sign-off draw cannot be seen at the ports, so the
-  bench has no test for them. Mutants 23 and 24 touch write-back queue
-  position 7, which the job-room rule never fills, because a proceed needs
-  two free entries and proceeds come at most every other cycle. Both sit in
-  the logic of position 7 in sign-off's mutated netlist of run 019 (the
-  eighth copy of the map-wait sum, loaded under `!(7 < kept)`). Mutant 11
-  only delays a map update, for which the specification gives no cycle
-  count (*Ararat-WM specification*, Lane-to-home map). Mutants 97 and 103
-  open a slot's clock gate in extra cycles, in which every flop of the slot
-  loads the value it already holds (*Ararat-WM specification*, Modes, scan
-  and clock gating).
-- Two weaknesses of the bench were found by planting the same faults by
-  hand at other places. Mutant 24's fault at queue position 4 or 6 would
-  drop a job's own swap from `wb_home`, and no bench run catches it there,
-  because no swap with a proceed enters the queue behind four or six jobs.
-  Mutant 106 at level 32 of the matcher's thermometer survives too
-  (planted at slot 12), and 104 at level 32 is expected to (not planted),
-  because a gain of 32 needs a candidate whose whole group is ready, and
-  such a slot proceeds as soon as it is picked. The
-  `swap` test's gain sweep catches them at every level from 1 to 31.
-- The bench's earlier partner-tie cases never formed a real tie. A true tie
-  is now tested in `swap`.
+- The block's own static drop (2.23% on VDD in run 024) is larger than the 1.5% that the plan gave it, so the compute unit keeps 0.77% of the 3% limit (doc/integration.rst, Power). It assumes straps fed along their whole length.
+- Two weaknesses of the bench were found on release 1.0's draw by planting
+  faults by hand: a dropped swap in `wb_home` at write-back queue position
+  4 or 6, and level 32 of the matcher's thermometer, which no bench run
+  reaches.
 - The bench's traversal model shuffles its results with the simulator's own
-  random generator, so the workload figure depends on the simulator seed as
-  well as on `+seed` (3,942.3 with sign-off's `+verilator+seed+1`, 3,893.9
-  without it, runs/013).
+  random generator, so the workload figures depend on the simulator seed as
+  well as on `+seed` (runs/013).
 - The equivalence check treats an X of the reference (multiplexer defaults
   in register enables) as free.
-- The drc check samples 92 of the die's 459 windows; the die-wide count of
-  the judged rules is not measured.
+- The drc check samples windows of the die; on release 1.0 it judged 92 of 459, and run 024 has no drc result.
