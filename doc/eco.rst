@@ -216,7 +216,7 @@ At most 5 % of the start's instances may be touched over all rounds
 together. The count is of logic cells. Fill, decap and tap cells are
 removed and placed again in every round, so they are not counted. The
 denominator is ``placed_cells`` of the start's sign-off run, which is
-123,749 for run 012 (123,731 for run 011). The numerator is the sum of the ``frozen`` check's
+128,080 for run 024 (123,749 for run 012). The numerator is the sum of the ``frozen`` check's
 figures ``cells_added``, ``cells_removed``, ``cells_resized`` and
 ``cells_moved``. Since the frozen start is always the 1.15 GHz database,
 these figures already cover all rounds, and a cell that is both resized and
