@@ -29,7 +29,7 @@ SWAP_BUILD = $(PROFILE_BUILD)/swap$(SWAP_SLOTS)
 .PHONY: ingest-swap-profile
 
 ingest-swap-profile:
-	@rm -f $(SWAP_BUILD)/poppy/*.log
+	@rm -f $(SWAP_BUILD)/*/*.log
 	@$(MAKE) sim SIM_BUILD=$(SWAP_BUILD) SIM_TOP=ingest_swap_workload SIM_RUNS="$(SWAP_RUNS)" \
 	  SIM_BENCH="+define+INGEST_SWAP_WORKLOAD +define+INGEST_SWAP_SLOTS=$(SWAP_SLOTS) tb/wm_ref_model.sv tb/ingest_profile.sv"; \
-	  status=$$?; grep -h '^SWAPLOAD\|^ERROR' $(SWAP_BUILD)/poppy/*.log; exit $$status
+	  status=$$?; grep -h '^SWAPLOAD\|^ERROR' $(SWAP_BUILD)/*/*.log; exit $$status
