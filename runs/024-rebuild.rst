@@ -114,6 +114,18 @@ of branches, and these bench figures::
    bench_swap_ingest_lanes_per_kcycle=3202.1 bench_noswap_ingest_lanes_per_kcycle=3950.6
 
 
+A later run on commit 6f3da58, ``signoff run signoff/ararat_wm.toml -j 4
+--only lock,design,bench,mutants,routing,electrical,clocks,goals --out
+build/signoff/partial``, judged the same database with the current bench::
+
+   PASS  bench        16 of 16 items passed, 742 s
+   PASS  routing      6 of 6 items passed, 1083 s
+   PASS  mutants      2 of 2 items passed, 1136 s
+   PASS  electrical   13 of 13 items passed, 1212 s
+
+Its clocks check runs with the constraint audit and had not reported when
+the run was stopped for the landing, so goals did not report either.
+
 1.2 GHz ECO
 -----------
 

@@ -69,18 +69,18 @@ its setup and hold checks, and is an estimate.
 | Two waves at one pc that can swap | swap within the specification's bound | 33 cycles (bound), at most 9 seen over 32 arrival gaps | the same RTL | bench `swap_bound` |
 | SLVT share | at most 35% (25% at 1.15 GHz) | 18.7% of cells | 18.9% | runs/024 (own check after each round) |
 | Outline | about 1.6:1 from 60% utilization, frozen at RTL freeze | 259.20 x 162.00 um core, die 43,828.6 um2 (limit 43,829), 61.7% at floorplan, 69.9% routed | frozen; frozen check passes | runs/024 |
-| Port registers | within 5% of the period of the mean insertion | 18.9 ps (SS) from the mean against 43.5 ps; the own clock check passes (sign-off's clocks check did not report in run 024) | frozen clock tree | runs/024 |
+| Port registers | within 5% of the period of the mean insertion | 18.9 ps (SS) from the mean against 43.5 ps; the own clock check passes (sign-off's clocks check runs with the constraint audit and did not report) | frozen clock tree | runs/024 |
 | M7 reservation | a third of the tracks (1,373 of 4,118) | 1,392 tracks (33.8%) in 24 stripes, no signal shape inside | frozen | runs/023, 024 (own check) |
 | Static IR drop | at most 3% per rail | 2.23% VDD, 2.16% VSS (ir check passes, 2 of 2) | not run | runs/024 |
-| Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits, a buffer at each switching port | not reported in run 024's whole run | pass (13 of 13) | runs/024 |
-| Router DRC | none | 0 markers in the router; sign-off's routing check did not report in run 024 | 0 markers after each round | runs/024 |
+| Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits, a buffer at each switching port | pass (electrical 13 of 13, in `--only lock,design,bench,mutants,routing,electrical,clocks,goals` on commit 6f3da58) | pass (13 of 13) | runs/024 |
+| Router DRC | none | 0 markers in the router; sign-off's routing check passes (6 of 6, the same `--only` run) | 0 markers after each round | runs/024 |
 | Kit DRC | no class beyond a stock block's | not judged: the whole run ended before its drc check reported | not run | runs/024 |
 | LVS | clean | passes (7 of 7) | not run | runs/024 |
 | Constraint audit (sdc, exceptions, constrained, clocks) | pass | not judged: the whole run ended during the audit; the early run on the placed DEF passes its sdc, constrained and exceptions checks (CI) | not run | runs/024 |
 | Equivalence | final netlist equal to the RTL | passes (sign-off, 6 of 6, and own check) | own check passes for both rounds | runs/024 |
 | Frozen items | ports, pins, outline, logic, clock tree, macros | n/a | pass (sign-off, 6 of 6) | runs/024 |
 | Gate simulation | every run on both netlists | not judged: the whole run ended before its gatesim check reported | not run | runs/024 |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 on commit 4284d59 (`--only lock,design,bench,mutants`); the whole run on the earlier bench: not reported | the same RTL and bench | runs/024 |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 (commit 4284d59 in CI's function checks, and the `--only` run on 6f3da58); the whole run on the earlier bench did not report | the same RTL and bench | runs/024 |
 | Coverage | 90% of lines and branches | 99.6% of lines, 97.8% of branches (commit 4284d59) | the same | runs/024 |
 
 The bench figures come from the whole run of run 024 and equal those of
