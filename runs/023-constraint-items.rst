@@ -1,9 +1,8 @@
 Macro check derates, scan_en in shift mode and the M7 share
 ===========================================================
 
-Run 023 is the flow of commit d0df93c (the constraint changes on the RTL of release 1.0) from synthesis
-through the final
-database (``make report`` and ``make final``, ``BUILD=build/flow``) on the
+Run 023 is the flow of commit d0df93c (the constraint changes on the RTL of
+release 1.0) from synthesis through the final database (``make report`` and ``make final``, ``BUILD=build/flow``) on the
 current RTL. It takes three constraint and floorplan items that were weaker
 than the specification: the macros' setup and hold checks carried no derate,
 ``scan_en`` was held by case analysis in both modes, and the M7 stripes
