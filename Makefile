@@ -36,13 +36,15 @@ all: report
 # A stage reruns when the hash of its inputs changes, not their dates. The
 # stamp is rewritten only when its content differs, and it takes the date of
 # the stage's output when it is back at the inputs that built that output
-# ($(3)), so that a failed try with other inputs costs no rerun.
+# ($(3)), so that a failed try with other inputs costs no rerun. Each make
+# process writes its own temporary file, since the two sign-off runs check
+# the same stamps side by side.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(1); echo '$(2)'; } > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; \
-	elif [ -e $(3) ] && cmp -s $@.new $@.built; then mv $@.new $@; touch -r $(3) $@; \
-	else mv $@.new $@; fi
+	@new=$@.new.$$$$; { sha256sum $(1); echo '$(2)'; } > $$new; \
+	if cmp -s $$new $@; then rm $$new; \
+	elif [ -e $(3) ] && cmp -s $$new $@.built; then mv $$new $@; touch -r $(3) $@; \
+	else mv $$new $@; fi
 endef
 
 # Stage runner: $(1) log name, $(2) command
