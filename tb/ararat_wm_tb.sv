@@ -1442,14 +1442,24 @@ module ararat_wm_tb;
       fail($sformatf("slots %0d and %0d swapped %0d lanes, expected lanes 0 to 15", a, b, moved));
   endtask
 
-  // A swap and a full proceed in one decision, with swapped lanes in the first beat. Swaps are off
-  // until both waves are backed off. Slot b, with fewer ready lanes, is backed off first and so is
-  // picked first; it takes a's lanes 0 to 23 and completes.
-  task automatic swap_and_proceed(input int a, input int b, input bit withhold = 0);
-    int issued;
+  // A swap and a full proceed in one decision. Swaps are off until both waves have stalled and
+  // backed off, and the wave picked first then takes the other's ready lanes and completes. Which
+  // one that is depends on the order of the results, since the later a wave's last stall, the later
+  // its back-off ends. Slot b, whose 8 results need fewer beats, is usually first and takes a's lanes
+  // 0 to 23, so the swapped lanes lead the first beat. Otherwise a takes b's lanes 24 to 31.
+  int swap_proceed_calls = 0;
+  int swap_proceed_first_beat = 0;
+
+  task automatic swap_and_proceed(input int a, input int b, input bit withhold, output int picked);
+    int issued_a;
+    int issued_b;
+    int other;
+    int waited = 0;
     a = a % slots;
     b = b % slots;
-    issued = issue_count[b];
+    picked = b;
+    issued_a = issue_count[a];
+    issued_b = issue_count[b];
     hold_rays = 1;
     set_config(0, 1, 30, 65535);
     send_arrival(KIND_NEW, a, program_pc(18, a), 32'hffff_ffff);
@@ -1460,13 +1470,27 @@ module ararat_wm_tb;
     release_rays(b, lane_range(24, 31), cycle + 1);
     wait_cycles(20);
     set_config(1, 1, 30, 65535);
-    wait_issues(b, issued + 1, 200);
-    if (issue_log[$].wave != b || !issue_log[$].swap || issue_log[$].partner != a ||
+    while (issue_count[a] == issued_a && issue_count[b] == issued_b) begin
+      @(negedge clk);
+      waited++;
+      if (waited > 200) begin
+        fail($sformatf("swap and proceed: neither wave %0d nor wave %0d issued after 200 cycles", a, b));
+        return;
+      end
+    end
+    picked = issue_count[b] != issued_b ? b : a;
+    other = picked == b ? a : b;
+    swap_proceed_calls++;
+    if (picked == b)
+      swap_proceed_first_beat++;
+    else
+      $display("INFO swap and proceed: wave %0d picked before wave %0d, took lanes 24 to 31", a, b);
+    if (issue_log[$].wave != picked || !issue_log[$].swap || issue_log[$].partner != other ||
         issue_log[$].mask != 32'hffff_ffff)
       fail($sformatf("swap and proceed: issue wave %0d mask %h swap %0d partner %0d, expected %0d with %0d",
-                     issue_log[$].wave, issue_log[$].mask, issue_log[$].swap, issue_log[$].partner, b, a));
+                     issue_log[$].wave, issue_log[$].mask, issue_log[$].swap, issue_log[$].partner, picked, other));
     if (withhold) begin
-      wait_bursts(b, issued + 1);
+      wait_bursts(picked, (picked == b ? issued_b : issued_a) + 1);
       return;
     end
     release_rays(a, 32'hffff_ffff, cycle + 1);
@@ -1767,6 +1791,7 @@ module ararat_wm_tb;
 
   task automatic run_swap();
     int index = 0;
+    int picked_slot;
     hold_rays = 1;
     set_config(1, 1, 20, 65535);
     for (int x = 0; x <= 6; x++)
@@ -1784,7 +1809,9 @@ module ararat_wm_tb;
     partner_choice(16, 16, 12, 0, 1);
     partner_choice(5, 5, 16, 1, 1);
     for (int k = 0; k < 4; k++)
-      swap_and_proceed(2 * k + 1, 2 * k + 2);
+      swap_and_proceed(2 * k + 1, 2 * k + 2, 0, picked_slot);
+    $display("INFO swap and proceed: %0d of %0d picks took the lanes of the first beat", swap_proceed_first_beat,
+             swap_proceed_calls);
     for (int k = 0; k < 8; k++) begin
       int gain = rnd_range(1, 15);
       case (k % 3)
@@ -1816,9 +1843,8 @@ module ararat_wm_tb;
     longint first_beat = -1;
     last = last % slots;
     for (int k = 0; k < 3; k++) begin
-      partner[k] = (first + 2 * k) % slots;
-      picked[k] = (first + 2 * k + 1) % slots;
-      swap_and_proceed(partner[k], picked[k], 1);
+      swap_and_proceed(first + 2 * k, first + 2 * k + 1, 1, picked[k]);
+      partner[k] = picked[k] == (first + 2 * k + 1) % slots ? (first + 2 * k) % slots : (first + 2 * k + 1) % slots;
     end
 
     // Entries 0 to 2
