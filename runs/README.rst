@@ -42,7 +42,9 @@ database and without a whole sign-off run. Its figures are the flow's own. Run 0
 steppings from the mended RTL; its 1.15 GHz whole sign-off run was ended
 by the kernel for memory, and its row gives the slacks of the checks that
 reported. Run 025 traces the 1.2 GHz ECO's new limit and keeps a flow
-change as a patch; its row gives the flow's own figures at 1.15 GHz.
+change as a patch; its row gives the flow's own figures at 1.15 GHz. Run
+026 holds the whole sign-off runs of run 024's two databases, and its row
+gives the 1.15 GHz run's figures.
 
 ==========================  =============  ========  ========  =======  ========  =======  ===============
 Run                         Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow  DRC      Cell area (um2)
@@ -72,4 +74,5 @@ Run                         Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow
 ``023-constraint-items``    final          +12.3     0.0       +4.0     0         0        see run
 ``024-rebuild``             sign-off       +11.8     0.0       +0.7     0         0        18,441
 ``025-eco-clock-gates``     ECO round 1    +6.4      0.0       +1.0     0         0        see run
+``026-whole-signoff``       sign-off       +11.8     0.0       +0.7     0         0        18,441
 ==========================  =============  ========  ========  =======  ========  =======  ===============
