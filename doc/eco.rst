@@ -158,7 +158,11 @@ ECO freezes the tree, so no round can change either, and the repair gains
 the class and keeps a flow change that times the gate enables at the ECO's
 period, which moves the limit to the matcher's partner registers at about
 -17 ps. Round 2 is the 1.2 GHz database of run 024, and its miss stands in
-``signoff/pending``.
+``signoff/pending``. Its whole sign-off run with ``--record`` (runs/026)
+reads the same -19.6 ps on 18 ends and passes frozen (6 of 6, 0.2% of
+cells touched), but gives SIGNOFF FAIL on gate simulation and the rtl check,
+whose causes lie in the bench and the RTL's parking store and not in the
+rounds.
 
 Results on release 1.0's database
 =================================

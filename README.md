@@ -21,19 +21,22 @@ within 33 cycles. The arrival unit gained a four-entry parking store. The
 same rebuild derates the macros' setup and hold checks, times `scan_en` in
 shift mode and gives the parent 1,392 of the 4,118 M7 tracks (33.8%).
 
-Neither database is signed off (only SIGNOFF PASS is). The 1.15 GHz
-database of run 024 meets timing at 1.15 GHz in the sign-off command's
-slack check (36 of 36: setup +11.8 ps at SS, hold +0.7 ps at FF), but its
-whole sign-off run with `--record` (commit 54aee05) was ended by the kernel
-for memory after 16 checks had passed, before its drc, gate simulation,
-rtl, mutants and constraint audit checks reported, so it has no verdict.
-The ingest goals of both workloads stay open (runs/022). The 1.2 GHz
-database, round 2 of the scripted ECO on the first's routed database, ends
-19.6 ps short on 18 ends in the sign-off command's slack check, on the
-enables of clock gates that the frozen clock tree places early (runs/024,
-025), and had no whole sign-off run. `make` rebuilds both databases from
-the committed files: the flow (about 35 minutes at four threads to the
-hand-off views) and the two ECO rounds.
+Neither database is signed off (only SIGNOFF PASS is). Run 026 judged
+both databases of run 024 with whole sign-off runs (`--record`, commit
+8d1f493). The 1.15 GHz run gave SIGNOFF FAIL with 25 checks passed,
+among them slack (setup +11.8 ps at SS, hold +0.7 ps at FF), drc and the
+whole constraint audit. It failed on two checks, gate simulation and the
+rtl check, and its ingest goals stay open. The 1.2 GHz run (ECO round 2) gave SIGNOFF FAIL with 25 checks passed, the frozen check and the whole constraint audit among them, and failed on the same two checks, with its slack and ingest goals open. Gate simulation
+failed on a bench assumption about which of two waves is picked first,
+which the bench no longer makes; with it, gate simulation passes 24 of 24
+on both databases' netlists (commit 3349f6c). The rtl check cannot read the
+parking store's four entries as written, and passes 7 of 7 with
+`runs/026-parked-entries.patch`, which waits for the next layout. The 1.2
+GHz database, round 2 of the scripted ECO on the first's routed database,
+ends 19.6 ps short on 18 ends, on the enables of clock gates that the
+frozen clock tree places early (runs/024, 025). `make` rebuilds both
+databases from the committed files: the flow (about 35 minutes at four
+threads to the hand-off views) and the two ECO rounds.
 
 ## Release 1.0
 
@@ -48,19 +51,18 @@ and run unchanged on run 024's.
 ## Targets and results
 
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
-specification's uncertainty, and hold also at the fast corner. The 1.15 GHz
-column quotes the checks that reported in the whole sign-off run of run 024
-(commit 54aee05) and the `--only` runs named there, and the 1.2 GHz column the sign-off command's checks of ECO round 2
-named there, unless another run is named. Every setup and hold figure rests
+specification's uncertainty, and hold also at the fast corner. Both columns
+quote the whole sign-off runs of run 026 (commit 8d1f493) on run 024's
+databases, unless another run is named. Every setup and hold figure rests
 on the SRAM macros' typical-only Liberty, derated by 10% in delay and in
 its setup and hold checks, and is an estimate.
 
 | Target | Specification | 1.15 GHz database | 1.2 GHz database (ECO round 2) | Runs |
 |---|---|---|---|---|
-| Core clock | no negative slack after routing | slack passes 36 of 36 (setup +11.8 ps at SS, hold +0.7 ps at FF, shift mode too); the flow's own figures +6.1 and +1.7 ps | not met: setup -24.8 ps after round 2 on its own extraction (sign-off command: -19.6 ps on 18 of 44,383 ends, TNS -78.9 ps, slack 35 of 36; hold +0.7 ps) | runs/024 |
+| Core clock | no negative slack after routing | slack passes 36 of 36 (setup +11.8 ps at SS, hold +0.7 ps at FF, shift mode too; runs 024 and 026); the flow's own figures +6.1 and +1.7 ps | not met: setup -24.8 ps after round 2 on its own extraction (sign-off command: -19.6 ps on 18 of 44,383 ends, TNS -78.9 ps, slack 35 of 36, listed; hold +0.7 ps) | runs/024, 026 |
 | ECO size | at most 3 rounds, 5% of cells touched | n/a | 2 rounds, at most 322 cells changed over both rounds of the start's 128,080 (0.25%), by the rounds' own counts; frozen check passes (6 of 6) | runs/024 |
 | Cells | about 80,000 | 93,627 synthesized at `WAVE_SLOTS` = 33 (+16.8%), 128,080 placed cells after layout without fill and taps | the same count | runs/024 |
-| SRAM macros | 21 | 21 (16 + 3 + 2), macros check passes | the same, in place (own macro check) | runs/024 |
+| SRAM macros | 21 | 21 (16 + 3 + 2), macros check passes (11 of 11) | the same, macros check passes (11 of 11) | runs/024, 026 |
 | Ingest, sustained workload | at least 4,000 lanes per 1,000 cycles | 3,986.5, open (set by the write-back rate at about 16 lanes a job) | the same RTL | bench `workload`; runs/022, 024 |
 | Ingest, full-wave swap workload | at least 4,000 lanes per 1,000 cycles | 3,202.1, open (3,950.6 with swaps off in the same run; slot turnover after swaps) | the same RTL | bench `swap_ingest`; runs/022, 024 |
 | Decisions | at least 1,000 per 1,000 cycles | 1,000 in the sustained workload (bench `workload`) | the same RTL | bench `workload` |
@@ -69,23 +71,22 @@ its setup and hold checks, and is an estimate.
 | Two waves at one pc that can swap | swap within the specification's bound | 33 cycles (bound), at most 9 seen over 32 arrival gaps | the same RTL | bench `swap_bound` |
 | SLVT share | at most 35% (25% at 1.15 GHz) | 18.7% of cells | 18.9% | runs/024 (own check after each round) |
 | Outline | about 1.6:1 from 60% utilization, frozen at RTL freeze | 259.20 x 162.00 um core, die 43,828.6 um2 (limit 43,829), 61.7% at floorplan, 69.9% routed | frozen; frozen check passes | runs/024 |
-| Port registers | within 5% of the period of the mean insertion | 18.9 ps (SS) from the mean against 43.5 ps; the own clock check passes (sign-off's clocks check runs with the constraint audit and did not report) | frozen clock tree | runs/024 |
+| Port registers | within 5% of the period of the mean insertion | 20.2 ps (SS) from the mean against 43.5 ps, clock skew 29.5 ps against 60 ps (clocks check, 16 of 16); own clock check 18.9 ps | frozen clock tree; 20.2 ps from the mean against 41.7 ps, skew 29.5 ps (clocks check, 16 of 16) | runs/024, 026 |
 | M7 reservation | a third of the tracks (1,373 of 4,118) | 1,392 tracks (33.8%) in 24 stripes, no signal shape inside | frozen | runs/023, 024 (own check) |
-| Static IR drop | at most 3% per rail | 2.23% VDD, 2.16% VSS (ir check passes, 2 of 2) | not run | runs/024 |
-| Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits, a buffer at each switching port | pass (electrical 13 of 13, in `--only lock,design,bench,mutants,routing,electrical,clocks,goals` on commit 6f3da58) | pass (13 of 13) | runs/024 |
-| Router DRC | none | 0 markers in the router; sign-off's routing check passes (6 of 6, the same `--only` run) | 0 markers after each round | runs/024 |
-| Kit DRC | no class beyond a stock block's | not judged: the whole run ended before its drc check reported | not run | runs/024 |
-| LVS | clean | passes (7 of 7) | not run | runs/024 |
-| Constraint audit (sdc, exceptions, constrained, clocks) | pass | not judged: the whole run ended during the audit; the early run on the placed DEF passes its sdc, constrained and exceptions checks (CI) | not run | runs/024 |
-| Equivalence | final netlist equal to the RTL | passes (sign-off, 6 of 6, and own check) | own check passes for both rounds | runs/024 |
-| Frozen items | ports, pins, outline, logic, clock tree, macros | n/a | pass (sign-off, 6 of 6) | runs/024 |
-| Gate simulation | every run on both netlists | not judged: the whole run ended before its gatesim check reported | not run | runs/024 |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 (commit 4284d59 in CI's function checks, and the `--only` run on 6f3da58); the whole run on the earlier bench did not report | the same RTL and bench | runs/024 |
-| Coverage | 90% of lines and branches | 99.6% of lines, 97.8% of branches (commit 4284d59) | the same | runs/024 |
+| Static IR drop | at most 3% per rail | 2.23% VDD, 2.16% VSS (ir check passes, 2 of 2) | 2.29% VDD, 2.22% VSS (ir check passes, 2 of 2) | runs/024, 026 |
+| Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits, a buffer at each switching port | pass (electrical 13 of 13) | pass (13 of 13) | runs/024, 026 |
+| Router DRC | none | 0 markers in the router; sign-off's routing check passes (6 of 6) | 0 markers after each round; routing check passes (6 of 6) | runs/024, 026 |
+| Kit DRC | no class beyond a stock block's | drc passes (3 of 3) on 92 of the die's 459 windows; 76,119 markers lie in 13 rules that stock blocks break too | drc passes (3 of 3), 76,114 such markers | runs/026 |
+| LVS | clean | passes (7 of 7) | passes (7 of 7) | runs/026 |
+| Constraint audit (sdc, exceptions, constrained, clocks) | pass | sdc 23 of 23, exceptions 3 of 3, constrained 19 of 19, clocks 16 of 16 | sdc 23 of 23, exceptions 3 of 3, constrained 19 of 19, clocks 16 of 16 | runs/026 |
+| Equivalence | final netlist equal to the RTL | equiv passes (6 of 6) and own check; the rtl check cannot read the RTL (listed, see below), and passes 7 of 7 with `runs/026-parked-entries.patch` | equiv passes (6 of 6) and own check for both rounds; rtl check as for 1.15 GHz | runs/024, 026 |
+| Frozen items | ports, pins, outline, logic, clock tree, macros | n/a | pass (sign-off, 6 of 6) | runs/024, 026 |
+| Gate simulation | every run on both netlists | failed on `hazards` from seed 2 (22 of 24) on a bench assumption, run 026; 24 of 24 with the mended bench (commit 3349f6c, `--only gatesim`) | failed on the same run (22 of 24); 24 of 24 with the mended bench (commit 3349f6c, `--only gatesim`) | runs/026 |
+| Mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 (run 026, and commit 3349f6c) | the same RTL and bench (26 of 30, 17 of 20 in run 026) | runs/026 |
+| Coverage | 90% of lines and branches | 99.6% of lines, 97.8% of branches (run 026, and commit 3349f6c) | the same | runs/026 |
 
-The bench figures come from the whole run of run 024 and equal those of
-`signoff run signoff/ararat_wm.toml --only lock,design,bench` on the same
-RTL. The sustained workload's jobs carry about 16 lanes and every job costs
+The bench figures come from the whole run of run 026 and equal those of
+run 024's. The sustained workload's jobs carry about 16 lanes and every job costs
 four write-back beats, so the write-back is busy in 95% of cycles and the
 traversal model runs dry behind it. Run 022 tried three design changes
 against it: the parking store (in the RTL, 3,986.5), a job queue of 16
@@ -159,8 +160,12 @@ ran alone. So on a 47 GB machine the ECO's run starts only when the first
 has left that phase (`scripts/wait_memory.py`). In run 024 the kernel ended
 the 1.15 GHz whole run's own process for memory while ECO rounds, a CI run
 and another flow shared the machine, so a whole run should have the
-machine to itself. Together they should take
-about five hours, which has not been measured; `make signoff-first` and
+machine to itself. In run 026 the 1.15 GHz run took 1 h 57 min at four jobs
+and the ECO's run 3 h 15 min at three jobs, started by hand 70 minutes
+after the first, and the two ran side by side without running short of
+memory. Each make process writes its content stamps through a temporary
+file of its own, since in run 026 the two runs that `make signoff` starts
+raced on one file and the second stopped. `make signoff-first` and
 `make signoff-second` run each alone. `make release` then runs both
 configurations with `--release`, one after the other: 2 h 26 min for the
 1.15 GHz database alone at four jobs and 2 h 49 min for the 1.2 GHz one,
@@ -221,14 +226,20 @@ a report, a review or a failing test, recorded in `runs/`.
   was not made, since the repair finds no change on those ends that
   survives routing, and run 025's flow change is for the next layout. The
   miss stays in `signoff/pending`.
-- The 1.2 GHz database of run 024 had no whole sign-off run: only the
-  sign-off command's slack, electrical and frozen checks and the project's
-  own equivalence, Vt and macro checks. Its record rows in
-  `runs/signoff.csv` are still those of run 020.
-- The whole run of the 1.15 GHz database (run 024) judged the bench of the
-  commit before the parking store's mutant test, so its mutants check
-  caught 25 of 30; the bench of commit 4284d59 catches 26 of 30 and 17 of 20
-  (`--only lock,design,bench,mutants`).
+- The rtl check cannot read the RTL (run 026). The four parking-store
+  entries of `wm_arrival` are one unpacked array whose entries are written
+  under four gated clocks, which its reader takes for one memory that it
+  cannot map, and its second reader stops at the first assertion. With one
+  register per generate block (`runs/026-parked-entries.patch`) it passes 7
+  of 7 against run 024's final netlist. The patch waits for the next layout,
+  since `make` rebuilds the layout from the committed RTL. The item is
+  listed in `signoff/pending` for both configurations, and the equiv check
+  and the project's own equivalence job pass.
+- Gate simulation has no whole-run verdict with the mended bench. Run
+  026's whole runs failed it on the bench's `swap_and_proceed`, which
+  expected one of two waves to be picked first where the order of the
+  results decides; the bench of commit 3349f6c accepts either, and `--only
+  gatesim` on it passes 24 of 24 for each configuration.
 - Seven mutants of the current draw survive: 11 (a delayed map update, for
   which the specification gives no cycle count), 13 (a clock gate's test
   enable stuck at 0, which only shift mode shows and the RTL bench has no
@@ -243,7 +254,7 @@ a report, a review or a failing test, recorded in `runs/`.
   entries (runs 017 and 020). The goals on `period_ns` and
   `period_axi_clk_ns`, at most 0.8333 and 1.6666 ns, stand in and pass.
   The item passes, so it cannot be listed in `signoff/pending`.
-- The sign-off command's rtl check did not report in run 024. On release 1.0 it passed with 181 of 62,124 compare points resting on random cycles rather than a proof (runs 019, 020). The project's own equivalence job proves the final netlist of each database equal to the RTL by proof alone, with `scan_en` held at 0, the scan outputs left out and the 21 macros compared at their pins (run 024, both rounds of the ECO too).
+- With the patch, the rtl check rests 182 of 66,189 compare points on random cycles rather than a proof (run 026). The project's own equivalence job proves the final netlist of each database equal to the RTL by proof alone, with `scan_en` held at 0, the scan outputs left out and the 21 macros compared at their pins (run 024, both rounds of the ECO too).
 - Round 2's register swap takes the end register of each path twice and
   never its start, since OpenSTA lists a path from its end (`doc/eco.rst`).
 - The block's own static drop (2.23% on VDD in run 024) is larger than the 1.5% that the plan gave it, so the compute unit keeps 0.77% of the 3% limit (doc/integration.rst, Power). It assumes straps fed along their whole length.
@@ -256,4 +267,4 @@ a report, a review or a failing test, recorded in `runs/`.
   well as on `+seed` (runs/013).
 - The equivalence check treats an X of the reference (multiplexer defaults
   in register enables) as free.
-- The drc check samples windows of the die; on release 1.0 it judged 92 of 459, and run 024 has no drc result.
+- The drc check samples windows of the die: it judged 92 of 459 in run 026.
