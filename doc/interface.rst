@@ -281,8 +281,9 @@ cycles 7 and 8, and the edge at the end of cycle 8, the eighth after the
 transfer, loads the issue register, so ``iss_valid`` is high from cycle 9. The
 testbench reports ``decision_latency_cycles`` as the largest number, over its
 cases, of edges from the result's transfer to the edge that loads the issue
-register. The count is 8 without contention, and the specification's limit
-is 10. For a lane left behind by a partial proceed it counts from the later of
+register. The count is 8 without contention, and 9 when the result commits in
+cycle 7 of a decision of its own slot, which can pick the slot again only one
+cycle later. The specification's limit is 10. For a lane left behind by a partial proceed it counts from the later of
 the result's transfer and the transfer of the slot's return, and the count is
 10 after a return. A pop that waits for a push to the same reconvergence macro loads the
 issue register one edge later, at the eleventh.

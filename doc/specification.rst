@@ -137,7 +137,9 @@ Latency
 
 A result that leaves its group with no traversing lane reaches its decision in
 cycles 7 and 8, and the edge after cycle 8, the eighth after the result's
-transfer, loads the issue register. The specification's limit is 10 edges. The two spare cycles cover the
+transfer, loads the issue register. It is the ninth edge when the result commits
+in cycle 7 of a decision of its own slot, which can pick the slot again only one
+cycle later. The specification's limit is 10 edges. The two spare cycles cover the
 common kinds of contention. A commit can wait one cycle behind a write-back
 read, because a bank is never read in two consecutive beats, and a pick can go
 to one older slot first. The limit applies to a slot that can be decided. For a
@@ -169,7 +171,8 @@ candidate for every other pick, and a commit that ends its back-off lets it be
 picked again as preferred. A fallback decision that comes after such a choice
 or pick is spoiled, because its picture is stale, and is made as a deferral
 (counted as a stall, with no change of state and no back-off). This keeps the latency of a slot that
-gets its last result during a fallback flight at the normal length, and it lets
+gets its last result during a fallback flight at the normal length, or one edge
+more for a commit in cycle 7 of the fallback decision itself, and it lets
 a stalled slot in back-off give its ready lanes to a slot at its PC (see
 *Swaps between waiting slots*).
 

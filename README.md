@@ -67,7 +67,7 @@ its setup and hold checks, and is an estimate.
 | Ingest, full-wave swap workload | at least 4,000 lanes per 1,000 cycles | 3,202.1, open (3,950.6 with swaps off in the same run; slot turnover after swaps) | the same RTL | bench `swap_ingest`; runs/022, 024 |
 | Decisions | at least 1,000 per 1,000 cycles | 1,000 in the sustained workload (bench `workload`) | the same RTL | bench `workload` |
 | Write-back burst | at least 8,000 lanes per 1,000 cycles | 8,000 | the same RTL | bench `workload` |
-| Decision latency | at most 10 cycles | 8 without contention, 10 after a return (bench `latency` reports its worst case, 9) | the same RTL | bench `latency`, `reconv` |
+| Decision latency | at most 10 cycles | 8 without contention, 9 for a commit in cycle 7 of the slot's own decision, 10 after a return (bench `latency` reports its worst case, 9) | the same RTL | bench `latency`, `reconv` |
 | Two waves at one pc that can swap | swap within the specification's bound | 33 cycles (bound), at most 9 seen over 32 arrival gaps | the same RTL | bench `swap_bound` |
 | SLVT share | at most 35% (25% at 1.15 GHz) | 18.7% of cells | 18.9% | runs/024 (own check after each round) |
 | Outline | about 1.6:1 from 60% utilization, frozen at RTL freeze | 259.20 x 162.00 um core, die 43,828.6 um2 (limit 43,829), 61.7% at floorplan, 69.9% routed | frozen; frozen check passes | runs/024 |
