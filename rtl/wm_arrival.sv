@@ -258,15 +258,21 @@ module wm_arrival
       .gated_clk   (parked_clk)
     );
 
+    // Each entry is its own register behind its own gate, so the array
+    // is only read here and no tool takes it for a memory.
+    arrival_t stored;
+
     if (entry == PARK_ENTRIES - 1) begin : g_last
       always_ff @(posedge parked_clk) begin
-        parked[entry] <= inbox;
+        stored <= inbox;
       end
     end else begin : g_inner
       always_ff @(posedge parked_clk) begin
-        parked[entry] <= insert[entry] ? inbox : parked[entry+1];
+        stored <= insert[entry] ? inbox : parked[entry+1];
       end
     end
+
+    assign parked[entry] = stored;
   end
 
   wm_clock_gate u_command_gate (
