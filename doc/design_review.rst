@@ -4,8 +4,8 @@ Ararat-WM design review
 
 The plan was reviewed twice before the RTL, by working concrete cases through
 it. Findings R1 to R13 come from the first review and S1 to S6 from the second.
-W1 and P1 were found later on the RTL, W1 from a workload measured at the
-ports and P1 by driving the ports. Each row gives the failing case, its
+W1, W2 and P1 were found later on the RTL, W1 and W2 from a workload
+measured at the ports and P1 by driving the ports. Each row gives the failing case, its
 severity, the fix that the specification now carries or the reason for none,
 and the test or run that covers it. Tests are runs of the testbench selected
 by ``+test=NAME``.
@@ -221,13 +221,27 @@ by ``+test=NAME``.
        their holds end, never passing an older arrival for the same slot.
        ``seq_ready`` falls only when all four and the input register are full,
        in 10 to 13% of cycles at 33 slots, and the rate rises to 3,184 to
-       3,212. It does not reach the rate without swaps. The partner waits for
-       the stragglers of both waves and the picked slot's next query waits
-       for the partner, so both slots turn over more slowly, and a store that
-       never fills gives only 3,240 to 3,326. At 64 slots four entries still
-       fill in 30 to 35% of cycles.
-     - ``swap_ingest`` (the full-wave swap workload with swaps on and off),
-       whose rate with swaps on is the open ingest goal.
+       3,212. The rest of the loss is W2.
+     - ``hazards`` (held queries in parking entries 0 to 3).
+   * - W2
+     - The same workload with the parking store. A slot with a few stragglers
+       left takes them ready from a partner at its PC and proceeds, or takes
+       some and stalls. The partner then waits for the stragglers of both
+       waves, and the picked slot's next query waits for the partner's job,
+       so both slots turn over at the pace of the later wave and held queries
+       fill the store. Every job carries 32 lanes with or without the swap,
+       so nothing is gained. At 33 slots the block accepts 3,169 to 3,216
+       lanes per 1000 cycles against 3,934 to 3,958 without swaps, and at 64
+       slots 3,255 to 3,604 against 3,981 to 3,989 (run 027, seeds 1 to 8).
+     - medium
+     - A swap is made only when it fills a partial proceed, or at a fallback
+       pick, where a slot in back-off has no other way on (*Which swaps are
+       made* in the specification). With swaps on the workload then accepts
+       3,939 to 3,960 lanes at 33 slots and 3,976 to 3,993 at 64 slots, the
+       same as without swaps (run 027).
+     - ``swap_ingest`` (the workload with swaps on and off), with sign-off's
+       goal on its rate, and the ingest profile's swap workload at 33 and 64
+       slots.
    * - P1
      - Slot B at PC P has lanes 8 to 11 ready and waits in back-off for lane
        31. Slot A arrives at P with lanes 8 to 11 and no further result comes.

@@ -241,7 +241,8 @@ The issue register has one entry, and ``iss_valid`` stays high until
 the start of its cycle and the write-back job queue has room. Otherwise the
 proceed is deferred, so the slot stays as it was and is decided again later.
 Entries leave in the order of their decisions, at most one every other cycle.
-A swap that comes with a stall shows on no entry. The lanes it brought proceed
+A swap that comes with a stall, which only a fallback pick makes (*Ararat-WM
+specification*, *Decisions and swaps*), shows on no entry. The lanes it brought proceed
 with the slot's next proceed, whose ``iss_swap`` is low, and the swap is
 counted in ``SWAPS``. ``iss_valid`` only announces the decision. It does not mean that the
 wave's registers are written.

@@ -217,19 +217,22 @@ taken within its current group. The decision goes as follows.
    partly, and its timeout does not apply. A partial proceed with a full stack
    (depth 16) is not allowed either, so A stalls instead. The wait counts from
    the group's start (its arrival, or the popped entry's counter) to cycle 7.
-4. Swap. A valid swap is always made, and the proceed rules of step 3 are
-   then applied with X counted in (R | X ready, T without X). For the lanes in
-   X, B's ready threads move to A, and A's traversing threads move to B
-   (B.traversing gains X, B gets an incoming link from A, and A.displaced
-   gains X). The map words of A and B exchange the home waves of the lanes in
-   X.
+4. Swap. A valid swap is made when it fills a partial proceed or when A was
+   taken by a fallback pick: A proceeds by step 3 without it, or A proceeds
+   partly by step 3 with X counted in (R | X ready, T without X, some of T
+   left), or the pick was a fallback pick. Otherwise it is not made, and A is
+   decided without it (*Which swaps are made*). A swap that is made is
+   counted in by the proceed rules of step 3. For the lanes in X, B's ready
+   threads move to A, and A's traversing threads move to B (B.traversing
+   gains X, B gets an incoming link from A, and A.displaced gains X). The map
+   words of A and B exchange the home waves of the lanes in X.
 5. Deferral. A proceed needs an empty issue register at the start of cycle 8
    and room in the write-back job queue. Otherwise it is deferred, which counts
    as a stall but changes no state and starts no back-off. A deferral drops the
    swap as well, since it changes nothing.
 
 When A proceeds with the swap, its write-back job reads the lanes of X at B's
-tag. When A stalls after the swap, the lanes of X in A hold B's former threads,
+tag. When A stalls after a swap, which only a fallback pick allows, the lanes of X in A hold B's former threads,
 which are ready and whose records stay at B's tag. A is then *borrowing* and B
 has *lent* those records until A's next proceed, which carries every borrowed
 lane and reads them at B's tag. Meanwhile a new query for B is held, because
@@ -250,6 +253,26 @@ back-off ends when the slot gets an accepted commit, an arrival or a pop, or
 
 The decision counts decisions, proceeds, swaps, stalls and splits (partial
 proceeds), and every decision is a proceed or a stall.
+
+Which swaps are made
+--------------------
+
+Every swap ties two slots to the later of their waves. B's job waits for A's
+threads that it received as well as for its own, and A's next query waits
+until B's job has read A's records (*Arrivals from the sequencer*). A swap
+that fills a partial proceed pays for that with a fuller job: the lanes of X
+go out in A's job instead of in a later one, so the same lanes take fewer
+write-back jobs, which is what swapping is for. A swap at a preferred pick
+that completes a group that would otherwise wait only makes A's job earlier
+and B's later, and a swap after which A stalls puts no lane into any job
+now. While results still come in, both kinds only slow the turnover of the
+two slots and fill the parking store with held queries. In the full-wave swap
+workload, where every job carries 32 lanes with or without swaps, they held
+the ingest 16 to 19% below its rate without swaps at 33 slots, and with them
+left out it matches that rate (run 027). A slot taken by a fallback pick has
+had no accepted commit since its back-off began, and for such a slot a swap
+is the way on without further results (*Swaps between waiting slots*), so at
+a fallback pick every valid swap is made.
 
 Links and tag translation
 -------------------------
@@ -322,7 +345,8 @@ as follows.
 4. At that decision B is a candidate. Without results it stays in back-off,
    so it is in no preferred flight, and only a match of A can reserve it. A
    chooses B, and if B chose A in the cycle before or after, the earlier pick
-   swaps.
+   swaps. Both picks are fallback picks, so the swap is made (step 4 of
+   *Decisions and swaps*).
 
 Other waiting slots take picks ahead of A and lengthen this time. No bound is
 given for that case.
@@ -369,16 +393,13 @@ leaves move down by one, and the input register fills the first free entry.
 ``seq_ready`` falls only when all four entries and the input register are
 full.
 
-The size is weighed on the swap workload of run 022 (every slot runs full waves
-at four pcs, results due 0 to 100 cycles late and returned four a beat in
-random order, reset configuration). After a swap the picked slot's next query
-waits until the partner has proceeded with the threads it received. With a
-store that never fills, 1.8 to 1.9 queries are held on average at 33 slots
-and five or more in 8 to 11% of cycles, and at 64 slots 4.1 to 4.5 on
-average and five or more in 33 to 43% of cycles. A full store stops the port
-for every slot.
-
-At seeds 1 to 4 the size gives these figures (lanes per 1000 cycles).
+The size was weighed on the swap workload of run 022 (every slot runs full
+waves at four pcs, results due 0 to 100 cycles late and returned four a beat
+in random order, reset configuration), under an earlier swap rule that also
+made swaps at preferred picks which complete a group or end in a stall. Each
+such swap holds the picked slot's next query until the partner's job, and a
+full store stops the port for every slot. At seeds 1 to 4 the size gave these
+figures (lanes per 1000 cycles).
 
 =======  =====  ==================  ===============  ========================
 Entries  Slots  ``seq_ready`` low   Lanes            ``SWAP_ENABLE`` 0
@@ -391,16 +412,13 @@ Entries  Slots  ``seq_ready`` low   Lanes            ``SWAP_ENABLE`` 0
 33       64     0%                  3,754 to 3,775
 =======  =====  ==================  ===============  ========================
 
-We take four entries. At 33 slots they remove two thirds of the port blocking, and
-a store that never fills gains only 2 to 4% more, because the rest of the loss
-is in the slot turnover and not at the port. With ``PROCEED_THRESHOLD`` 32 and
-full waves a swap cannot make either wave finish sooner, yet the partner
-then waits for the stragglers of both waves and the picked slot's next query
-waits for the partner. So the swap workload stays 16 to 19% below its rate
-without swaps at 33 slots whatever the store's size. At 64 slots
-``seq_ready`` is still low in about a third of cycles with four entries. The store adds 219 flops to the
-one-entry register and 2,428 cells in all at 33 slots, mostly the hold check
-repeated per entry.
+We take four entries. Under the swap rule of *Which swaps are made* the same
+workload makes almost no swap, ``seq_ready`` never falls at seeds 1 to 8 on 33
+and 64 slots, and the rate is that without swaps (run 027). Held queries still
+come from fallback swaps, from partial proceeds that a swap fills and from
+returns whose stack read must wait, and four entries keep those off the port.
+The store adds 219 flops to a one-entry register and 2,428 cells in all at 33
+slots, mostly the hold check repeated per entry.
 
 Reconvergence
 =============

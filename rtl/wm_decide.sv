@@ -206,14 +206,25 @@ module wm_decide
 
   assign minimum_gain = cfg_min_gain == '0 ? 6'd1 : cfg_min_gain;
   assign conflict = (second.exchange & tagged_lanes(second.slot, commit_valid, commit_tag, commit_lane_hi)) != '0;
-  assign swap_ok = second.swap_allowed && cfg_swap_enable && second.gain >= minimum_gain && !conflict && swap_space;
+  // A swap is made when it fills a partial proceed, with or without its lanes
+  // counted in, or at a fallback pick. At a preferred pick a swap that would
+  // complete a group that otherwise waits, or leave the slot stalled, only
+  // moves the wait into the partner and ties both slots' next queries to the
+  // later wave, so it is not made.
+  logic swap_qualifies;
+  logic swap_fills;
+  assign swap_qualifies = second.swap_allowed && cfg_swap_enable && second.gain >= minimum_gain && !conflict && swap_space;
+  assign swap_fills = second.fallback || proceed_plain || (proceed_swap && !second.complete_swap);
+  assign swap_ok = swap_qualifies && swap_fills;
   assign swap_count = {1'b0, second.ready_count} + {1'b0, second.gain};
   assign threshold = {1'b0, cfg_proceed_threshold};
   assign splittable = !second.foreign_traversing && second.depth < 5'(STACK_DEPTH);
 
   assign proceed_plain = second.complete_plain || (splittable && second.ready_group != '0 && ({1'b0, second.ready_count} >= threshold || second.timed_out));
   assign proceed_swap = second.complete_swap || (splittable && (swap_count >= threshold || second.timed_out));
-  assign proceed = swap_ok ? proceed_swap : proceed_plain;
+  // The same as swap_ok ? proceed_swap : proceed_plain, since proceed_plain
+  // implies proceed_swap, with the swap rule's flags taken from registers
+  assign proceed = proceed_plain || (swap_qualifies && proceed_swap && (second.fallback || !second.complete_swap));
 
   // A fallback pick whose slot became a partner, or was picked again after a
   // commit, is decided as deferred, since its picture is stale. A partner

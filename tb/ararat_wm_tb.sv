@@ -1207,8 +1207,12 @@ module ararat_wm_tb;
     // Steady traffic between these two times, for the power analysis window
     $display("FIGURE workload_start_ns %0.1f", start_time);
     $display("FIGURE workload_end_ns %0.1f", end_time);
-    if (model.n_exchanges == 0 || model.n_splits == 0)
-      fail("the workload made no swap or no split");
+    // Swaps here fill timed-out partial proceeds or come at fallback picks, which this workload
+    // makes only now and then (none at some seeds), so only the splits are required. The swap runs
+    // test the swap rule itself.
+    $display("INFO workload: %0d swaps, %0d splits", model.n_swaps_seen, model.n_splits);
+    if (model.n_splits == 0)
+      fail("the workload made no split");
   endtask
 
   task automatic run_latency();
@@ -1400,9 +1404,11 @@ module ararat_wm_tb;
     finish_split_waves(1000);
   endtask
 
-  // Two full waves at one pc swap half their lanes. Slot a's lanes 0 to 15 are ready and a is backed
-  // off when b's lanes 16 to 31 commit, so b is picked, takes exactly those 16 and proceeds before a
-  // could be picked again.
+  // Two full waves at one pc swap half their lanes. Slot a has lanes 0 to 19 ready and is backed off
+  // when b's lanes 16 to 31 commit. Taking a's lanes 0 to 15 would complete b's waiting group, so b
+  // stalls at its preferred pick and takes exactly those 16 at its next fallback pick, where it
+  // proceeds with every lane. MIN_GAIN 16 keeps a, which could gain only b's lanes 20 to 31, from
+  // swapping the other way at one of its own fallback picks.
   task automatic make_swap(input int a, input int b);
     int homes_before[LANES];
     int moved = 0;
@@ -1410,19 +1416,22 @@ module ararat_wm_tb;
     for (int p = 0; p < LANES; p++)
       homes_before[p] = model.cells[a][p].home;
     hold_rays = 1;
-    if (!model.config_stable(cycle) || !model.cfg_swap_enable || model.cfg_min_gain != 1 ||
+    if (!model.config_stable(cycle) || !model.cfg_swap_enable || model.cfg_min_gain != 16 ||
         model.cfg_threshold != 63 || model.cfg_timeout != 65535)
-      set_config(1, 1, 63, 65535);
+      set_config(1, 16, 63, 65535);
     send_arrival(KIND_NEW, a, program_pc(6, 0), 32'hffff_ffff);
     wait_applied(a);
     send_arrival(KIND_NEW, b, program_pc(6, 0), 32'hffff_ffff);
     wait_applied(b);
     issued = issue_count[b];
-    release_rays(a, lane_range(0, 15), cycle + 1);
+    release_rays(a, lane_range(0, 19), cycle + 1);
     wait_cycles(12);
     release_rays(b, lane_range(16, 31), cycle + 1);
     wait_issues(b, issued + 1, 200);
     wait_bursts(b, issued + 1);
+    if (!issue_log[$].swap || issue_log[$].partner != a || issue_log[$].mask != 32'hffff_ffff)
+      fail($sformatf("make swap: wave %0d issued %h swap %0d partner %0d, expected every lane with %0d", b,
+                     issue_log[$].mask, issue_log[$].swap, issue_log[$].partner, a));
 
     // The origin's next query parks behind its displaced lanes until a has read them.
     send_arrival(KIND_FURTHER, b, program_pc(6, 1), 32'hffff_ffff);
@@ -1520,6 +1529,11 @@ module ararat_wm_tb;
   // The older candidate has the higher slot index unless older_low, so that age and not slot order
   // breaks the tie.
   // With all_decoys, every other slot waits at another pc with a bigger gain and an older age.
+  // Without decoys the picked slot swaps in a stall at a fallback pick before its own lanes commit.
+  // With them the older decoys take the fallback picks, so PROCEED_THRESHOLD 17 lets the swap fill a
+  // partial proceed at the picked slot's preferred pick once its lanes 0 to 15 are ready. No slot
+  // reaches 17 ready lanes on its own, and the gains of these calls stay below 16, so the picked
+  // slot keeps some lanes traversing.
   task automatic partner_choice(input int older_gain, input int younger_gain, input int first_slot,
                                 input bit all_decoys = 0, input bit older_low = 0);
     int decoy = first_slot % slots;
@@ -1533,7 +1547,7 @@ module ararat_wm_tb;
     int homes[4][LANES];
     int slot_of[4];
     hold_rays = 1;
-    set_config(1, 1, 63, 65535);
+    set_config(1, 1, all_decoys ? 17 : 63, 65535);
     decoys.push_back(decoy);
     if (all_decoys)
       for (int w = 0; w < slots; w++)
@@ -1587,7 +1601,8 @@ module ararat_wm_tb;
   // Two candidates at one pc offer the same gain in different lanes, and only the older one may
   // give its lanes. The candidates traverse lanes 0 to 3, which no slot holds ready, so the only
   // swap is the picked slot's. The picked slot's first query comes once the candidates have stalled
-  // and before they can take fallback picks, so that both are candidates at its first match.
+  // and before they can take fallback picks. Its swap comes with a stall, so it is made at the picked
+  // slot's first fallback pick, where both candidates still wait without results and are candidates.
   task automatic tied_partners(input int older, input int younger, input int picked, input int settle);
     logic [31:0] pc = program_pc(19, picked);
     int slot_of[3];
@@ -1647,7 +1662,8 @@ module ararat_wm_tb;
 
   // The origin of a finished swap swaps again, in a stall, while the write-back queue has been idle
   // since its partner's release. It then proceeds before its new partner's foreign lanes return,
-  // and those results must still be steered to the partner.
+  // and those results must still be steered to the partner. Both swaps are made at the origin's
+  // fallback picks, the first as in make_swap.
   task automatic swap_after_release(input int origin, input int partner, input int lender);
     logic [31:0] pc = program_pc(21, 0);
     logic [31:0] next_pc = program_pc(21, 1);
@@ -1658,7 +1674,7 @@ module ararat_wm_tb;
     partner = partner % slots;
     lender = lender % slots;
     hold_rays = 1;
-    set_config(1, 1, 63, 65535);
+    set_config(1, 16, 63, 65535);
 
     // First swap: the origin takes the partner's ready lanes 0 to 15 and proceeds.
     send_arrival(KIND_NEW, partner, pc, 32'hffff_ffff);
@@ -1666,7 +1682,7 @@ module ararat_wm_tb;
     send_arrival(KIND_NEW, origin, pc, 32'hffff_ffff);
     wait_applied(origin);
     issued = issue_count[origin];
-    release_rays(partner, lane_range(0, 15), cycle + 1);
+    release_rays(partner, lane_range(0, 19), cycle + 1);
     wait_cycles(12);
     release_rays(origin, lane_range(16, 31), cycle + 1);
     wait_issues(origin, issued + 1, 200);
@@ -1676,6 +1692,7 @@ module ararat_wm_tb;
                      origin, issue_log[$].swap, issue_log[$].partner, partner));
 
     // The origin's next query parks behind its displaced lanes, and the lender waits at the next pc.
+    set_config(1, 1, 63, 65535);
     send_arrival(KIND_FURTHER, origin, next_pc, 32'hffff_ffff);
     send_arrival(KIND_NEW, lender, next_pc, lane_range(0, 30));
     wait_applied(lender);
@@ -1688,8 +1705,8 @@ module ararat_wm_tb;
     wait_cycles(20);
 
     // The lender gets lanes 0 to 7 ready. A commit on lane 31, which is outside the lender's group,
-    // then brings the origin back while the lender's back-off is still short, so the lender is a
-    // candidate and the origin swaps in a stall.
+    // then brings the origin back. It would stall with the swap, so the swap waits for its next
+    // fallback pick, where the lender, backed off without results, is still a candidate.
     read_reg(REG_SWAPS, swaps_before);
     release_rays(lender, lane_range(0, 7), cycle + 1);
     wait_cycles(14);
@@ -1732,17 +1749,17 @@ module ararat_wm_tb;
 
   // Each candidate is the only slot at its picked slot's pc and offers exactly MIN_GAIN lanes, so
   // every pair must swap. Both keep lane 31 traversing, so the swap comes in a stall and only SWAPS
-  // shows it, and a core reset clears the slots for the next round. Pairs start one map update
-  // apart, because a swap that finds the update queue full is dropped. The picked slot arrives
-  // while its candidate's back-off is younger than 16 cycles, so that the candidate is not away on
-  // a fallback pick.
+  // shows it, and a core reset clears the slots for the next round. A swap with a stall is made
+  // only at a fallback pick, and with every slot of a round in back-off the oldest slots take those
+  // picks. The picked slots therefore arrive before the candidates, so that each of them is older
+  // than every candidate and gets a fallback pick in every back-off period. Pairs start one map
+  // update apart, because a swap that finds the update queue full is dropped.
   task automatic gain_round(input int gain, input int first, input int pairs, input int offset);
     logic [31:0] exchange = swap_lanes(gain);
     logic [31:0] lanes = exchange | 32'h8000_0000;
     logic [31:0] swaps;
     int spacing = gain <= 16 ? 9 : 14;
     int lead = 6;
-    int settle = (gain + 3) / 4 + 10;
     bit swapped;
     int candidate[$];
     int picked[$];
@@ -1750,16 +1767,15 @@ module ararat_wm_tb;
       candidate.push_back(first + i);
       picked.push_back((first + offset + i) % slots);
     end
-    for (int step = 0; step <= (pairs - 1) * spacing + lead + settle; step++) begin
+    for (int i = 0; i < pairs; i++)
+      send_arrival(KIND_NEW, picked[i], program_pc(22, i), lanes);
+    for (int step = 0; step <= (pairs - 1) * spacing + lead; step++) begin
       if (step % spacing == 0 && step / spacing < pairs)
         send_arrival(KIND_NEW, candidate[step / spacing], program_pc(22, step / spacing), lanes);
       if (step >= lead && (step - lead) % spacing == 0 && (step - lead) / spacing < pairs) begin
         wait_applied(candidate[(step - lead) / spacing]);
         release_rays(candidate[(step - lead) / spacing], exchange, cycle + 1);
       end
-      if (step >= lead + settle && (step - lead - settle) % spacing == 0)
-        send_arrival(KIND_NEW, picked[(step - lead - settle) / spacing], program_pc(22, (step - lead - settle) / spacing),
-                     lanes);
       wait_cycles(1);
     end
     wait_swaps(pairs, 600, swapped);
@@ -2761,10 +2777,131 @@ module ararat_wm_tb;
     finish_split_waves(600);
   endtask
 
+  // Which swaps are made. Each lender holds ready lanes at the picked slot's pc and keeps lane 31
+  // out, so it neither proceeds nor gains lanes from the picked slot.
+  task automatic swap_rule_lender(input int lender, input logic [31:0] pc, input logic [31:0] lanes);
+    send_arrival(KIND_NEW, lender, pc, lanes | 32'h8000_0000);
+    wait_applied(lender);
+    release_rays(lender, lanes, cycle + 1);
+    wait_cycles(20);
+  endtask
+
+  task automatic swap_rule();
+    int lender = 2 % slots;
+    int picked = 3 % slots;
+    logic [31:0] pc;
+    logic [31:0] swaps_before;
+    logic [31:0] swaps;
+    bit swapped;
+    int issued;
+    longint applied;
+    issue_t entry;
+    hold_rays = 1;
+    set_config(1, 1, 63, 65535);
+
+    // Lanes 0 to 7 of the lender would complete the picked slot's group, which otherwise waits. They
+    // become ready just after the picked slot's first pick, so that only the pick for its own
+    // results can take them, and that pick is preferred. The lender then proceeds before the picked
+    // slot's back-off allows a fallback pick.
+    pc = program_pc(28, 0);
+    read_reg(REG_SWAPS, swaps_before);
+    send_arrival(KIND_NEW, lender, pc, lane_range(0, 7) | 32'h8000_0000);
+    wait_applied(lender);
+    wait_cycles(10);
+    issued = issue_count[picked];
+    send_arrival(KIND_NEW, picked, pc, lane_range(0, 11));
+    wait_applied(picked);
+    release_rays(lender, lane_range(0, 7), cycle + 1);
+    wait_cycles(6);
+    release_rays(picked, lane_range(8, 11), cycle + 1);
+    wait_cycles(12);
+    release_rays(lender, 32'h8000_0000, cycle + 1);
+    wait_issues(lender, issue_count[lender] + 1, 40);
+    release_rays(picked, lane_range(0, 7), cycle + 1);
+    wait_issues(picked, issued + 1, 200);
+    entry = last_issue(picked);
+    read_reg(REG_SWAPS, swaps);
+    if (entry.swap || entry.mask != lane_range(0, 11) || swaps != swaps_before)
+      fail($sformatf("swap rule: wave %0d issued %h swap %0d partner %0d with SWAPS %0d to %0d, expected lanes 0 to 11 and no swap at a preferred pick that completes the group",
+                     picked, entry.mask, entry.swap, entry.partner, swaps_before, swaps));
+    finish_split_waves(600);
+
+    // A swap that would leave the picked slot stalled is not made at its first pick, which is
+    // preferred, and is made at its first fallback pick without an issue. The read of SWAPS ends
+    // about 10 cycles before that fallback pick can be decided.
+    lender = 4 % slots;
+    picked = 5 % slots;
+    pc = program_pc(28, 1);
+    swap_rule_lender(lender, pc, lane_range(0, 7));
+    read_reg(REG_SWAPS, swaps_before);
+    issued = issue_count[picked];
+    send_arrival(KIND_NEW, picked, pc, 32'hffff_ffff);
+    wait_applied(picked);
+    applied = cycle;
+    wait_cycles(8);
+    read_reg(REG_SWAPS, swaps);
+    if (swaps != swaps_before)
+      fail($sformatf("swap rule: SWAPS went from %0d to %0d at wave %0d's first pick, which is preferred and stalls",
+                     swaps_before, swaps, picked));
+    wait_swaps(swaps_before + 1, 100, swapped);
+    if (!swapped || issue_count[picked] != issued)
+      fail($sformatf("swap rule: wave %0d made no swap in a stall at its fallback pick (%0d issues)", picked,
+                     issue_count[picked] - issued));
+    release_rays(picked, 32'hffff_ffff, cycle + 1);
+    release_rays(lender, 32'hffff_ffff, cycle + 1);
+    finish_split_waves(600);
+
+    // With PROCEED_THRESHOLD 12 the lender's 8 lanes fill a partial proceed of the picked slot's 4
+    // ready lanes, and the swap is made at the preferred pick that follows their commit.
+    set_config(1, 1, 12, 65535);
+    lender = 6 % slots;
+    picked = 7 % slots;
+    pc = program_pc(28, 2);
+    swap_rule_lender(lender, pc, lane_range(0, 7));
+    issued = issue_count[picked];
+    send_arrival(KIND_NEW, picked, pc, 32'hffff_ffff);
+    wait_applied(picked);
+    release_rays(picked, lane_range(8, 11), cycle + 1);
+    wait_issues(picked, issued + 1, 40);
+    entry = last_issue(picked);
+    if (!entry.swap || entry.partner != lender || entry.mask != lane_range(0, 11) ||
+        entry.cycle - last_accept[picked] > 12)
+      fail($sformatf("swap rule: wave %0d issued %h swap %0d partner %0d %0d cycles after its last result, expected lanes 0 to 11 with %0d",
+                     picked, entry.mask, entry.swap, entry.partner, entry.cycle - last_accept[picked], lender));
+    release_rays(picked, 32'hffff_ffff, cycle + 1);
+    release_rays(lender, 32'hffff_ffff, cycle + 1);
+    finish_split_waves(600);
+
+    // With PROCEED_THRESHOLD 4 the picked slot proceeds partly by its own 4 lanes, and the lender's
+    // 3 lanes join them.
+    set_config(1, 1, 4, 65535);
+    lender = 8 % slots;
+    picked = 9 % slots;
+    pc = program_pc(28, 3);
+    swap_rule_lender(lender, pc, lane_range(0, 2));
+    issued = issue_count[picked];
+    send_arrival(KIND_NEW, picked, pc, 32'hffff_ffff);
+    wait_applied(picked);
+    release_rays(picked, lane_range(8, 11), cycle + 1);
+    wait_issues(picked, issued + 1, 40);
+    entry = last_issue(picked);
+    if (!entry.swap || entry.partner != lender || entry.mask != (lane_range(0, 2) | lane_range(8, 11)) ||
+        entry.cycle - last_accept[picked] > 12)
+      fail($sformatf("swap rule: wave %0d issued %h swap %0d partner %0d %0d cycles after its last result, expected lanes 0 to 2 and 8 to 11 with %0d",
+                     picked, entry.mask, entry.swap, entry.partner, entry.cycle - last_accept[picked], lender));
+    release_rays(picked, 32'hffff_ffff, cycle + 1);
+    release_rays(lender, 32'hffff_ffff, cycle + 1);
+    finish_split_waves(600);
+  endtask
+
   task automatic run_lent_records();
     lent_records();
     wait_quiet(1000);
     check_counters("lent records");
+    core_reset_pulse(4);
+    swap_rule();
+    wait_quiet(1000);
+    check_counters("swap rule");
     core_reset_pulse(4);
 
     // Random traffic with swaps and timeouts on a few slots and pcs

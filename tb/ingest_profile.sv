@@ -830,6 +830,9 @@ module ingest_swap_workload;
     rng_state = rng_state ^ (32'(seed) * 32'h9e37_79b9);
     warmup = rnd_range(2000, 3000);
     length = rnd_range(4000, 8000);
+    // Both are drawn even when given, so that the traffic keeps its random sequence.
+    void'($value$plusargs("warmup=%d", warmup));
+    void'($value$plusargs("window=%d", length));
     for (int w = 0; w < SLOTS; w++) begin
       next_arrival[w] = 64'h7fff_ffff_ffff_ffff;
       taken[w] = 0;
