@@ -189,6 +189,7 @@ module ararat_wm
   logic [WAVE_SLOTS-1:0][31:0]           slot_swappable;
   logic [WAVE_SLOTS-1:0][5:0]            slot_partner;
   logic                                  decision_returned;
+  logic                                  decision_loan;
   logic [5:0]                            decision_lender;
   logic [WAVE_SLOTS-1:0]                 partner_ok;
   logic [WAVE_SLOTS-1:0][31:0]           slot_pc;
@@ -242,6 +243,7 @@ module ararat_wm
     .decision_push          (decision_push),
     .decision_backoff       (decision_backoff),
     .decision_returned      (decision_returned),
+    .decision_loan          (decision_loan),
     .decision_lender        (decision_lender),
     .now                    (now),
     .group_valid            (group_valid),
@@ -408,6 +410,7 @@ module ararat_wm
     .decision_push          (decision_push),
     .decision_backoff       (decision_backoff),
     .decision_returned      (decision_returned),
+    .decision_loan          (decision_loan),
     .decision_lender        (decision_lender),
     .reserved               (reserved),
     .push_valid             (stack_push_valid),

@@ -45,6 +45,7 @@ module wm_decide
   output logic                        decision_push,
   output logic                        decision_backoff,
   output logic                        decision_returned,
+  output logic                        decision_loan,
   output logic [5:0]                  decision_lender,
   output logic [WAVE_SLOTS-1:0]       reserved,
 
@@ -261,6 +262,7 @@ module wm_decide
   assign decision_proceed_lanes = proceed_lanes;
   // A proceed carries every borrowed lane, which ends the loan
   assign decision_returned = take && second.borrowed != '0;
+  assign decision_loan = second.borrowed != '0;
   assign decision_lender = second.lender;
   assign decision_push = take && !complete;
   // No back-off when a commit of cycle 7 is missing from the picture
@@ -285,11 +287,13 @@ module wm_decide
     end
   end
 
+  // The job and swap registers are read only with their valids, so their
+  // gates open for every decision and keep the proceed out of the enables.
   logic job_clk;
 
   wm_clock_gate u_job_gate (
     .clk         (clk),
-    .enable      (take),
+    .enable      (second_valid),
     .test_enable (scan_en),
     .gated_clk   (job_clk)
   );
@@ -300,14 +304,15 @@ module wm_decide
     job_partner <= use_swap ? second.partner_slot : second.borrowed != '0 ? second.lender : 6'd0;
     job_xmask <= use_swap ? second.exchange : second.borrowed & proceed_lanes;
     job_source <= second.source;
-    job_fmask <= second.foreign & proceed_lanes;
+    // Foreign lanes are never exchanged, so the swap does not change this mask
+    job_fmask <= second.foreign & second.ready_group;
   end
 
   logic swap_clk;
 
   wm_clock_gate u_swap_gate (
     .clk         (clk),
-    .enable      (take_swap),
+    .enable      (second_valid),
     .test_enable (scan_en),
     .gated_clk   (swap_clk)
   );

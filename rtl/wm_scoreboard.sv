@@ -54,6 +54,7 @@ module wm_scoreboard
   input  logic                                  decision_push,
   input  logic                                  decision_backoff,
   input  logic                                  decision_returned,
+  input  logic                                  decision_loan,
   input  logic [5:0]                            decision_lender,
 
   output logic [31:0]                           now,
@@ -203,6 +204,7 @@ module wm_scoreboard
     logic        is_release_slot;
     logic        is_release_source;
     logic        is_lender;
+    logic        lender_decided;
     logic [15:0] bank_hit;
     logic        expire;
     logic        late_start;
@@ -250,6 +252,7 @@ module wm_scoreboard
     assign is_release_slot = release_valid && release_slot == 6'(slot);
     assign is_release_source = release_valid && release_source == 6'(slot);
     assign is_lender = decision_valid && decision_returned && decision_lender == 6'(slot);
+    assign lender_decided = decision_valid && decision_loan && decision_lender == 6'(slot);
     assign expire = backing_off && backoff_stamp == now[5:0];
     assign late_start = backing_off && 6'(backoff_stamp + 6'd16) == now[5:0];
 
@@ -294,8 +297,9 @@ module wm_scoreboard
     // A commit can only reach this slot through its own tag or, while it
     // holds foreign lanes, through its source's tag, so the gate opens on
     // the raw tags and does not wait for the translation. It also opens for
-    // the decision's partner whether or not the swap is made.
-    assign lanes_enable = rst || tag_seen[slot] || (linked_in && commit_any) || is_arrival || is_pop || decided[slot] || is_partner || is_lender || is_release_slot || is_release_source || expire || late_start;
+    // the decision's partner and lender whether or not the swap is made or
+    // the loan ends, which keeps the proceed out of the enable's path.
+    assign lanes_enable = rst || tag_seen[slot] || (linked_in && commit_any) || is_arrival || is_pop || decided[slot] || is_partner || lender_decided || is_release_slot || is_release_source || expire || late_start;
 
     wm_clock_gate u_lanes_gate (
       .clk         (clk),
