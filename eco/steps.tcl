@@ -109,12 +109,24 @@ proc eco_swap_paths {margin} {
   set ends [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
               -endpoint_path_count 1 -slack_max $margin]
   foreach end $ends {
-    foreach pin [[$end path] pins] {
+    # An end whose path the timer no longer holds, as after a swap on an
+    # earlier end's path, is left to the next pass.
+    set path [$end path]
+    if {$path eq "NULL"} {
+      continue
+    }
+    foreach pin [$path pins] {
+      if {$pin eq "NULL"} {
+        continue
+      }
       set inst [$pin instance]
       if {$inst eq "NULL" || [sta::pin_direction $pin] ne "output"} {
         continue
       }
       set db_inst [sta::sta_to_db_inst $inst]
+      if {$db_inst eq "NULL"} {
+        continue
+      }
       set master [[$db_inst getMaster] getName]
       if {[$db_inst isDoNotTouch] || ![string match *_ASAP7_75t_L $master] || [string match HB* $master]} {
         continue

@@ -13,7 +13,14 @@ proc eco_swap_registers {margin} {
   set ends [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
               -endpoint_path_count 1 -slack_max $margin]
   foreach end $ends {
-    foreach pin [list [$end pin] [lindex [[$end path] pins] 0]] {
+    set path [$end path]
+    if {$path eq "NULL"} {
+      continue
+    }
+    foreach pin [list [$end pin] [lindex [$path pins] 0]] {
+      if {$pin eq "NULL" || $pin eq ""} {
+        continue
+      }
       set inst [$pin instance]
       if {$inst eq "NULL"} {
         continue
