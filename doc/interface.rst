@@ -360,25 +360,25 @@ resets are needed before func mode.
 =========  ===========  =====  =============
 Chain      Clock        Flops  Polarity
 =========  ===========  =====  =============
-0          ``clk``      1,409  inverting
-1          ``clk``      1,410  non-inverting
-2          ``clk``      1,409  inverting
-3          ``clk``      1,410  non-inverting
-4          ``clk``      1,409  inverting
-5          ``clk``      1,410  non-inverting
-6          ``clk``      1,409  inverting
-7          ``clk``      1,410  non-inverting
-8          ``clk``      1,409  inverting
-9          ``clk``      1,410  non-inverting
-10         ``clk``      1,409  inverting
-11         ``clk``      1,410  non-inverting
-12         ``clk``      1,409  inverting
-13         ``clk``      1,410  non-inverting
-14         ``clk``      1,410  non-inverting
+0          ``clk``      1,466  non-inverting
+1          ``clk``      1,467  inverting
+2          ``clk``      1,467  inverting
+3          ``clk``      1,466  non-inverting
+4          ``clk``      1,467  inverting
+5          ``clk``      1,467  inverting
+6          ``clk``      1,467  inverting
+7          ``clk``      1,466  non-inverting
+8          ``clk``      1,467  inverting
+9          ``clk``      1,467  inverting
+10         ``clk``      1,467  inverting
+11         ``clk``      1,466  non-inverting
+12         ``clk``      1,467  inverting
+13         ``clk``      1,467  inverting
+14         ``clk``      1,467  inverting
 15         ``axi_clk``  102    non-inverting
 =========  ===========  =====  =============
 
-The lengths are those that the stitch of run 024 logs (21,245 flops), and the
+The lengths are those that the stitch of run 027 logs (22,103 flops), and the
 scan flush of that run traces every chain of the routed netlist and checks
 its polarity.
 

@@ -120,7 +120,7 @@ Cycle  Stage
 2      lane check and commit, the commit port sets the lane's ready bit (visible in cycle 3)
 3      bank write of an accepted result, eligibility and oldest-first pick, the picked slot is marked in flight
 4      picked slot's state copied into the picture register that every slot reads
-5      PC compare and gain count in every slot
+5      PC compare and gain count in every slot, registered as a thermometer of 32 steps
 6      largest gain (oldest partner on ties), partner reserved
 7      partner's current ready lanes and flags re-read, swap mask, its popcount, timeout
 8      decision and all its updates, issue register loaded

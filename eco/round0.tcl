@@ -26,7 +26,7 @@ close $ends
 # Worst path of each named class, whatever its slack
 set macros [get_cells *u_macro]
 set classes [list \
-  "matcher gain to partner" [list -from [get_cells u_matcher.gain*] -to [get_cells u_matcher.partner*]] \
+  "matcher gain to partner" [list -from [get_cells u_matcher.steps*] -to [get_cells u_matcher.partner*]] \
   "macro read" [list -from $macros] \
   "macro write" [list -to $macros]]
 foreach {label prefix} {trv trv_ seq seq_ iss iss_ wb wb_ "s_axi (axi_clk)" s_axi_ scan scan_} {

@@ -123,8 +123,9 @@ module wm_matcher
   // Cycle 5: compare and count in every slice
   logic [31:0]                offer;
   logic [WAVE_SLOTS-1:0]      pc_equal;
-  logic [WAVE_SLOTS-1:0][5:0] gain_next;
-  logic [WAVE_SLOTS-1:0][5:0] gain;
+  logic [WAVE_SLOTS-1:0][5:0]  gain_next;
+  logic [WAVE_SLOTS-1:0][32:1] steps_next;
+  logic [WAVE_SLOTS-1:0][32:1] steps;
 
   assign offer = broadcast.traversing & broadcast.group & ~broadcast.foreign;
 
@@ -135,6 +136,9 @@ module wm_matcher
       if (!broadcast.displaced_any && partner_ok[slot] && pc_equal[slot]) begin
         gain_next[slot] = count_lanes(offer & slot_swappable[slot]);
       end
+      for (int level = 1; level <= 32; level++) begin
+        steps_next[slot][level] = gain_next[slot] >= 6'(level);
+      end
     end
   end
 
@@ -142,10 +146,10 @@ module wm_matcher
   // fallback pick
   always_ff @(posedge clk) begin
     if (rst) begin
-      gain <= '0;
+      steps <= '0;
       same_pc <= '0;
     end else begin
-      gain <= gain_next;
+      steps <= steps_next;
       same_pc <= pc_equal;
     end
   end
@@ -174,11 +178,13 @@ module wm_matcher
   assign candidate = ~in_flight & ~reserved;
 
   // Thermometer of the gains present. A slot is among the best when its own
-  // thermometer reaches the top step, which avoids encoding the maximum.
+  // thermometer reaches the top step, which avoids encoding the maximum. The
+  // steps are registered in cycle 5, which keeps the compare out of the loop
+  // through the partner's reservation.
   always_comb begin
     for (int slot = 0; slot < WAVE_SLOTS; slot++) begin
       for (int level = 1; level <= 32; level++) begin
-        at_least[slot][level] = candidate[slot] && gain[slot] >= 6'(level);
+        at_least[slot][level] = candidate[slot] && steps[slot][level];
       end
     end
     reached[33] = 1'b0;
