@@ -126,6 +126,21 @@ short path with their masters. On round 2 none of them gains on the worst
 path (runs/018; the register and size steps were added later and ran on
 run 017's round 2), so there is no round 3.
 
+Results on run 027's first database
+===================================
+
+Run 027 laid the block out from the RTL of commit c939b5b, whose clock tree
+came out about 50 ps later than run 024's. The rounds read -38.5 ps at the
+start (TNS -7,113.9 ps), on the matcher's loop from the gain to the partner
+registers, whose ends are clocked 47 ps apart, and on the slot registers
+behind the swap decision. The gate enables of run 024 are no longer among
+the worst ends, since the decision's gates now open without the proceed.
+Round 1 swapped 1,580 cells to SLVT and ended at -35.5 ps on its own
+extraction. Round 2 reached -38.6 ps before routing and was stopped when
+the matcher's thermometer replaced that database (commit da77d1a). On the database of
+that commit round 0 reads -32.5 ps (TNS -2,704.7 ps), on the partner
+registers' loop through the reservation, and no round has run.
+
 Results on run 024's database
 =============================
 

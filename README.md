@@ -10,7 +10,7 @@ now uses. It is one flat block in ASAP7, with 33 wave slots and 21 SRAM
 macros, signed off at 1.15 GHz and later taken to 1.2 GHz by timing ECO on the
 same routed database.
 
-![Floorplan view of the routed Ararat-WM, run 024: macros by group, logic shaded by unit, the reserved M7 stripes and the pins by edge](runs/ararat_wm_layout.png)
+![Floorplan view of the routed Ararat-WM, run 027 (RTL of commit da77d1a): macros by group, logic shaded by unit, the reserved M7 stripes and the pins by edge](runs/ararat_wm_layout.png)
 
 Five faults found at the ports after release 1.0 changed the RTL, so both
 steppings were laid out again from synthesis (run 024). The mends are a
@@ -21,22 +21,30 @@ within 33 cycles. The arrival unit gained a four-entry parking store. The
 same rebuild derates the macros' setup and hold checks, times `scan_en` in
 shift mode and gives the parent 1,392 of the 4,118 M7 tracks (33.8%).
 
-Neither database is signed off (only SIGNOFF PASS is). Run 026 judged
-both databases of run 024 with whole sign-off runs (`--record`, commit
-8d1f493). The 1.15 GHz run gave SIGNOFF FAIL with 25 checks passed,
-among them slack (setup +11.8 ps at SS, hold +0.7 ps at FF), drc and the
-whole constraint audit. It failed on two checks, gate simulation and the
-rtl check, and its ingest goals stay open. The 1.2 GHz run (ECO round 2) gave SIGNOFF FAIL with 25 checks passed, the frozen check and the whole constraint audit among them, and failed on the same two checks, with its slack and ingest goals open. Gate simulation
-failed on a bench assumption about which of two waves is picked first,
-which the bench no longer makes; with it, gate simulation passes 24 of 24
-on both databases' netlists (commit 3349f6c). The rtl check cannot read the
-parking store's four entries as written, and passes 7 of 7 with
-`runs/026-parked-entries.patch`, which waits for the next layout. The 1.2
-GHz database, round 2 of the scripted ECO on the first's routed database,
-ends 19.6 ps short on 18 ends, on the enables of clock gates that the
-frozen clock tree places early (runs/024, 025). `make` rebuilds both
-databases from the committed files: the flow (about 35 minutes at four
-threads to the hand-off views) and the two ECO rounds.
+Run 027 changed the RTL again and laid the block out once more. A swap is
+now made only when it fills a partial proceed or at a fallback pick, which
+brings the full-wave swap workload to its rate without swaps (3,939 to
+3,960 lanes per 1,000 cycles at 33 slots, against 3,169 to 3,216 before).
+The parking store's entries are registers of their own, so the rtl check
+reads them. The decision's clock gates no longer wait for the proceed, and
+the matcher registers each slot's gain as a thermometer, which takes a
+compare out of its one-cycle loop.
+
+Neither database is signed off (only SIGNOFF PASS is), and the database
+that `make` builds at this commit has no whole sign-off run yet. On it
+(run 027, the RTL of commit da77d1a) the sign-off command's checks that
+ran pass: slack (36 of 36, setup +4.1 ps at SS, hold +3.4 ps at FF), lock,
+design, bench, coverage, mutants, gatesim, rtl and equiv. The whole run
+with `--record` in run 027 judged the previous database, from commit
+c939b5b, whose RTL lacks only the thermometer. It gave SIGNOFF FAIL with 26
+checks passed, among them drc, lvs, ir and the whole constraint audit, and
+its ingest goals open. Slack failed by 2.3 ps on three ends of the
+matcher's loop from the gain registers to the partner registers, the loop
+that the thermometer shortens. The 1.2 GHz ECO has not run on the new database. On
+the previous one it ended round 1 at -35.5 ps, because that layout's clock
+tree came out about 50 ps later than run 024's (runs/027). `make` rebuilds
+both databases from the committed files: the flow (about 25 minutes at four
+threads to the hand-off views) and the ECO rounds.
 
 ## Release 1.0
 
@@ -51,69 +59,74 @@ and run unchanged on run 024's.
 ## Targets and results
 
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
-specification's uncertainty, and hold also at the fast corner. Both columns
-quote the whole sign-off runs of run 026 (commit 8d1f493) on run 024's
-databases, unless another run is named. Every setup and hold figure rests
-on the SRAM macros' typical-only Liberty, derated by 10% in delay and in
-its setup and hold checks, and is an estimate.
+specification's uncertainty, and hold also at the fast corner. The 1.15 GHz
+column gives the database that `make` builds at this commit (run 027, RTL
+of commit da77d1a) where a check ran on it, and otherwise the whole
+sign-off run of run 027 on the previous database (commit c939b5b, the same
+RTL without the matcher's thermometer), named as such. Every setup and hold
+figure rests on the SRAM macros' typical-only Liberty, derated by 10% in
+delay and in its setup and hold checks, and is an estimate.
 
-| Target | Specification | 1.15 GHz database | 1.2 GHz database (ECO round 2) | Runs |
+| Target | Specification | 1.15 GHz database | 1.2 GHz database (ECO) | Runs |
 |---|---|---|---|---|
-| Core clock | no negative slack after routing | slack passes 36 of 36 (setup +11.8 ps at SS, hold +0.7 ps at FF, shift mode too; runs 024 and 026); the flow's own figures +6.1 and +1.7 ps | not met: setup -24.8 ps after round 2 on its own extraction (sign-off command: -19.6 ps on 18 of 44,383 ends, TNS -78.9 ps, slack 35 of 36, listed; hold +0.7 ps) | runs/024, 026 |
-| ECO size | at most 3 rounds, 5% of cells touched | n/a | 2 rounds, at most 322 cells changed over both rounds of the start's 128,080 (0.25%), by the rounds' own counts; frozen check passes (6 of 6) | runs/024 |
-| Cells | about 80,000 | 93,627 synthesized at `WAVE_SLOTS` = 33 (+16.8%), 128,080 placed cells after layout without fill and taps | the same count | runs/024 |
-| SRAM macros | 21 | 21 (16 + 3 + 2), macros check passes (11 of 11) | the same, macros check passes (11 of 11) | runs/024, 026 |
-| Ingest, sustained workload | at least 4,000 lanes per 1,000 cycles | 3,986.5, open (set by the write-back rate at about 16 lanes a job) | the same RTL | bench `workload`; runs/022, 024 |
-| Ingest, full-wave swap workload | at least 4,000 lanes per 1,000 cycles | 3,202.1, open (3,950.6 with swaps off in the same run; slot turnover after swaps) | the same RTL | bench `swap_ingest`; runs/022, 024 |
-| Decisions | at least 1,000 per 1,000 cycles | 1,000 in the sustained workload (bench `workload`) | the same RTL | bench `workload` |
+| Core clock | no negative slack after routing | sign-off slack check: setup +4.1 ps at SS and hold +3.4 ps at FF in func mode, shift mode too (slack passes 36 of 36); the flow's own +5.4 ps and +3.6 ps. The database of c939b5b missed setup by 2.3 ps on 3 of 44,383 ends (slack 35 of 36) | round 0 reads -32.5 ps (TNS -2,704.7 ps), no round made yet; on c939b5b's, -38.5 ps at the start and -35.5 ps after round 1 on its own extraction; listed | runs/027 |
+| ECO size | at most 3 rounds, 5% of cells touched | n/a | not run on this database; on c939b5b's, round 1 swapped the Vt of 1,580 of 135,200 cells (1.2%) | runs/027 |
+| Cells | about 80,000 | 94,836 synthesized at `WAVE_SLOTS` = 33 (+18.5%), 22,103 flops, 131,478 placed cells without fill and taps | the same netlist before the ECO | runs/027 |
+| SRAM macros | 21 | 21 (16 + 3 + 2); macros check passes on c939b5b's database (11 of 11) | the same | runs/027 |
+| Ingest, sustained workload | at least 4,000 lanes per 1,000 cycles | 3,917.6 in sign-off's bench, open (set by the write-back rate at about 16 lanes a job) | the same RTL | bench `workload`; runs/022, 027 |
+| Ingest, full-wave swap workload | at least 4,000 lanes per 1,000 cycles | 3,954.3 in sign-off's bench, open, against 3,917.9 with swaps off in the same run (the workload's own supply) | the same RTL | bench `swap_ingest`; runs/027 |
+| Decisions | at least 1,000 per 1,000 cycles | 1,000 in the sustained workload | the same RTL | bench `workload` |
 | Write-back burst | at least 8,000 lanes per 1,000 cycles | 8,000 | the same RTL | bench `workload` |
 | Decision latency | at most 10 cycles | 8 without contention, 9 for a commit in cycle 7 of the slot's own decision, 10 after a return (bench `latency` reports its worst case, 9) | the same RTL | bench `latency`, `reconv` |
-| Two waves at one pc that can swap | swap within the specification's bound | 33 cycles (bound), at most 9 seen over 32 arrival gaps | the same RTL | bench `swap_bound` |
-| SLVT share | at most 35% (25% at 1.15 GHz) | 18.7% of cells | 18.9% | runs/024 (own check after each round) |
-| Outline | about 1.6:1 from 60% utilization, frozen at RTL freeze | 259.20 x 162.00 um core, die 43,828.6 um2 (limit 43,829), 61.7% at floorplan, 69.9% routed | frozen; frozen check passes | runs/024 |
-| Port registers | within 5% of the period of the mean insertion | 20.2 ps (SS) from the mean against 43.5 ps, clock skew 29.5 ps against 60 ps (clocks check, 16 of 16); own clock check 18.9 ps | frozen clock tree; 20.2 ps from the mean against 41.7 ps, skew 29.5 ps (clocks check, 16 of 16) | runs/024, 026 |
-| M7 reservation | a third of the tracks (1,373 of 4,118) | 1,392 tracks (33.8%) in 24 stripes, no signal shape inside | frozen | runs/023, 024 (own check) |
-| Static IR drop | at most 3% per rail | 2.23% VDD, 2.16% VSS (ir check passes, 2 of 2) | 2.29% VDD, 2.22% VSS (ir check passes, 2 of 2) | runs/024, 026 |
-| Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits, a buffer at each switching port | pass (electrical 13 of 13) | pass (13 of 13) | runs/024, 026 |
-| Router DRC | none | 0 markers in the router; sign-off's routing check passes (6 of 6) | 0 markers after each round; routing check passes (6 of 6) | runs/024, 026 |
-| Kit DRC | no class beyond a stock block's | drc passes (3 of 3) on 92 of the die's 459 windows; 76,119 markers lie in 13 rules that stock blocks break too | drc passes (3 of 3), 76,114 such markers | runs/026 |
-| LVS | clean | passes (7 of 7) | passes (7 of 7) | runs/026 |
-| Constraint audit (sdc, exceptions, constrained, clocks) | pass | sdc 23 of 23, exceptions 3 of 3, constrained 19 of 19, clocks 16 of 16 | sdc 23 of 23, exceptions 3 of 3, constrained 19 of 19, clocks 16 of 16 | runs/026 |
-| Equivalence | final netlist equal to the RTL | equiv passes (6 of 6) and own check; the rtl check cannot read the RTL (listed, see below), and passes 7 of 7 with `runs/026-parked-entries.patch` | equiv passes (6 of 6) and own check for both rounds; rtl check as for 1.15 GHz | runs/024, 026 |
-| Frozen items | ports, pins, outline, logic, clock tree, macros | n/a | pass (sign-off, 6 of 6) | runs/024, 026 |
-| Gate simulation | every run on both netlists | failed on `hazards` from seed 2 (22 of 24) on a bench assumption, run 026; 24 of 24 with the mended bench (commit 3349f6c, `--only gatesim`) | failed on the same run (22 of 24); 24 of 24 with the mended bench (commit 3349f6c, `--only gatesim`) | runs/026 |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 17 of 20 (run 026, and commit 3349f6c) | the same RTL and bench (26 of 30, 17 of 20 in run 026) | runs/026 |
-| Coverage | 90% of lines and branches | 99.6% of lines, 97.8% of branches (run 026, and commit 3349f6c) | the same | runs/026 |
+| Two waves at one pc that can swap | swap within the specification's bound | 33 cycles (bound), at most 32 seen over 32 arrival gaps | the same RTL | bench `swap_bound` |
+| SLVT share | at most 35% (25% at 1.15 GHz) | 24.2% of cells (own check) | not run | runs/027 |
+| Outline | about 1.6:1 from 60% utilization, frozen at RTL freeze | 259.20 x 162.00 um core, die 43,828.6 um2 (limit 43,829), 62.7% at floorplan | frozen | runs/027 |
+| Port registers | within 5% of the period of the mean insertion | own clock check 23.3 ps (SS) from the mean against 43.5 ps; sign-off's clocks check passes on c939b5b's database (clocks 16 of 16, port registers 27.7 ps from the mean against 43.5 ps) | frozen clock tree | runs/027 |
+| M7 reservation | a third of the tracks (1,373 of 4,118) | 1,392 tracks (33.8%) in 24 stripes, no signal shape inside (own check) | frozen | runs/023, 027 |
+| Static IR drop | at most 3% per rail | not run on this database; 2.36% VDD, 2.17% VSS on c939b5b's (ir check passes, 2 of 2) | not run | runs/027 |
+| Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits, a buffer at each switching port | not run on this database; electrical passes on c939b5b's (13 of 13) | not run | runs/027 |
+| Router DRC | none | 0 markers in the router (own check); routing passes on c939b5b's (6 of 6) | not run | runs/027 |
+| Kit DRC | no class beyond a stock block's | not run on this database; drc passes on c939b5b's (3 of 3) | not run | runs/027 |
+| LVS | clean | not run on this database; lvs passes on c939b5b's (7 of 7) | not run | runs/027 |
+| Constraint audit (sdc, exceptions, constrained, clocks) | pass | not run on this database; sdc 23 of 23, exceptions 3 of 3, constrained 19 of 19, clocks 16 of 16 on c939b5b's | not run | runs/027 |
+| Equivalence | final netlist equal to the RTL | equiv passes (6 of 6), rtl passes (7 of 7), own check passes | not run | runs/027 |
+| Frozen items | ports, pins, outline, logic, clock tree, macros | n/a | not run | runs/026 |
+| Gate simulation | every run on both netlists | 24 of 24 | not run | runs/027 |
+| Mutants | 26 of 30, 14 of 20 | mutants passes (2 of 2) | the same RTL and bench | runs/027 |
+| Coverage | 90% of lines and branches | coverage passes (3 of 3) | the same | runs/027 |
 
-The bench figures come from the whole run of run 026 and equal those of
-run 024's. The sustained workload's jobs carry about 16 lanes and every job costs
-four write-back beats, so the write-back is busy in 95% of cycles and the
-traversal model runs dry behind it. Run 022 tried three design changes
-against it: the parking store (in the RTL, 3,986.5), a job queue of 16
-(3,873 to 3,924) and skipping the write-back beats without lanes (3,995.1
-to 4,000.0 over four seeds, kept as a patch because it changes the
-interface's four-beat rule and the bench's burst measure). In the full-wave
-swap workload the store keeps `seq_ready` up in most cycles, but after a
-swap the picked slot's next query waits for its partner's proceed, and the
-partner waits for the stragglers of both waves, so slots turn over more
-slowly than without swaps (run 022).
+The bench figures are those of sign-off's bench on the RTL of commit
+da77d1a. The sustained workload's jobs carry about 16 lanes and every job
+costs four write-back beats, so the write-back is busy in 95% of cycles and
+the traversal model runs dry behind it. Run 022 tried three design changes
+against it: the parking store (in the RTL), a job queue of 16 (3,873 to
+3,924) and skipping the write-back beats without lanes (3,995.1 to 4,000.0
+over four seeds, kept as a patch because it changes the interface's
+four-beat rule and the bench's burst measure). Under the swap rule of run
+027 the sustained workload makes 0 to 4 swaps a run. In the full-wave swap
+workload the rate with swaps on equals that with swaps off at 33 and 64
+slots over seeds 1 to 8 and over windows of 40,000 cycles, and both fall
+short of 4,000 where the workload has fewer than four results due.
 
-The 1.2 GHz database is round 2 of the ECO on run 024's database and is
-not signed off. The rounds are read by the ECO's own timer, at the start on
-the sign-off command's parasitics and after the round on its own
-extraction (`doc/eco.rst`, runs/024).
+The 1.2 GHz stepping has no database at this commit: the ECO rounds have
+not run on the new database, whose round 0 reads -32.5 ps at 833.3 ps (TNS
+-2,704.7 ps, on the partner registers' loop through the reservation). On the database of commit c939b5b
+they were read by the ECO's own timer, at the start on the sign-off
+command's parasitics and after the round on its own extraction
+(`doc/eco.rst`, runs/027).
 
 | Round | Setup WNS (SS), start / after | Setup TNS, start / after | Hold WNS (FF / SS) | Cells changed | SLVT |
 |---|---|---|---|---|---|
-| 0, the 1.15 GHz database at 833.3 ps | -24.8 ps | -464.5 ps | +0.6 / +6.9 ps | 0 | 18.7% |
-| 1 | -24.8 / -25.5 ps | -464.5 / -436.0 ps | +1.7 / +7.4 ps | 189 (177 Vt swaps, 12 resizes, 5 moves) | 18.8% |
-| 2 | -20.4 / -24.8 ps | -120.9 / -253.1 ps | +1.7 / +7.4 ps | 133 (131 Vt swaps, 2 resizes, 1 move) | 18.9% |
+| 0, the 1.15 GHz database at 833.3 ps | -38.5 ps | -7,113.9 ps | +3.9 / +13.5 ps | 0 | 20.8% |
+| 1 | -38.5 / -35.5 ps | -7,113.9 / -7,218.9 ps | +4.4 / +12.2 ps | 1,580 Vt swaps | 22.0% |
 
-The worst ends are the enables of the slots' clock gates behind the swap
-decision, which sit 101 ps early in the frozen clock tree. Run 025 keeps a
-flow change for the next layout that times those enables at the ECO's
-period, which moves the ECO's limit to the matcher's partner registers at
-about -17 ps.
+Round 2 reached -38.6 ps before routing and was stopped, since the new
+database replaced this one. The worst ends are the matcher's loop from the
+gain registers to the partner registers, whose launch and capture clocks
+lie 47 ps apart in that layout's tree, and the slot registers behind the
+swap decision. The tree came out about 50 ps later than run 024's (291.8 to
+335.7 ps at the port registers, against 239.5 to 275.3 ps), which costs
+these paths most of their margin at 833.3 ps.
 
 ## Layout of the repository
 
@@ -200,46 +213,55 @@ RTL changed after that freeze for the five faults and the parking store
 named at the top, each with a bench run that failed before its mend
 (`lent_records`, `swap_bound`, `duplicate_result`, `axi_withdrawn`,
 `shift_assertions`, and `swap_ingest` for the store), and is frozen again
-at commit e0a3356, from which run 024 laid the block out. Synthesis now
-gives 93,627 cells (21,245 flops), and the frozen outline holds them at
-61.7% at the floorplan. An RTL change after this freeze needs a reason from
-a report, a review or a failing test, recorded in `runs/`.
+at commit e0a3356, from which run 024 laid the block out. It changed after
+that freeze for four reasons, each recorded in runs/027: the parking
+store's entries, which the rtl check could not read (run 026); the swap
+rule, against the full-wave swap workload's rate (bench `swap_ingest` and
+the new `swap_rule` part of the hazards run, which fails on the earlier
+rule); the decision's gate enables, from the 1.2 GHz paths of runs 024 and
+025; and the matcher's thermometer, from the 1.15 GHz slack miss of run
+027's first database. The RTL is frozen again at commit da77d1a. Synthesis
+now gives 94,836 cells (22,103 flops), and the frozen outline holds them at
+62.7% at the floorplan. An RTL change after this freeze needs a reason
+from a report, a review or a failing test, recorded in `runs/`.
 
 ## Open items
 
-- The ingest figure of the sustained workload, 3,986.5 against 4,000, set
-  by the write-back rate at the workload's job size (runs/013, 022). Of the
-  three design changes in run 022, only skipping the write-back beats
-  without lanes reaches 4,000 (3,995.1 to 4,000.0 over four seeds), and it
-  changes the interface's four-beat rule and the bench's burst measure, so
-  it is kept as a patch. The goal stays in `signoff/pending` for both
-  configurations.
-- The ingest figure of the full-wave swap workload (bench `swap_ingest`),
-  3,202.1 against 4,000 and against 3,950.6 with swaps off in the same run.
-  The parking store removed most of the port blocking, and the rest of the
-  loss is the slower slot turnover after swaps (run 022). The bench run
-  prints the figure and sign-off's goal on it fails, listed in
+- Both steppings need whole sign-off runs with `--record` on the database
+  that `make` builds at this commit, and the 1.2 GHz stepping needs its ECO
+  rounds on it first. Run 027's whole run judged the previous database
+  (commit c939b5b), which missed the 1.15 GHz setup by 2.3 ps.
+- The ingest figure of the sustained workload, 3,917.6 against 4,000 in
+  sign-off's bench, set by the write-back rate at the workload's job size
+  (runs/013, 022). Of the three design changes in run 022, only skipping
+  the write-back beats without lanes reaches 4,000 (3,995.1 to 4,000.0 over
+  four seeds), and it changes the interface's four-beat rule and the
+  bench's burst measure, so it is kept as a patch. The goal stays in
   `signoff/pending` for both configurations.
-- The 1.2 GHz ECO ends at -24.8 ps after round 2 (sign-off command: -19.6 ps on 18 of 44,383 ends, TNS -78.9 ps, slack 35 of 36; hold +0.7 ps). The worst ends
-  are the slots' clock-gate enables behind the swap decision, which sit
-  early in the frozen clock tree (`doc/eco.rst`, runs/025). A third round
-  was not made, since the repair finds no change on those ends that
-  survives routing, and run 025's flow change is for the next layout. The
-  miss stays in `signoff/pending`.
-- The rtl check cannot read the RTL (run 026). The four parking-store
-  entries of `wm_arrival` are one unpacked array whose entries are written
-  under four gated clocks, which its reader takes for one memory that it
-  cannot map, and its second reader stops at the first assertion. With one
-  register per generate block (`runs/026-parked-entries.patch`) it passes 7
-  of 7 against run 024's final netlist. The patch waits for the next layout,
-  since `make` rebuilds the layout from the committed RTL. The item is
-  listed in `signoff/pending` for both configurations, and the equiv check
-  and the project's own equivalence job pass.
-- Gate simulation has no whole-run verdict with the mended bench. Run
-  026's whole runs failed it on the bench's `swap_and_proceed`, which
-  expected one of two waves to be picked first where the order of the
-  results decides; the bench of commit 3349f6c accepts either, and `--only
-  gatesim` on it passes 24 of 24 for each configuration.
+- The ingest figure of the full-wave swap workload (bench `swap_ingest`),
+  3,954.3 against 4,000 and against 3,917.9 with swaps off in the same run.
+  With the swap rule of run 027 swaps no longer slow the slots' turnover,
+  and what is left is the workload's own supply of due results. Sign-off's
+  goal on it stays open, listed in `signoff/pending` for both
+  configurations.
+- The 1.2 GHz stepping misses setup. On the database of commit c939b5b its
+  round 1 ended at -35.5 ps, worse than run 024's -19.6 ps, because that
+  layout's clock tree came out about 50 ps later and its matcher loop and
+  the slot registers behind the swap decision lost their margin (runs/027).
+  The clock tree builder reports the tree as deep and pairs distant cells;
+  a skew limit of 50 or 55 ps and useful skew left it unchanged. The gate
+  enables of runs 024 and 025 are out of that class now. The miss stays
+  in `signoff/pending` with run 024's figure until the new database's
+  rounds have run.
+- Under the swap rule the bench's sustained workload makes 0 to 4 swaps a
+  run (none at some seeds), so it no longer exercises swaps, and its check
+  requires splits only. The swap, hazards and core_reset runs cover the
+  swap paths.
+- The bench's `swap_bound` run fails only past 200 cycles, while the
+  specification's bound is 33; the longest wait it saw is 32 cycles.
+- The `swap_rule` test's first part relies on windows of 5 to 7 cycles
+  between the lender's and the picked slot's results, so a change of the
+  pipeline's timing could let it pass without testing its case.
 - Seven mutants of the current draw survive: 11 (a delayed map update, for
   which the specification gives no cycle count), 13 (a clock gate's test
   enable stuck at 0, which only shift mode shows and the RTL bench has no
@@ -254,7 +276,7 @@ a report, a review or a failing test, recorded in `runs/`.
   entries (runs 017 and 020). The goals on `period_ns` and
   `period_axi_clk_ns`, at most 0.8333 and 1.6666 ns, stand in and pass.
   The item passes, so it cannot be listed in `signoff/pending`.
-- With the patch, the rtl check rests 182 of 66,189 compare points on random cycles rather than a proof (run 026). The project's own equivalence job proves the final netlist of each database equal to the RTL by proof alone, with `scan_en` held at 0, the scan outputs left out and the 21 macros compared at their pins (run 024, both rounds of the ECO too).
+- The rtl check rests 189 of 66,189 compare points on random cycles rather than a proof (run 027, on the database of commit c939b5b). The project's own equivalence job proves the final netlist of each database equal to the RTL by proof alone, with `scan_en` held at 0, the scan outputs left out and the 21 macros compared at their pins (run 024, both rounds of the ECO too).
 - Round 2's register swap takes the end register of each path twice and
   never its start, since OpenSTA lists a path from its end (`doc/eco.rst`).
 - The block's own static drop (2.23% on VDD in run 024) is larger than the 1.5% that the plan gave it, so the compute unit keeps 0.77% of the 3% limit (doc/integration.rst, Power). It assumes straps fed along their whole length.
