@@ -139,7 +139,8 @@ Round 1 swapped 1,580 cells to SLVT and ended at -35.5 ps on its own
 extraction. Round 2 reached -38.6 ps before routing and was stopped when
 the matcher's thermometer replaced that database (commit da77d1a). On the database of
 that commit round 0 reads -32.5 ps (TNS -2,704.7 ps), on the partner
-registers' loop through the reservation, and no round has run.
+registers' loop through the reservation, and round 1 ends at -40.5 ps on
+its own extraction.
 
 Results on run 024's database
 =============================

@@ -215,8 +215,11 @@ Round 0 of the ECO (``make eco-round0``) times it at 833.3 ps on the
 sign-off parasitics: -32.5 ps, TNS -2,704.7 ps, against -38.5 and -7,113.9
 ps on the first database. The worst ends are now the partner registers'
 loop through the reservation (-32.5 ps) and from ``in_flight`` (-28.0 ps),
-and the step registers are 48 ps clear of the partner registers. No whole
-sign-off run and no ECO round ran on this database in run 027.
+and the step registers are 48 ps clear of the partner registers. Round 1
+swapped 382 cells to SLVT and resized or buffered 28, reaching -30.7 ps
+before routing and -40.5 ps (TNS -6,241.3 ps) on its own extraction, so it
+gives no 1.2 GHz database. No whole sign-off run ran on this database in
+run 027.
 
 What was not checked
 --------------------
@@ -225,7 +228,7 @@ What was not checked
   power, electrical, routing, macros, clocks and constraint audit checks
   did not run on it; their figures in the README are those of the first
   database.
-- The 1.2 GHz stepping has no database from this RTL: only round 0 of the
-  ECO ran on it.
+- The 1.2 GHz stepping has no database from this RTL: rounds 0 and 1 of
+  the ECO ran on it and end short.
 - The sustained workload's swap count fell to 0 to 4 a run, so that run no
   longer exercises swaps.

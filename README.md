@@ -40,9 +40,9 @@ c939b5b, whose RTL lacks only the thermometer. It gave SIGNOFF FAIL with 26
 checks passed, among them drc, lvs, ir and the whole constraint audit, and
 its ingest goals open. Slack failed by 2.3 ps on three ends of the
 matcher's loop from the gain registers to the partner registers, the loop
-that the thermometer shortens. The 1.2 GHz ECO has not run on the new database. On
-the previous one it ended round 1 at -35.5 ps, because that layout's clock
-tree came out about 50 ps later than run 024's (runs/027). `make` rebuilds
+that the thermometer shortens. The 1.2 GHz ECO's round 1 ends at -40.5 ps on the new
+database and at -35.5 ps on the previous one, whose clock trees came out
+about 50 ps later than run 024's (runs/027). `make` rebuilds
 both databases from the committed files: the flow (about 25 minutes at four
 threads to the hand-off views) and the ECO rounds.
 
@@ -69,7 +69,7 @@ delay and in its setup and hold checks, and is an estimate.
 
 | Target | Specification | 1.15 GHz database | 1.2 GHz database (ECO) | Runs |
 |---|---|---|---|---|
-| Core clock | no negative slack after routing | sign-off slack check: setup +4.1 ps at SS and hold +3.4 ps at FF in func mode, shift mode too (slack passes 36 of 36); the flow's own +5.4 ps and +3.6 ps. The database of c939b5b missed setup by 2.3 ps on 3 of 44,383 ends (slack 35 of 36) | round 0 reads -32.5 ps (TNS -2,704.7 ps), no round made yet; on c939b5b's, -38.5 ps at the start and -35.5 ps after round 1 on its own extraction; listed | runs/027 |
+| Core clock | no negative slack after routing | sign-off slack check: setup +4.1 ps at SS and hold +3.4 ps at FF in func mode, shift mode too (slack passes 36 of 36); the flow's own +5.4 ps and +3.6 ps. The database of c939b5b missed setup by 2.3 ps on 3 of 44,383 ends (slack 35 of 36) | round 0 reads -32.5 ps (TNS -2,704.7 ps), and round 1 (382 Vt swaps, 28 cells placed) ends at -40.5 ps on its own extraction; on c939b5b's, -38.5 ps at the start and -35.5 ps after round 1 on its own extraction; listed | runs/027 |
 | ECO size | at most 3 rounds, 5% of cells touched | n/a | not run on this database; on c939b5b's, round 1 swapped the Vt of 1,580 of 135,200 cells (1.2%) | runs/027 |
 | Cells | about 80,000 | 94,836 synthesized at `WAVE_SLOTS` = 33 (+18.5%), 22,103 flops, 131,478 placed cells without fill and taps | the same netlist before the ECO | runs/027 |
 | SRAM macros | 21 | 21 (16 + 3 + 2); macros check passes on c939b5b's database (11 of 11) | the same | runs/027 |
@@ -108,10 +108,11 @@ workload the rate with swaps on equals that with swaps off at 33 and 64
 slots over seeds 1 to 8 and over windows of 40,000 cycles, and both fall
 short of 4,000 where the workload has fewer than four results due.
 
-The 1.2 GHz stepping has no database at this commit: the ECO rounds have
-not run on the new database, whose round 0 reads -32.5 ps at 833.3 ps (TNS
--2,704.7 ps, on the partner registers' loop through the reservation). On the database of commit c939b5b
-they were read by the ECO's own timer, at the start on the sign-off
+The 1.2 GHz stepping has no database at this commit. On the new database
+round 0 of the ECO reads -32.5 ps at 833.3 ps (TNS -2,704.7 ps, on the
+partner registers' loop through the reservation), and round 1 ends at
+-40.5 ps on its own extraction. On the database of commit c939b5b the
+rounds were read by the ECO's own timer, at the start on the sign-off
 command's parasitics and after the round on its own extraction
 (`doc/eco.rst`, runs/027).
 
