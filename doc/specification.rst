@@ -738,8 +738,9 @@ so that every gated clock runs in shift mode.
 Threshold voltage
 =================
 
-LVT is the base flavour for logic, flops and clock buffers. SLVT may be used
-where timing needs it, up to 35% of the cells. The 1.15 GHz database is closed
+LVT is the base flavour for logic and flops. The clock trees are built of SLVT
+buffers, which shorten the insertion delay on which the 5% derates act. SLVT
+may be used where timing needs it, up to 35% of the cells. The 1.15 GHz database is closed
 with SLVT under 25% of the cells, so that the ECO rounds have ten points of
 room.
 

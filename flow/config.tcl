@@ -9,8 +9,9 @@ set site asap7sc7p5t
 set thread_count 4
 
 # Libraries
-# LVT is the base flavour of logic, flops and clock buffers. SLVT stays
-# available to synthesis and repair for the paths that need it.
+# LVT is the base flavour of logic and flops. SLVT stays available to
+# synthesis and repair for the paths that need it, and the clock trees are
+# built of it (flow/cts.tcl).
 set vt_flavours {LVT SLVT}
 set vt_tags {LVT L SLVT SL}
 set cell_lefs {}
@@ -121,5 +122,12 @@ set cut_pitch_v8 0.114
 
 # Placement
 set place_density 0.68
+
+# Repair ahead of detailed routing
+# The placement, clock tree and global-route repairs keep this much setup in
+# hand at the 1.15 GHz period, so that the routed database starts the 1.2 GHz
+# timing ECO (833.3 ps, 36.2 ps shorter) with few ends short. The routed
+# repairs keep their own 5 ps.
+set early_setup_margin 30
 set scan_chains 16
 set scan_max_fanout 24

@@ -45,8 +45,11 @@ puts "CTS: [llength $macro_clocks] macro clock pins taken off the clock nets"
 # Tree
 # One buffer size throughout keeps the levels alike between the two clocks.
 # The skew bound stays under the 5 % of the period that the port registers
-# may stray from the mean arrival.
-set clock_buffer BUFx12f_ASAP7_75t_L
+# may stray from the mean arrival. The buffers are SLVT: with LVT buffers the
+# core tree's insertion delay was 302 to 322 ps, against 228 to 252 ps in
+# SLVT, and the 5 % derates act on the part of it that launch and capture
+# do not share.
+set clock_buffer BUFx12f_ASAP7_75t_SL
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -max_skew 30
 
 # Macro clock pins onto the register tree
@@ -188,7 +191,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Repair at both corners
-repair_timing -setup
+repair_timing -setup -setup_margin $early_setup_margin
 
 # Hold
 # Most hold misses are scan inputs fed straight from the previous flop of

@@ -20,7 +20,7 @@ foreach bterm [[ord::get_db_block] getBTerms] {
   }
 }
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $early_setup_margin
 detailed_placement
 check_placement
 

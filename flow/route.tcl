@@ -91,7 +91,7 @@ global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup
+repair_timing -setup -setup_margin $early_setup_margin
 unset_dont_use [get_lib_cells $hold_cells]
 repair_timing -hold
 # Shift mode leaves scan_en free, and its hold at the SE pins counts from the
