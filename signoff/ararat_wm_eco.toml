@@ -60,12 +60,12 @@ max = 0.8333
 figure = "period_axi_clk_ns"
 max = 1.6666
 
-# Cells touched over all rounds, in percent of the start's 128,080 placed cells
-# (placed_cells of the start's sign-off checks, runs/024). A cell that is both
-# resized and moved counts twice.
+# Cells touched over all rounds, in percent of the start's 126,884 placed cells
+# without fill and taps (runs/028). A cell that is both resized and moved
+# counts twice.
 [[goal]]
 figure = "eco_touched_pct"
-value = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / 128080"
+value = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / 126884"
 max = 5
 
 [[macro]]
