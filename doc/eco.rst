@@ -115,119 +115,60 @@ as round 1 does, with a margin of 8 ps for the cost of new wires, which was
 7 to 11 ps in round 1. A third round is written only where a report shows
 what it could gain (runs/015).
 
-After round 2 the repair finds nothing more, so ``eco/probe.tcl`` (``make
-eco-probe``) tries on the last round, in memory, the kinds of change that
-the frozen design still allows and the rounds have not made: other drive
-strengths of the registers at both ends of the short paths, other sizes of
-the logic cells on them judged on sign-off's parasitics (the repair judged
-them on global routing's), cell moves of 2 to 10 um along them, and a
-wide-wire rule on their long nets. It also lists both registers of every
-short path with their masters. On round 2 none of them gains on the worst
-path (runs/018; the register and size steps were added later and ran on
-run 017's round 2), so there is no round 3.
+``eco/probe.tcl`` (``make eco-probe``) tries on the last round, in memory,
+the kinds of change that the frozen design still allows and the rounds have
+not made: other drive strengths of the registers at both ends of the short
+paths, other sizes of the logic cells on them judged on sign-off's
+parasitics, cell moves of 2 to 10 um along them, and a wide-wire rule on
+their long nets. It served to look for a third round on release 1.0's
+database (runs/018). On the current database round 2 meets the period, so
+there is no round 3.
 
-Results on run 027's first database
-===================================
+Results
+=======
 
-Run 027 laid the block out from the RTL of commit c939b5b, whose clock tree
-came out about 50 ps later than run 024's. The rounds read -38.5 ps at the
-start (TNS -7,113.9 ps), on the matcher's loop from the gain to the partner
-registers, whose ends are clocked 47 ps apart, and on the slot registers
-behind the swap decision. The gate enables of run 024 are no longer among
-the worst ends, since the decision's gates now open without the proceed.
-Round 1 swapped 1,580 cells to SLVT and ended at -35.5 ps on its own
-extraction. Round 2 reached -38.6 ps before routing and was stopped when
-the matcher's thermometer replaced that database (commit da77d1a). On the database of
-that commit round 0 reads -32.5 ps (TNS -2,704.7 ps), on the partner
-registers' loop through the reservation, and round 1 ends at -40.5 ps on
-its own extraction.
-
-Results on run 024's database
-=============================
-
-The same round scripts ran on the database that run 024 rebuilt from the
-mended RTL (commit e0a3356). Their opening comments describe the paths of
-release 1.0's database, for which they were written. Setup and hold are read by the ECO's own timer
-on the sign-off command's parasitics of the round's start, and after the
-round on the round's own extraction, at the slow corner unless named.
+The rounds' opening comments describe the paths of release 1.0's
+database, for which they were written; the scripts run unchanged on every
+later database. On the database that the flow of commit d707a93 builds
+(runs/028), setup and hold are read by the ECO's own timer at the slow
+corner, at the start of each round on the sign-off command's parasitics of
+the round before, and after the round on the round's own extraction.
 
 ==============================  ============  ============  ============
 Figure                          Round 0       Round 1       Round 2
 ==============================  ============  ============  ============
-Setup WNS, start                -24.8 ps      -24.8 ps      -20.4 ps
-Setup TNS, start                -464.5 ps     -464.5 ps     -120.9 ps
-Setup WNS, own extraction       n/a           -25.5 ps      -24.8 ps
-Setup TNS, own extraction       n/a           -436.0 ps     -253.1 ps
-Hold WNS, fast / slow           +0.6 / +6.9   +1.7 / +7.4   +1.7 / +7.4
-Cells changed in the round      0             189           133
-SLVT share                      18.7%         18.8%         18.9%
+Setup WNS, start                -13.8 ps      -13.8 ps      -1.3 ps
+Setup TNS, start                -100.1 ps     -100.1 ps     -1.4 ps
+Setup WNS before routing        n/a           +3.0 ps       +3.3 ps
+Setup WNS, own extraction       n/a           -12.6 ps      -8.5 ps
+Setup WNS, sign-off parasitics  -13.8 ps      -1.3 ps       +2.5 ps
+Hold WNS at the start, FF / SS  +1.9 / +9.1   +1.9 / +9.1   +1.9 / +9.1
+Cells touched in the round      0             49            120
+SLVT share                      23.9%         23.9%         23.9%
 Router markers                  0             0             0
 ==============================  ============  ============  ============
 
-The worst class is new to the rounds: from the AXI-domain register
-``cfg_min_gain`` through the swap decision into the enables of the slots'
-clock gates (``u_lanes_gate``), 24 cells that are SLVT already. The gates
-sit early in the tree, 101 ps ahead of their own registers, and the tree
-builder sized most of them to ICGx8DC, whose setup is 77 to 91 ps. The
-ECO freezes the tree, so no round can change either, and the repair gains
-5 ps before routing and loses it again on the new wires. Run 025 traces
-the class and keeps a flow change that times the gate enables at the ECO's
-period, which moves the limit to the matcher's partner registers at about
--17 ps. Round 2 is the 1.2 GHz database of run 024, and its miss stands in
-``signoff/pending``. Its whole sign-off run with ``--record`` (runs/026)
-reads the same -19.6 ps on 18 ends and passes frozen (6 of 6, 0.2% of
-cells touched), but gives SIGNOFF FAIL on gate simulation and the rtl check,
-whose causes lie in the bench and the RTL's parking store and not in the
-rounds.
+Round 0 finds 21 ends short, all between registers: slot depth registers
+into the reconvergence stacks' address registers and the parking store,
+and displaced-lane registers into the matcher's step registers. Every port
+and macro class meets its budget. Round 1 swaps 20 cells to SLVT and
+resizes 29, and round 2 swaps 64 (13 of them registers) and resizes 54.
+The own extraction reads every round about 11 ps worse than the sign-off
+command's parasitics, as it reads the start (-22.1 against -13.8 ps), so
+the rounds are judged on the latter. Round 2 is the 1.2 GHz database; its
+whole sign-off run is in runs/028.
 
-Results on release 1.0's database
-=================================
-
-The rounds first ran on run 012's routed database, which was the first
-stepping's database of record for release 1.0. Setup and hold are read on the sign-off command's
-parasitics of each round, at the slow corner unless named.
-
-==============================  ============  ============  ============  ============
-Figure                          Round 0       Round 1       Round 2       Probe
-==============================  ============  ============  ============  ============
-Setup WNS                       -26.1 ps      -5.7 ps       -3.7 ps       no gain
-Setup TNS                       -724.9 ps     -56.5 ps      -18.4 ps      -12.4 ps [1]_
-Ends short                      about 100     18            14            14
-Hold WNS, fast / slow           +3.9 / +11.7  +3.9 / +11.7  +3.9 / +9.9   n/a
-Cells changed in the round      0             433           155           0
-Touched over all rounds         0             433 (0.35%)   605 (0.49%)   605 (0.49%)
-SLVT share                      21.3%         21.6%         21.7%         21.7%
-Router markers                  0             0             0             n/a
-Run                             runs/015      runs/015      runs/015      runs/018
-==============================  ============  ============  ============  ============
-
-.. [1] Ten logic sizes on the paths would give it; none moves the worst
-   end, so no round was made of them (runs/018).
-
-Round 2's whole sign-off run with ``--record`` (runs/020, ``make
-signoff-second`` on commit c5c684d) reads the same WNS, -3.7 ps on 14 of
-41,654 ends, with TNS -18.7 ps and hold +4.0 ps at the fast corner and
-+10.0 ps at the slow one. Its verdict is SIGNOFF OPEN with 27 checks
-passed, frozen (6 of 6), macros and the constraint audit among them, and
-only this slack and the ingest goal open, both listed in
-``signoff/pending``. The frozen check counts 575 cells resized and 30
-moved, 0.489 % of the start's 123,749.
+The rounds of earlier databases are recorded in runs/015, 018 and 020
+(release 1.0), runs/024 to 026 (the rebuild after the five port faults)
+and runs/027, where the flow's LVT clock tree left round 1 at -35.5 and
+-40.5 ps.
 
 One weakness of round 2's register swap is known from reading the script.
 OpenSTA lists a path's pins from its end back to its start, so
 ``eco_swap_registers`` takes the end register twice and never the start
 register, and ``eco_keep_hold`` looks at the end of each hold miss rather
-than the register that launches it. It costs round 2 nothing: the probe's
-list of the short paths (runs/018) shows every launching register, the
-partner registers and the hit-bank record register alike, as SLVT
-already. The script is left as it is, because round 2 must rebuild
-exactly.
-
-Round 2 is the 1.2 GHz database. It is 3.7 ps short on 13 paths from the
-matcher's ``partner[0]`` register into the other partner registers and one
-from a hit-bank record into a back-off register, and that miss stands in
-``signoff/pending``. What would close it is a shorter partner selection in the
-RTL, or a later clock at the partner registers, and the ECO freezes both.
+than the register that launches it. The script is left as it is, because
+round 2 must rebuild exactly.
 
 Counting the limits
 ===================
@@ -235,8 +176,8 @@ Counting the limits
 At most 5 % of the start's instances may be touched over all rounds
 together. The count is of logic cells. Fill, decap and tap cells are
 removed and placed again in every round, so they are not counted. The
-denominator is ``placed_cells`` of the start's sign-off run, which is
-128,080 for run 024 (123,749 for run 012). The numerator is the sum of the ``frozen`` check's
+denominator is the start's placed cells without fill and taps, 126,884 on
+the database of runs/028. The numerator is the sum of the ``frozen`` check's
 figures ``cells_added``, ``cells_removed``, ``cells_resized`` and
 ``cells_moved``. Since the frozen start is always the 1.15 GHz database,
 these figures already cover all rounds, and a cell that is both resized and
@@ -254,7 +195,7 @@ moved, 0.38 % of 123,731.
 The SLVT share may not exceed 35 % of the cells after any round.
 ``scripts/check_vt.py`` counts it on the round's netlist, with fill, decap
 and tap cells left out, and the make include runs it after every round.
-Runs 011 and 012 start at 21.3 %.
+The database of runs/028 starts at 23.9 %.
 
 Running it
 ==========
