@@ -120,8 +120,8 @@ the boundary paths.
 (``scripts/port_hold.tcl``). They time the routed layout in OpenROAD with the
 sign-off command's parasitics of the same layout, the flow's Liberty and the
 functional-mode constraints, one corner per session as sign-off does. The
-1.15 GHz columns are run 012's final database, the 1.2 GHz columns its ECO
-round 2 (runs/015). The reference register is the one nearest the mean arrival
+1.15 GHz columns are the final database of run 028, the 1.2 GHz columns its
+ECO round 2. The reference register is the one nearest the mean arrival
 at that corner, and the first two rows give its clock arrival as the hold
 check sees it. On run 011 the same method agreed with the sign-off hold
 reports to 0.1 ps where both list a path (``s_axi_wstrb[1]`` at both corners).
@@ -130,27 +130,27 @@ Shift mode was not analysed.
 ==========================  =======  =======  =======  =======  ==========================
 Functional mode (ps)        1.15 FF  1.15 SS  1.2 FF   1.2 SS   Worst port at 1.15 GHz, FF
 ==========================  =======  =======  =======  =======  ==========================
-Reference arrival, clk      142.7    237.7    143.1    237.2    a register of the hit store
-Reference arrival, AXI      147.8    241.2    147.8    241.2    an AXI register
-All inputs                  +4.8     +17.1    +4.8     +16.5    ``s_axi_wstrb[1]``
-All outputs                 +44.2    +91.2    +44.2    +91.2    ``s_axi_rdata[12]``
-``trv_`` inputs             +8.5     +29.6    +8.9     +29.1    ``trv_result[235]``
-``trv_ready``               +89.4    +164.2   +89.0    +164.7   ``trv_ready``
-``seq_`` inputs             +6.7     +24.1    +7.1     +23.5    ``seq_wave[3]``
-``seq_`` outputs            +52.9    +112.4   +52.5    +112.9   ``seq_applied``
-``iss_ready``               +18.2    +46.9    +18.5    +46.4    ``iss_ready``
-``iss_`` outputs            +52.6    +114.4   +52.2    +114.9   ``iss_mask[5]``
-``wb_`` outputs             +50.1    +96.6    +49.7    +97.2    ``wb_home[4]``
-``s_axi_`` inputs           +4.8     +26.4    +4.8     +26.4    ``s_axi_wstrb[1]``
-``s_axi_`` outputs          +44.2    +91.2    +44.2    +91.2    ``s_axi_rdata[12]``
-``scan_in``                 +12.6    +17.1    +13.0    +16.5    ``scan_in[0]``
+Reference arrival, clk      130.8    203.4    131.9    203.5    a register of the scoreboard
+Reference arrival, AXI      128.8    192.8    128.8    192.8    an AXI register
+All inputs                  +5.6     +30.3    +5.6     +30.2    ``s_axi_wdata[13]``
+All outputs                 +38.6    +80.3    +37.4    +80.1    ``wb_data[280]``
+``trv_`` inputs             +11.6    +40.7    +12.7    +40.8    ``trv_result[86]``
+``trv_ready``               +103.3   +198.8   +102.1   +198.6   ``trv_ready``
+``seq_`` inputs             +18.4    +62.5    +19.5    +62.6    ``seq_mask[8]``
+``seq_`` outputs            +45.7    +91.0    +44.6    +90.9    ``seq_applied``
+``iss_ready``               +26.6    +71.1    +27.7    +71.2    ``iss_ready``
+``iss_`` outputs            +40.9    +86.1    +39.8    +86.0    ``iss_mask[22]``
+``wb_`` outputs             +38.6    +80.3    +37.4    +80.1    ``wb_data[280]``
+``s_axi_`` inputs           +5.6     +30.3    +5.6     +30.2    ``s_axi_wdata[13]``
+``s_axi_`` outputs          +43.6    +90.4    +43.6    +90.4    ``s_axi_rdata[17]``
+``scan_in``                 +19.4    +54.0    +20.5    +54.5    ``scan_in[0]``
 ==========================  =======  =======  =======  =======  ==========================
 
-At SS the worst input is ``scan_in[8]`` and the worst ``iss_`` output is
-``iss_swap``. The ECO keeps the clock tree, and the hold at the ports differs
-between the two databases by at most 0.6 ps. The reference register of ``clk``
-at FF is a hit-store register at 1.15 GHz and a scoreboard register at
-1.2 GHz, 0.4 ps later.
+At SS the worst ``scan_in`` is ``scan_in[10]`` and the worst ``seq_`` output
+is ``seq_applied_wave[5]``. The ECO keeps the clock tree, and the hold at the
+ports differs between the two databases by at most 1.2 ps. The reference
+register of ``clk`` at FF is a scoreboard register in both, 1.1 ps later at
+1.2 GHz.
 
 ``scan_out`` has no hold path in functional mode, because ``scan_en`` = 0 holds
 its gates.
@@ -161,13 +161,13 @@ The compute unit must keep two rules at both corners.
   earliest change at an input pin (its launch clock arrival, clock-to-Q and
   wire), counted from the same edge at the block's clock pin, must be at least
   the reference arrival of the table, the block's own clock insertion delay at
-  that corner. The inputs leave only 4.8 ps beyond that on the AXI
-  port, 6.7 ps on ``seq_`` and 8.5 ps on ``trv_`` at FF. That is less than any
+  that corner. The inputs leave only 5.6 ps beyond that on the AXI
+  port, 18.4 ps on ``seq_`` and 11.6 ps on ``trv_`` at FF. That is less than any
   skew the parent's clock tree can be expected to hold to, so the parent should
   meet the rule on its own side and count these slacks as margin only.
 * The logic behind an output may need some hold time, up to the output slack.
   An output changes no earlier than the reference arrival plus 8 ps plus its
-  slack, so at FF at least 44.2 ps of slack are left on the AXI port and 50.1 ps
+  slack, so at FF at least 43.6 ps of slack are left on the AXI port and 38.6 ps
   on ``wb_``. The parent's hold requirement at the flop that captures an
   output, counted back to the block's pin (its hold time and the delay of its
   clock behind the block's reference arrival, less its own minimum wire and
@@ -279,21 +279,20 @@ whole length.
 The specification's static drop limit of 3% per rail covers the whole path
 from the supply to a cell, and the drops of the levels add. The plan gave the
 block 1.5% of it as an estimate. The sign-off power analysis of the 1.15 GHz
-database (whole sign-off run 019) measures the block's own drop, from its M9 straps to the
-worst cell or macro pin, at 2.24% on VDD (15.7 mV at 0.7 V) and 2.17% on VSS
-(15.2 mV). The compute unit and the chip above must therefore keep their drop
-to the block's straps within 0.76% (5.3 mV) on VDD and 0.83% on VSS at
-1.15 GHz.
+database (whole sign-off run of run 028) measures the block's own drop, from
+its M9 straps to the worst cell or macro pin, at 2.23% on VDD (15.6 mV at
+0.7 V) and 2.18% on VSS (15.3 mV). The compute unit and the chip above must
+therefore keep their drop to the block's straps within 0.77% (5.4 mV) on VDD
+and 0.82% on VSS at 1.15 GHz.
 
 That figure assumes an ideal parent. The analysis feeds each rail along the
 whole length of its 12 M9 straps, so the parent's grid must reach every strap
 over its full height at a small drop. Fewer or sparser feed points, such as
 bumps 50 um apart with a point each, raise the block's share, because M9 is
 thin. The block's total power at the typical corner (TT, 0.7 V) with the
-sustained workload's activity at 1.15 GHz is 138 mW. The 21 macros account
-for 104.1 mW of it: 68.1 mW from their Liberty views at the workload's
-activity (``build/signoff/ararat_wm/power/instances.tsv`` of run 019) and the
-36 mW that the specification assumes on top (1.5 mW per ``fakeram7_128x64``
+sustained workload's activity at 1.15 GHz is 140.9 mW (run 028). The 21
+macros account for 104.1 mW of it: about 68 mW from their Liberty views at
+the workload's activity and the 36 mW that the specification assumes on top (1.5 mW per ``fakeram7_128x64``
 and 3 mW per ``fakeram_256x128``). At 1.2 GHz the ECO's round 2 draws 142 mW with the
 workload run at 833.3 ps (142.3 mW in the whole sign-off run 020), and
 drops 2.30% on VDD (16.1 mV) and 2.23% on VSS (15.6 mV), which leaves the
