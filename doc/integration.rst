@@ -293,10 +293,10 @@ thin. The block's total power at the typical corner (TT, 0.7 V) with the
 sustained workload's activity at 1.15 GHz is 140.9 mW (run 028). The 21
 macros account for 104.1 mW of it: about 68 mW from their Liberty views at
 the workload's activity and the 36 mW that the specification assumes on top (1.5 mW per ``fakeram7_128x64``
-and 3 mW per ``fakeram_256x128``). At 1.2 GHz the ECO's round 2 draws 142 mW with the
-workload run at 833.3 ps (142.3 mW in the whole sign-off run 020), and
-drops 2.30% on VDD (16.1 mV) and 2.23% on VSS (15.6 mV), which leaves the
-parent 0.70% and 0.77% (runs 017 and 020).
+and 3 mW per ``fakeram_256x128``). At 1.2 GHz the ECO's round 2 draws 145.3 mW with the
+workload run at 833.3 ps, and drops 2.29% on VDD (16.1 mV) and 2.25% on VSS
+(15.7 mV), which leaves the parent 0.71% and 0.75% (whole sign-off run of
+run 028).
 
 Scan
 ====

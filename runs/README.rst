@@ -46,7 +46,10 @@ change as a patch; its row gives the flow's own figures at 1.15 GHz. Run
 026 holds the whole sign-off runs of run 024's two databases, and its row
 gives the 1.15 GHz run's figures. Run 027 lays the block out twice from
 changed RTL; its row gives the second database's sign-off slack check,
-and its record the first database's whole run.
+and its record the first database's whole run. Run 028 changes the flow
+(SLVT clock buffers, 30 ps of setup in hand before detailed routing), runs
+the ECO rounds on the new database and holds the whole sign-off runs of
+both steppings; its row gives the 1.15 GHz run's figures.
 
 ==========================  =============  ========  ========  =======  ========  =======  ===============
 Run                         Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow  DRC      Cell area (um2)
@@ -78,4 +81,5 @@ Run                         Stage reached  WNS (ps)  TNS (ps)  Hold     Overflow
 ``025-eco-clock-gates``     ECO round 1    +6.4      0.0       +1.0     0         0        see run
 ``026-whole-signoff``       sign-off       +11.8     0.0       +0.7     0         0        18,441
 ``027-swap-rule-rebuild``   sign-off       +4.1      0.0       +3.4     0         0        see run
+``028-slvt-clock-tree``     sign-off       +23.0     0.0       +1.9     0         0        18,696
 ==========================  =============  ========  ========  =======  ========  =======  ===============

@@ -10,7 +10,7 @@ now uses. It is one flat block in ASAP7, with 33 wave slots and 21 SRAM
 macros, signed off at 1.15 GHz and later taken to 1.2 GHz by timing ECO on the
 same routed database.
 
-![Floorplan view of the routed Ararat-WM, run 027 (RTL of commit da77d1a): macros by group, logic shaded by unit, the reserved M7 stripes and the pins by edge](runs/ararat_wm_layout.png)
+![Floorplan view of the routed Ararat-WM, run 028 (flow of commit d707a93, RTL of commit da77d1a): macros by group, logic shaded by unit, the reserved M7 stripes and the pins by edge](runs/ararat_wm_layout.png)
 
 Five faults found at the ports after release 1.0 changed the RTL, so both
 steppings were laid out again from synthesis (run 024). The mends are a
@@ -30,21 +30,19 @@ reads them. The decision's clock gates no longer wait for the proceed, and
 the matcher registers each slot's gain as a thermometer, which takes a
 compare out of its one-cycle loop.
 
-Neither database is signed off (only SIGNOFF PASS is), and the database
-that `make` builds at this commit has no whole sign-off run yet. On it
-(run 027, the RTL of commit da77d1a) the sign-off command's checks that
-ran pass: slack (36 of 36, setup +4.1 ps at SS, hold +3.4 ps at FF), lock,
-design, bench, coverage, mutants, gatesim, rtl and equiv. The whole run
-with `--record` in run 027 judged the previous database, from commit
-c939b5b, whose RTL lacks only the thermometer. It gave SIGNOFF FAIL with 26
-checks passed, among them drc, lvs, ir and the whole constraint audit, and
-its ingest goals open. Slack failed by 2.3 ps on three ends of the
-matcher's loop from the gain registers to the partner registers, the loop
-that the thermometer shortens. The 1.2 GHz ECO's round 1 ends at -40.5 ps on the new
-database and at -35.5 ps on the previous one, whose clock trees came out
-about 50 ps later than run 024's (runs/027). `make` rebuilds
-both databases from the committed files: the flow (about 25 minutes at four
-threads to the hand-off views) and the ECO rounds.
+Run 028 changed the flow and not the RTL. The clock trees are built of
+SLVT buffers, and the repairs at placement, after the tree and on global
+routes keep 30 ps of setup in hand. The core tree's insertion delay fell
+from 302 to 322 ps to 210 to 235 ps, so the 5% derates take less from paths
+whose launch and capture clocks part early. The 1.15 GHz database ends at
++14.1 ps in the flow's own timing (+5.4 ps before), and at 833.3 ps the
+ECO now starts 13.8 ps short on 21 ends (TNS -100.1 ps) instead of 32.5 ps
+short with a TNS of -2,704.7 ps. Its round 2 meets 833.3 ps.
+
+Both databases had whole sign-off runs with `--record` on them (runs/028):
+the 1.15 GHz database gives SIGNOFF OPEN with 27 checks passed (setup +23.0 ps at SS, hold +1.9 ps at FF), and the 1.2 GHz database, round 2 of the ECO, SIGNOFF OPEN with 28 checks passed (setup +2.9 ps at SS at 833.3 ps, hold +1.9 ps at FF, frozen 6 of 6). In both only the two ingest goals are open, and both are listed in `signoff/pending` with their figures and causes. Only SIGNOFF PASS is signed off. `make` rebuilds both databases
+from the committed files: the flow (about 20 minutes at four threads to the
+hand-off views) and the ECO rounds.
 
 ## Release 1.0
 
@@ -54,49 +52,49 @@ SIGNOFF OPEN on both (runs 019 and 020) and its release runs SIGNOFF FAIL
 on the listed items alone (run 021). Neither database was signed off, and
 both are superseded by run 024, whose RTL no longer has the faults above.
 The ECO scripts in `eco/` ran on release 1.0's database at commit c5c684d
-and run unchanged on run 024's.
+and run unchanged on run 024's and run 028's.
 
 ## Targets and results
 
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and the
-specification's uncertainty, and hold also at the fast corner. The 1.15 GHz
-column gives the database that `make` builds at this commit (run 027, RTL
-of commit da77d1a) where a check ran on it, and otherwise the whole
-sign-off run of run 027 on the previous database (commit c939b5b, the same
-RTL without the matcher's thermometer), named as such. Every setup and hold
-figure rests on the SRAM macros' typical-only Liberty, derated by 10% in
-delay and in its setup and hold checks, and is an estimate.
+specification's uncertainty, and hold also at the fast corner. Both columns
+give the whole sign-off runs with `--record` of run 028 (the flow of commit
+d707a93 on the RTL of commit da77d1a, the configuration of commit 3899496)
+unless another run is named. Every setup and hold figure rests on the SRAM
+macros' typical-only Liberty, derated by 10% in delay and in its setup and
+hold checks, and is an estimate.
 
-| Target | Specification | 1.15 GHz database | 1.2 GHz database (ECO) | Runs |
+| Target | Specification | 1.15 GHz database | 1.2 GHz database (ECO round 2) | Runs |
 |---|---|---|---|---|
-| Core clock | no negative slack after routing | sign-off slack check: setup +4.1 ps at SS and hold +3.4 ps at FF in func mode, shift mode too (slack passes 36 of 36); the flow's own +5.4 ps and +3.6 ps. The database of c939b5b missed setup by 2.3 ps on 3 of 44,383 ends (slack 35 of 36) | round 0 reads -32.5 ps (TNS -2,704.7 ps), and round 1 (382 Vt swaps, 28 cells placed) ends at -40.5 ps on its own extraction; on c939b5b's, -38.5 ps at the start and -35.5 ps after round 1 on its own extraction; listed | runs/027 |
-| ECO size | at most 3 rounds, 5% of cells touched | n/a | not run on this database; on c939b5b's, round 1 swapped the Vt of 1,580 of 135,200 cells (1.2%) | runs/027 |
-| Cells | about 80,000 | 94,836 synthesized at `WAVE_SLOTS` = 33 (+18.5%), 22,103 flops, 131,478 placed cells without fill and taps | the same netlist before the ECO | runs/027 |
-| SRAM macros | 21 | 21 (16 + 3 + 2); macros check passes on c939b5b's database (11 of 11) | the same | runs/027 |
-| Ingest, sustained workload | at least 4,000 lanes per 1,000 cycles | 3,917.6 in sign-off's bench, open (set by the write-back rate at about 16 lanes a job) | the same RTL | bench `workload`; runs/022, 027 |
-| Ingest, full-wave swap workload | at least 4,000 lanes per 1,000 cycles | 3,954.3 in sign-off's bench, open, against 3,917.9 with swaps off in the same run (the workload's own supply) | the same RTL | bench `swap_ingest`; runs/027 |
+| Verdict | SIGNOFF PASS | SIGNOFF OPEN: 27 checks passed, the two ingest goals open and listed | SIGNOFF OPEN: 28 checks passed, the two ingest goals open and listed | runs/028 |
+| Core clock | no negative slack after routing | setup +23.0 ps at SS, hold +1.9 ps at FF (slack 36 of 36, both modes); the flow's own +14.1 ps and +1.6 ps | setup +2.9 ps at SS at 833.3 ps (`u_scoreboard.in_flight[17]` to `u_matcher.partner[7]`), hold +1.9 ps at FF (slack 36 of 36, both modes) | runs/028 |
+| ECO size | at most 3 rounds, 5% of cells touched | n/a | 2 rounds, 0.149% of 126,884 cells touched (goal `eco_touched_pct`) | runs/028 |
+| Cells | about 80,000 | 94,836 synthesized at `WAVE_SLOTS` = 33 (+18.5%), 22,103 flops, 126,884 placed cells without fill and taps | the same netlist, sized and swapped | runs/028 |
+| SRAM macros | 21 | 21 (16 + 3 + 2); macros 11 of 11 | macros 11 of 11; in place (own check) | runs/028 |
+| Ingest, sustained workload | at least 4,000 lanes per 1,000 cycles | 3,917.6 in sign-off's bench, open (set by the write-back rate at about 16 lanes a job) | the same RTL | bench `workload`; runs/022, 028 |
+| Ingest, full-wave swap workload | at least 4,000 lanes per 1,000 cycles | 3,954.3 in sign-off's bench, open, against 3,917.9 with swaps off in the same run (the workload's own supply) | the same RTL | bench `swap_ingest`; runs/027, 028 |
 | Decisions | at least 1,000 per 1,000 cycles | 1,000 in the sustained workload | the same RTL | bench `workload` |
 | Write-back burst | at least 8,000 lanes per 1,000 cycles | 8,000 | the same RTL | bench `workload` |
 | Decision latency | at most 10 cycles | 8 without contention, 9 for a commit in cycle 7 of the slot's own decision, 10 after a return (bench `latency` reports its worst case, 9) | the same RTL | bench `latency`, `reconv` |
 | Two waves at one pc that can swap | swap within the specification's bound | 33 cycles (bound), at most 32 seen over 32 arrival gaps | the same RTL | bench `swap_bound` |
-| SLVT share | at most 35% (25% at 1.15 GHz) | 24.2% of cells (own check) | not run | runs/027 |
-| Outline | about 1.6:1 from 60% utilization, frozen at RTL freeze | 259.20 x 162.00 um core, die 43,828.6 um2 (limit 43,829), 62.7% at floorplan | frozen | runs/027 |
-| Port registers | within 5% of the period of the mean insertion | own clock check 23.3 ps (SS) from the mean against 43.5 ps; sign-off's clocks check passes on c939b5b's database (clocks 16 of 16, port registers 27.7 ps from the mean against 43.5 ps) | frozen clock tree | runs/027 |
-| M7 reservation | a third of the tracks (1,373 of 4,118) | 1,392 tracks (33.8%) in 24 stripes, no signal shape inside (own check) | frozen | runs/023, 027 |
-| Static IR drop | at most 3% per rail | not run on this database; 2.36% VDD, 2.17% VSS on c939b5b's (ir check passes, 2 of 2) | not run | runs/027 |
-| Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits, a buffer at each switching port | not run on this database; electrical passes on c939b5b's (13 of 13) | not run | runs/027 |
-| Router DRC | none | 0 markers in the router (own check); routing passes on c939b5b's (6 of 6) | not run | runs/027 |
-| Kit DRC | no class beyond a stock block's | not run on this database; drc passes on c939b5b's (3 of 3) | not run | runs/027 |
-| LVS | clean | not run on this database; lvs passes on c939b5b's (7 of 7) | not run | runs/027 |
-| Constraint audit (sdc, exceptions, constrained, clocks) | pass | not run on this database; sdc 23 of 23, exceptions 3 of 3, constrained 19 of 19, clocks 16 of 16 on c939b5b's | not run | runs/027 |
-| Equivalence | final netlist equal to the RTL | equiv passes (6 of 6), rtl passes (7 of 7), own check passes | not run | runs/027 |
-| Frozen items | ports, pins, outline, logic, clock tree, macros | n/a | not run | runs/026 |
-| Gate simulation | every run on both netlists | 24 of 24 | not run | runs/027 |
-| Mutants | 26 of 30, 14 of 20 | mutants passes (2 of 2) | the same RTL and bench | runs/027 |
-| Coverage | 90% of lines and branches | coverage passes (3 of 3) | the same | runs/027 |
+| SLVT share | at most 35% (25% at 1.15 GHz) | 23.9% of cells (own check) | 23.9% (own check) | runs/028 |
+| Outline | about 1.6:1 from 60% utilization, frozen at RTL freeze | 259.20 x 162.00 um core, die 43,828.6 um2 (limit 43,829), 62.7% at floorplan, 70.5% placed | frozen | runs/028 |
+| Port registers | within 5% of the period of the mean insertion | 13.4 ps from the mean against 43.5 ps at SS (clocks 16 of 16); own check 13.6 ps | frozen clock tree; port registers 13.4 ps from the mean against 41.7 ps (clocks 16 of 16) | runs/028 |
+| M7 reservation | a third of the tracks (1,373 of 4,118) | 1,392 tracks (33.8%) in 24 stripes, no signal shape inside (own check) | frozen | runs/023, 028 |
+| Static IR drop | at most 3% per rail | 2.23% VDD, 2.18% VSS (ir 2 of 2) | 2.29% VDD, 2.25% VSS (ir 2 of 2) | runs/028 |
+| Slew, capacitance, fanout, port buffers | Liberty's and the SDC's limits, a buffer at each switching port | electrical 13 of 13 | electrical 13 of 13 | runs/028 |
+| Router DRC | none | routing 6 of 6, 0 markers in the router (own check) | routing 6 of 6, 0 router markers in both rounds | runs/028 |
+| Kit DRC | no class beyond a stock block's | drc 3 of 3 (92 of 459 windows) | drc 3 of 3 | runs/028 |
+| LVS | clean | lvs 7 of 7 | lvs 7 of 7 | runs/028 |
+| Constraint audit (sdc, exceptions, constrained, clocks) | pass | sdc 23 of 23, exceptions 3 of 3, constrained 19 of 19, clocks 16 of 16 | sdc 23 of 23, exceptions 3 of 3, constrained 19 of 19, clocks 16 of 16 | runs/028 |
+| Equivalence | final netlist equal to the RTL | equiv 6 of 6, rtl 7 of 7; own check EQUIVALENT | equiv 6 of 6, rtl 7 of 7; own check EQUIVALENT on both rounds | runs/028 |
+| Frozen items | ports, pins, outline, logic, clock tree, macros | n/a | frozen 6 of 6; macros in place (own check) | runs/028 |
+| Gate simulation | every run on both netlists | gatesim 24 of 24 | gatesim 24 of 24 | runs/028 |
+| Mutants | 85% of all, 70% of control mutants | 27 of 30 and 17 of 20 caught | 27 of 30 and 17 of 20 caught | runs/028 |
+| Coverage | 90% of lines and branches | 99.6% of lines, 97.8% of branches | the same RTL and bench | runs/028 |
 
 The bench figures are those of sign-off's bench on the RTL of commit
-da77d1a. The sustained workload's jobs carry about 16 lanes and every job
+da77d1a (run 028). The sustained workload's jobs carry about 16 lanes and every job
 costs four write-back beats, so the write-back is busy in 95% of cycles and
 the traversal model runs dry behind it. Run 022 tried three design changes
 against it: the parking store (in the RTL), a job queue of 16 (3,873 to
@@ -108,26 +106,23 @@ workload the rate with swaps on equals that with swaps off at 33 and 64
 slots over seeds 1 to 8 and over windows of 40,000 cycles, and both fall
 short of 4,000 where the workload has fewer than four results due.
 
-The 1.2 GHz stepping has no database at this commit. On the new database
-round 0 of the ECO reads -32.5 ps at 833.3 ps (TNS -2,704.7 ps, on the
-partner registers' loop through the reservation), and round 1 ends at
--40.5 ps on its own extraction. On the database of commit c939b5b the
-rounds were read by the ECO's own timer, at the start on the sign-off
-command's parasitics and after the round on its own extraction
-(`doc/eco.rst`, runs/027).
+The 1.2 GHz stepping is round 2 of the ECO on the 1.15 GHz database. The
+ECO's own timer reads each round at its start on the sign-off command's
+parasitics of the round before, and after the round on its own extraction,
+which reads about 11 ps worse (`doc/eco.rst`, runs/028).
 
-| Round | Setup WNS (SS), start / after | Setup TNS, start / after | Hold WNS (FF / SS) | Cells changed | SLVT |
+| Round | Setup WNS (SS), start / own extraction | Setup TNS, start | Hold WNS at the start (FF / SS) | Cells touched | SLVT |
 |---|---|---|---|---|---|
-| 0, the 1.15 GHz database at 833.3 ps | -38.5 ps | -7,113.9 ps | +3.9 / +13.5 ps | 0 | 20.8% |
-| 1 | -38.5 / -35.5 ps | -7,113.9 / -7,218.9 ps | +4.4 / +12.2 ps | 1,580 Vt swaps | 22.0% |
+| 0, the 1.15 GHz database at 833.3 ps | -13.8 ps | -100.1 ps on 21 ends | +1.9 / +9.1 ps | 0 | 23.9% |
+| 1 | -13.8 / -12.6 ps | -100.1 ps | +1.9 / +9.1 ps | 49 (20 Vt swaps) | 23.9% |
+| 2 | -1.3 / -8.5 ps | -1.4 ps | +1.9 / +9.1 ps | 120 (64 Vt swaps) | 23.9% |
 
-Round 2 reached -38.6 ps before routing and was stopped, since the new
-database replaced this one. The worst ends are the matcher's loop from the
-gain registers to the partner registers, whose launch and capture clocks
-lie 47 ps apart in that layout's tree, and the slot registers behind the
-swap decision. The tree came out about 50 ps later than run 024's (291.8 to
-335.7 ps at the port registers, against 239.5 to 275.3 ps), which costs
-these paths most of their margin at 833.3 ps.
+On the sign-off command's parasitics of round 2 the ECO's timer reads
++2.5 ps at SS and +1.9 ps of hold at FF. The ends that round 0 finds short
+run from the slots' depth registers into the reconvergence stacks' address
+registers and the parking store, and from the displaced-lane registers
+into the matcher's step registers; the matcher's loop through the partner
+registers, the worst class of run 027, has 56 ps to spare.
 
 ## Layout of the repository
 
@@ -177,7 +172,9 @@ and another flow shared the machine, so a whole run should have the
 machine to itself. In run 026 the 1.15 GHz run took 1 h 57 min at four jobs
 and the ECO's run 3 h 15 min at three jobs, started by hand 70 minutes
 after the first, and the two ran side by side without running short of
-memory. Each make process writes its content stamps through a temporary
+memory. In run 028 the 1.15 GHz run took 2 h 1 min at four jobs and the
+ECO's run 3 h 15 min at three jobs, started by hand an hour after the first;
+the machine kept at least 6.4 GB available. Each make process writes its content stamps through a temporary
 file of its own, since in run 026 the two runs that `make signoff` starts
 raced on one file and the second stopped. `make signoff-first` and
 `make signoff-second` run each alone. `make release` then runs both
@@ -225,13 +222,10 @@ rule); the decision's gate enables, from the 1.2 GHz paths of runs 024 and
 now gives 94,836 cells (22,103 flops), and the frozen outline holds them at
 62.7% at the floorplan. An RTL change after this freeze needs a reason
 from a report, a review or a failing test, recorded in `runs/`.
+Run 028 changed the flow alone, and the RTL stays frozen at da77d1a.
 
 ## Open items
 
-- Both steppings need whole sign-off runs with `--record` on the database
-  that `make` builds at this commit, and the 1.2 GHz stepping needs its ECO
-  rounds on it first. Run 027's whole run judged the previous database
-  (commit c939b5b), which missed the 1.15 GHz setup by 2.3 ps.
 - The ingest figure of the sustained workload, 3,917.6 against 4,000 in
   sign-off's bench, set by the write-back rate at the workload's job size
   (runs/013, 022). Of the three design changes in run 022, only skipping
@@ -245,15 +239,6 @@ from a report, a review or a failing test, recorded in `runs/`.
   and what is left is the workload's own supply of due results. Sign-off's
   goal on it stays open, listed in `signoff/pending` for both
   configurations.
-- The 1.2 GHz stepping misses setup. On the database of commit c939b5b its
-  round 1 ended at -35.5 ps, worse than run 024's -19.6 ps, because that
-  layout's clock tree came out about 50 ps later and its matcher loop and
-  the slot registers behind the swap decision lost their margin (runs/027).
-  The clock tree builder reports the tree as deep and pairs distant cells;
-  a skew limit of 50 or 55 ps and useful skew left it unchanged. The gate
-  enables of runs 024 and 025 are out of that class now. The miss stays
-  in `signoff/pending` with run 024's figure until the new database's
-  rounds have run.
 - Under the swap rule the bench's sustained workload makes 0 to 4 swaps a
   run (none at some seeds), so it no longer exercises swaps, and its check
   requires splits only. The swap, hazards and core_reset runs cover the
@@ -263,12 +248,13 @@ from a report, a review or a failing test, recorded in `runs/`.
 - The `swap_rule` test's first part relies on windows of 5 to 7 cycles
   between the lender's and the picked slot's results, so a change of the
   pipeline's timing could let it pass without testing its case.
-- Seven mutants of the current draw survive: 11 (a delayed map update, for
-  which the specification gives no cycle count), 13 (a clock gate's test
-  enable stuck at 0, which only shift mode shows and the RTL bench has no
-  chains for), 25 and 26 (the write-back queue's map-wait sum, 25 at queue
-  position 7, which the job-room rule never fills), and 97, 103 and 105 of
-  the control draw. Mutants 26, 97, 103 and 105 were not analysed.
+- Six mutants of run 028's draw survive: 11 (a delayed map update, for
+  which the specification gives no cycle count), 26 and 27 (the write-back
+  queue's map-wait sum: the entry load at queue position 7, which the
+  job-room rule never fills, and the swap term), and 97, 103 and 105 of
+  the control draw. Mutants 27, 97, 103 and 105 were not analysed. Mutant
+  13 (a clock gate's test enable stuck at 0, which only shift mode shows)
+  is set aside by the command's rule.
 - Shift mode times `scan_en` to `scan_out` over two shift periods, on the
   tester rule of *Ararat-WM interface*, *Scan*, which the scan flush bench
   asserts.
@@ -277,10 +263,10 @@ from a report, a review or a failing test, recorded in `runs/`.
   entries (runs 017 and 020). The goals on `period_ns` and
   `period_axi_clk_ns`, at most 0.8333 and 1.6666 ns, stand in and pass.
   The item passes, so it cannot be listed in `signoff/pending`.
-- The rtl check rests 189 of 66,189 compare points on random cycles rather than a proof (run 027, on the database of commit c939b5b). The project's own equivalence job proves the final netlist of each database equal to the RTL by proof alone, with `scan_en` held at 0, the scan outputs left out and the 21 macros compared at their pins (run 024, both rounds of the ECO too).
+- The rtl check rests 873 of 68,763 compare points on random cycles rather than a proof (run 028). The project's own equivalence job proves the final netlist of each database equal to the RTL by proof alone, with `scan_en` held at 0, the scan outputs left out and the 21 macros compared at their pins (run 028, both rounds of the ECO too).
 - Round 2's register swap takes the end register of each path twice and
   never its start, since OpenSTA lists a path from its end (`doc/eco.rst`).
-- The block's own static drop (2.23% on VDD in run 024) is larger than the 1.5% that the plan gave it, so the compute unit keeps 0.77% of the 3% limit (doc/integration.rst, Power). It assumes straps fed along their whole length.
+- The block's own static drop (2.23% on VDD in run 028) is larger than the 1.5% that the plan gave it, so the compute unit keeps 0.77% of the 3% limit (doc/integration.rst, Power). It assumes straps fed along their whole length.
 - Two weaknesses of the bench were found on release 1.0's draw by planting
   faults by hand: a dropped swap in `wb_home` at write-back queue position
   4 or 6, and level 32 of the matcher's thermometer, which no bench run
